@@ -42,7 +42,8 @@ set_input_delay {*}$outside -min 0 [get_ports llr_pop]
 # corrected bits and ring release
 set_input_delay {*}$outside -max 489 [get_ports {bit_valid bit_last bit_fail bit_data}]
 set_input_delay {*}$outside -min 0 [get_ports {bit_valid bit_last bit_fail bit_data}]
-set_output_delay {*}$outside -max 489 [get_ports free_count]
+# The flat timing run moved the free count's budget to the top, whose minimum of four slices needs the time.
+set_output_delay {*}$outside -max 640 [get_ports free_count]
 set_output_delay {*}$outside -min 0 [get_ports free_count]
 
 # events and credits

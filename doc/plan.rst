@@ -137,9 +137,12 @@ areas: the slice core is 83.0 x 129.6 um (die 87.3 x 133.9 um) and the aligner
 core 187.5 x 114.5 um (die 191.8 x 118.8 um), both at 54.0%. The top's
 bounding box grows to 376.3 x 267.8 um, with the notch from x 221.2 um and
 y 146.9 um (0.41 W by 0.45 H), slices at x = 2.2, 97.2, 192.2 and 287.3 um
-with 8.1 um channels, the band from y 136.1 to 146.9 um, and the aligner from
+with 8.1 um channels, the band from y 135.0 to 146.9 um, and the aligner from
 x 5.2 um, 3 um further in than planned to leave rows for the read-buffer port
-buffers.
+buffers. The slices stand 1.1 um from the south edge, on the first M4 track in
+the core, so that the band reaches 11.9 um. A band of 10.8 um left 301
+overflowed global-route edges at the hub's corner and a detailed route that
+had not converged after eleven passes (Top route, band height).
 
 Floorplan
 ---------
@@ -179,7 +182,7 @@ Across the south arm, 2 + 4 x 80 + 3 x 8 + 2 = 348 um. Up the west side,
 - The hub, at the inner corner, holds the merge and the ``dec_bit``
   handshake next to both decoder edges.
 - The channels are 8 um between slices and 6 um between the aligner and the
-  hub, and the band between the slice row and the aligner is 10 um. All are
+  hub, and the band between the slice row and the aligner is 11.9 um. All are
   within the 12 um limit.
 
 The die is drawn as a six-point polygon. If a tool cannot take it, we use the
@@ -286,9 +289,9 @@ llrc, ``rb_``                                          445 / 445                
 llrc, ``dec_``                                         310 / 310                       fixed, top budget
 =====================================================  ==============================  ==========================================
 
-The constraint files still hold the first set. The routed partitions on
-record were built with it, and the new ``free_count`` budget goes into the
-slice's constraints and sign-off configuration with its next build.
+The slice's constraints and sign-off configuration now hold the new
+``free_count`` budget. The routed slice of the first sign-off record (flow
+d88de73) was built with the first set.
 
 Loops and buffers
 -----------------

@@ -25,7 +25,16 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
 
 # PORT BUDGETS
-# The first set: the outside takes 55% of the period on every partition port.
+# The outside takes 55% of the period on every partition port, except free_count, whose output budget the flat
+# timing run moved to 640 ps (the plan, Budgets before and after rebudget).
+
+[[timing.port]]
+name = ["free_count"]
+modes = ["func"]
+input_ns = [0.0, 0.489]
+output_ns = [0.0, 0.640]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[timing.port]]
 name = ["*"]
