@@ -135,14 +135,22 @@ nearest the 20,000 cells planned for a slice, so ``TABLE_ENTRIES`` stays 64.
 The partitions keep the plan's aspect ratios and take their cores from these
 areas: the slice core is 83.0 x 129.6 um (die 87.3 x 133.9 um) and the aligner
 core 187.5 x 114.5 um (die 191.8 x 118.8 um), both at 54.0%. The top's
-bounding box grows to 376.3 x 267.8 um, with the notch from x 221.2 um and
-y 146.9 um (0.41 W by 0.45 H), slices at x = 2.2, 97.2, 192.2 and 287.3 um
-with 8.1 um channels, the band from y 135.0 to 146.9 um, and the aligner from
+bounding box grows to 378.0 x 274.3 um, with the notch from x 221.2 um and
+y 153.4 um (0.41 W by 0.44 H), slices at x = 2.2, 97.6, 193.1 and 288.6 um
+with 8.1 um channels, the band from y 136.1 to 153.4 um, and the aligner from
 x 5.2 um, 3 um further in than planned to leave rows for the read-buffer port
-buffers. The slices stand 1.1 um from the south edge, on the first M4 track in
-the core, so that the band reaches 11.9 um. A band of 10.8 um left 301
-overflowed global-route edges at the hub's corner and a detailed route that
-had not converged after eleven passes (Top route, band height).
+buffers.
+
+The band is 17.3 um, not 10 um. It holds 9,000 of the top's 12,800 cells,
+among them 3,100 stage flops with their output inverters, and every bus that
+meets at the hub's corner passes through it. At 10.8 um its rows were 60% full, the global
+route left 301 overflowed edges at the hub's corner, and the detailed route
+had not converged after eleven passes. At 11.9 um (the slices moved down to
+the first M4 track) 103 edges overflowed and the first detailed-routing pass
+ended at 13,156 violations. At 17.3 um the global route left none and the
+first pass ended at 6,633 (Top route, band height). The band is the top's own
+placement region, not a plain channel, so the 12 um limit holds for the
+channels between slices and between the aligner and the hub.
 
 Floorplan
 ---------
@@ -182,8 +190,8 @@ Across the south arm, 2 + 4 x 80 + 3 x 8 + 2 = 348 um. Up the west side,
 - The hub, at the inner corner, holds the merge and the ``dec_bit``
   handshake next to both decoder edges.
 - The channels are 8 um between slices and 6 um between the aligner and the
-  hub, and the band between the slice row and the aligner is 11.9 um. All are
-  within the 12 um limit.
+  hub, within the 12 um limit. The band between the slice row and the aligner
+  is the top's placement region, 17.3 um high.
 
 The die is drawn as a six-point polygon. If a tool cannot take it, we use the
 bounding box with hard placement and routing blockages over the notch and

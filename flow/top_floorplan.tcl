@@ -46,7 +46,7 @@ set aligner_height [macro_height $aligner]
 # The aligner stands a column of rows in from the west edge, where the read-buffer port buffers sit
 # between the pins and the aligner's own.
 set slice_x [snap_up $edge_margin $grid_x]
-set slice_y $slice_margin
+set slice_y [snap_up $edge_margin $grid_y]
 set slice_step [snap_up [expr {$slice_width + $slice_channel}] $grid_x]
 set band_y [expr {$slice_y + $slice_height}]
 set aligner_x [snap_up [expr {$edge_margin + $buffer_column}] $grid_x]

@@ -22,11 +22,52 @@ left 301 overflowed edges, most on M6 (108), M4 (96) and M2 (80), and the
 worst setup paths are the aligner's read-buffer ports, whose own late clock
 the aligner's views carry (Aligner route).
 
-Detailed routing with 8 threads had not finished at the end of the session.
-Its violation count fell over the first six passes::
+Detailed routing with 8 threads was stopped after eleven passes of 10 to 16
+minutes each, still at 1,419 violations, most of them shorts and end-of-line
+spacing on M2 to M4::
 
-  14720, 6673, 5888, 3201, 2596, 2205
+  14720, 6673, 5888, 3201, 2596, 2205, 1909, 1738, 1668, 1528, 1419
 
-so the top has no final database, no GDS and no sign-off run yet. The flat
-timing run (Flat timing across the levels) used the top's global-route
-estimate in its place.
+The flat timing run (Flat timing across the levels) used the top's
+global-route estimate in its place.
+
+Band height
+-----------
+
+The overflow of the 10.8 um band lay at the hub's inner corner and along the
+band east of it, where the ``dec_llr`` fields leave the hub for their pins on
+the notch's south edge and cross the index and LLR fields of slices 2 and 3.
+The band held 9,000 of the top's cells, most of them the bus stages' scan
+flops (3,100), their output inverters and repair buffers, and its rows were
+60 to 68% full along x = 60 to 320 um.
+
+Three other floorplans were taken to global route from the same netlist and
+partition views, and two of them into a first detailed-routing pass (8
+threads):
+
+=====================================  ========  ====================  ===========  ==============
+floorplan                              overflow  setup WNS / TNS, SS   hold WNS FF  first DR pass
+=====================================  ========  ====================  ===========  ==============
+band 10.8 um (40882a4)                 301       -112.1 / -12674 ps    -30.5 ps     14,720
+band 11.9 um, slices 1.1 um lower      103       -182.4 / -787 ps      -31.0 ps     13,156
+band 11.9 um, placement density 0.45   155       -167.6 / -1531 ps     -24.3 ps     not run
+band 17.3 um                           0         -164.8 / -766 ps      -35.5 ps     6,633
+=====================================  ========  ====================  ===========  ==============
+
+The figures are the global route stage's after repair, except for the
+density trial, whose figures are from the stage's start. A lower placement
+density spread the cells along the band and lengthened the wires, so it
+overflowed more. A band of 11.9 um, the most that the 12 um channel limit
+would allow, took the first pass from 14,720 to only 13,156 violations, while
+17.3 um halved it in half the time (8 against 15 minutes). The band is the
+top's own placement region rather than a plain channel, so it is now 17.3 um
+(``band_height`` 16 um, snapped to the 2.16 um grid), and the floorplan check
+reports it apart from the channels.
+
+The worst setup path in every run is the aligner's ``rb_page_ready`` output,
+whose clock-to-output in the aligner's slow view is 884 ps, and the worst hold
+paths are the aligner's ``rb_page_data`` inputs at FF, where the aligner's
+view arrives 70 ps after the top's registers (Aligner route). In the 11.9 um
+run the slices' chain ends to ``scan_out[14]`` and ``scan_out[15]`` on the
+west edge also missed 117 ps in the functional mode, a 370 um wire behind one
+port buffer.

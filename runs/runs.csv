@@ -10,4 +10,7 @@ second_signoff,llrc_slice,full sign-off: PASS (28 checks),19.2,0.0,5.3 (FF),0,0 
 stock_tree_route,llrc_aligner,global route (stopped in hold repair after 55 min; registers 329 to 477 ps at SS),-242.2 (before repair),-5412.2 (before repair),-81.6 (FF; before repair),0,not run,22787 (die),d88de73,2026-12-22
 channel_taps_route,llrc_aligner,final (routed),-105.0,-1723.4,-51.5 (FF),0,0 (flow),22787 (die),33ad4f8 (finish 6a49565),2026-12-22
 port_fence_trial,llrc_aligner,global route before repair (dropped),-288.1,-13822.4,-91.1 (FF),0,not run,22787 (die),uncommitted trial on 33ad4f8,2026-12-22
-top_route,llrc,global route (detailed route unfinished: 2205 violations after six passes),-112.1,-12674.1,-30.5 (FF),301,not final,82022 (L die),40882a4,2026-12-23
+top_route,llrc,global route (detailed route stopped: 1419 violations after eleven passes),-112.1,-12674.1,-30.5 (FF),301,not final,82022 (L die),40882a4,2026-12-23
+band16_route,llrc,global route (band 17.3 um; first detailed-routing pass 6633 violations),-164.8,-765.9,-35.5 (FF),0,not final,84725 (L die),4c4ef28 with band_height 16,2026-12-23
+band12_trial,llrc,global route (band 11.9 um; dropped: first detailed-routing pass 13156 violations),-182.4,-787.1,-31.0 (FF),103,not final,82275 (L die),9feefb0,2026-12-23
+density_trial,llrc,global route start (band 11.9 um and placement density 0.45; dropped),-167.6 (before repair),-1530.7 (before repair),-24.3 (FF; before repair),155,not run,82275 (L die),uncommitted trial on 9feefb0,2026-12-23

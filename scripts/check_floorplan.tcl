@@ -10,7 +10,7 @@ set plans {
     pins {{rb_* {west}} {ix_* {south east}} {llr_credit {south east}} {ring_free* {south east}}}
   }
   llrc {
-    kind top layers {M1 M7} chains 4 halo partition_halo
+    kind top layers {M1 M7} chains 4 halo partition_halo band {llrc_slice llrc_aligner}
     pins {
       {rb_* {west} {along llrc_aligner}}
       {dec_llr_* {{notch south}}}
@@ -467,8 +467,10 @@ proc check_keepouts {level block halo legal} {
 }
 
 # CHANNELS BETWEEN PARTITIONS
-# The gap to the nearest partition across each facing pair of edges.
-proc check_channels {level block} {
+# The gap to the nearest partition across each facing pair of edges. The gap north of a slice up to the aligner is
+# the top's band, which holds its stage registers and is no plain channel, so it is reported and not held to the
+# channel limit.
+proc check_channels {level block band} {
   set partitions {}
   foreach inst [$block getInsts] {
     if {[is_macro $inst]} {
@@ -491,8 +493,15 @@ proc check_channels {level block} {
       }
       if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] && [$other_box yMin] >= [$box yMax]} {
         set gap [expr {[$other_box yMin] - [$box yMax]}]
-        if {$nearest_y eq "" || $gap < $nearest_y} {set nearest_y $gap}
+        if {$nearest_y eq "" || $gap < $nearest_y} {
+          set nearest_y $gap
+          set north_masters [list [[$inst getMaster] getName] [[$other getMaster] getName]]
+        }
       }
+    }
+    if {$nearest_y ne "" && $north_masters eq $band} {
+      note $level [format "band north of %s is %.2f um, the top's own region" [$inst getName] [microns $block $nearest_y]]
+      set nearest_y ""
     }
     foreach {direction gap} [list east $nearest_x north $nearest_y] {
       if {$gap eq ""} continue
@@ -655,7 +664,7 @@ foreach level [concat $levels $settings_only] {
     miss $level "the settings have no $halo_name"
   }
   if {[dict get $plan kind] eq "top"} {
-    check_channels $level $block
+    check_channels $level $block [dict get $plan band]
   }
   check_chains $level $plan $settings $block
 }

@@ -1,9 +1,8 @@
 # FLOORPLAN (um)
 set edge_margin 2.0                 ;# die edge to the partitions
-set slice_margin 1.104              ;# south edge to the slices, the first M4 track in the core
 set buffer_column 3.0               ;# more rows west of the aligner, for the read-buffer port buffers
 set slice_channel 8.0               ;# between neighbouring slices
-set band_height 11.856              ;# top band between the slices and the aligner, channel limit 12
+set band_height 16.0                ;# top band between the slices and the aligner
 set hub_channel 6.0                 ;# aligner to hub
 set hub_width 18.0
 set core_margin 1.08                ;# die edge to the first row
