@@ -79,13 +79,18 @@ proc remove_unloaded_buffer {net} {
 }
 
 # Whether a wire can join two points with one bend and cross no memory, as the blocked layers would make a route
-# detour that the placement estimate doesn't see.
+# detour that the placement estimate doesn't see. A wire across a memory column above the memories' floor is refused
+# too, since it must take the gap between the rows, which every east-west net above the band shares.
 proc clock_reachable {x0 y0 x1 y1} {
   if {![info exists ::macro_boxes]} {
     set ::macro_boxes {}
+    set ::macro_floor_y ""
     foreach inst [macro_instances] {
       set box [$inst getBBox]
       lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$::macro_floor_y eq "" || [$box yMin] < $::macro_floor_y} {
+        set ::macro_floor_y [$box yMin]
+      }
     }
   }
   foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
@@ -96,6 +101,9 @@ proc clock_reachable {x0 y0 x1 y1} {
       foreach segment [list [list $x0 $y0 $corner_x $corner_y] [list $corner_x $corner_y $x1 $y1]] {
         lassign $segment ax ay bx by
         if {max($ax, $bx) > $low_x && min($ax, $bx) < $high_x && max($ay, $by) > $low_y && min($ay, $by) < $high_y} {
+          set clear 0
+        }
+        if {$ay == $by && $ay >= $::macro_floor_y && max($ax, $bx) > $low_x && min($ax, $bx) < $high_x} {
           set clear 0
         }
       }

@@ -2,9 +2,10 @@
 # Above the band the memories block M1 to M4, and the channels between their columns run north to south. A clock
 # net with sinks in two channels is routed round through the band, at up to three times its placed length, and
 # routed arrivals then spread over 150 ps against 30 ps estimated. So every branch gets one tap buffer for each
-# channel and each stretch of band in which it has registers, the taps and the multi-tap clock gates stand in the
-# band, and the tree builder grows a tree below each tap only. Every net above the taps runs along the band or
-# straight up a channel, where the route follows the estimate. Sets tree_nets, the nets that get a tree.
+# channel and each stretch of band in which it has registers (a branch that lies in one stretch of band alone needs
+# none), the taps and their clock gates stand in the band, and the tree builder grows a tree below each tap only.
+# Every net above the taps runs along the band and is split into parts of at most clock_net_span, as a long wire
+# there has the same delay at FF as at SS. Sets tree_nets, the nets that get a tree.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,6 +44,8 @@ set band_bounds {}
 for {set index 0} {$index < [llength $channels] - 1} {incr index} {
   lappend band_bounds [expr {([lindex $channels $index 1] + [lindex $channels [expr {$index + 1}] 0]) / 2}]
 }
+set above_taps {}
+set split_count 0
 set trunk_y [expr {([$core yMin] + $macro_floor) / 2}]
 set mouth_y [expr {$macro_floor - round(2.0 * $dbu)}]
 puts "channel taps: [llength $channels] channels, memories from y [microns $macro_floor]"
@@ -61,6 +64,15 @@ proc region_of {iterm} {
   return [list [channel_of $x] [expr {$y >= $::macro_floor ? "channel" : "band"}]]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc is_gate {iterm} {
   return [string match ICG* [[[$iterm getInst] getMaster] getName]]
 }
@@ -76,13 +88,13 @@ proc register_sinks {net} {
 }
 
 # One tap for each region of a branch's registers; returns the tap nets, or the branch's own net where all its
-# registers lie in one region.
+# registers lie in one stretch of band.
 proc tap_branch {net name} {
   set groups [dict create]
   foreach iterm [register_sinks $net] {
     dict lappend groups [region_of $iterm] $iterm
   }
-  if {[dict size $groups] <= 1} {
+  if {[dict size $groups] == 0 || ([dict size $groups] == 1 && [lindex [dict keys $groups] 0 1] eq "band")} {
     return [list $net]
   }
   set tap_nets {}
@@ -119,13 +131,103 @@ proc add_clock_buffer {name x y input_net} {
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
+  place_above_taps $buffer $x $y
   return $buffer
 }
 
+# The tree builder moves a tap up to the root buffer of its tree, which leaves the long wire up the channel above
+# the tap. Every cell above the taps is put back where it was placed here once the tree stands.
+proc place_above_taps {inst x y} {
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::above_taps [list $inst $x $y]
+}
+
+# A net above the taps that spans more than clock_net_span along the band is split in halves, each half behind a
+# buffer at its middle, until no part spans more. A driver far from the middle of its loads reaches it through a
+# chain of buffers at most that far apart.
+proc load_extent {iterms} {
+  set xs {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+proc move_loads {iterms buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
+proc split_clock_net {net} {
+  set span [expr {round($::clock_net_span * $::dbu)}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} return
+  set base [string map {_net ""} [$net getName]]
+  lassign [load_extent $loads] low high
+  set middle [expr {($low + $high) / 2}]
+
+  set steps [expr {int(ceil(abs($middle - $driver_x) / double($span)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$driver_x + ($middle - $driver_x) * $step / double($steps)}]
+    set buffer [add_clock_buffer ${base}_reach_$step $x $driver_y $net]
+    move_loads $loads $buffer
+    set net [[$buffer findITerm Y] getNet]
+  }
+
+  set groups [list [list $net $loads]]
+  set level 0
+  while 1 {
+    set next {}
+    set split 0
+    foreach group $groups {
+      lassign $group group_net group_loads
+      lassign [load_extent $group_loads] low high
+      if {$high - $low <= $span} {
+        lappend next $group
+        continue
+      }
+      set split 1
+      set cut [expr {($low + $high) / 2}]
+      set west {}
+      set east {}
+      foreach iterm $group_loads {
+        lassign [$iterm getAvgXY] found x y
+        if {$x < $cut} {
+          lappend west $iterm
+        } else {
+          lappend east $iterm
+        }
+      }
+      foreach half [list $west $east] side {west east} {
+        lassign [load_extent $half] half_low half_high
+        set buffer [add_clock_buffer ${base}_${level}_[incr ::split_count]_$side [expr {($half_low + $half_high) / 2}] \
+          $driver_y $group_net]
+        move_loads $half $buffer
+        lappend next [list [[$buffer findITerm Y] getNet] $half]
+      }
+    }
+    set groups $next
+    incr level
+    if {!$split} break
+  }
+}
+
 # GATED BRANCHES
-# A gate with taps in several regions moves into the band under their middle and drives them through a buffer.
+# A gate with taps in several regions moves into the band under their middle and drives them through a buffer. A
+# gate with one tap stands beside it.
 set clock_net [[$block findBTerm clk] getNet]
 set tree_nets {}
 set gates {}
@@ -138,8 +240,14 @@ foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set name [string map {/ _ . _ [ _ ] _} [$gate getName]]
   set taps [tap_branch $gated_net $name]
+  if {[lindex $taps 0] eq $gated_net} {
+    lappend tree_nets $gated_net
+    continue
+  }
   if {[llength $taps] == 1} {
-    lappend tree_nets [lindex $taps 0]
+    lassign [[net_driver [lindex $taps 0]] getLocation] tap_x tap_y
+    place_above_taps $gate $tap_x [expr {$mouth_y - round(3.0 * $dbu)}]
+    lappend tree_nets {*}$taps
     continue
   }
   set x 0
@@ -152,7 +260,7 @@ foreach gate $gates {
     }
   }
   set x [expr {round($x / [llength $taps])}]
-  $gate setLocation $x [expr {$mouth_y - round(3.0 * $dbu)}]
+  place_above_taps $gate $x [expr {$mouth_y - round(3.0 * $dbu)}]
   set driver [add_clock_buffer channel_driver_$name $x [expr {$mouth_y - round(4.0 * $dbu)}] $gated_net]
   foreach tap_net $taps {
     foreach iterm [$tap_net getITerms] {
@@ -191,3 +299,15 @@ dict for {channel iterms} $loads {
   }
 }
 puts "channel taps: [llength $gates] clock gates, [llength $tree_nets] tree nets, [dict size $loads] stretches"
+
+# SPLIT LONG NETS
+set long_nets [list [[$root findITerm Y] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match channel_stretch_* [$inst getName]] || [string match channel_driver_* [$inst getName]]} {
+    lappend long_nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach net $long_nets {
+  split_clock_net $net
+}
+puts "channel taps: $split_count split buffers on [llength $long_nets] nets above the taps"

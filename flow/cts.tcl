@@ -20,6 +20,10 @@ if {$channel_taps} {
   source $::env(FLOW_DIR)/channel_clock.tcl
   clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -root_buf $clock_buffer_cell \
     -buf_list $clock_buffer_cell -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
+  foreach entry $above_taps {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+  }
 } else {
   clock_tree_synthesis -root_buf $clock_buffer_cell -buf_list $clock_buffer_cell -sink_clustering_enable \
     -dont_use_dummy_load -repair_clock_nets

@@ -21,6 +21,7 @@ set place_density 0.62
 
 # CLOCK TREE AND REPAIR
 set channel_taps 1                     ;# a tap per channel and stretch of band, as the memories block M1 to M4
+set clock_net_span 40                  ;# um along the band, widest spread of one net above the taps
 set balance_passes 6
 set balance_quantile 0.95              ;# of the registers' arrivals at SS, which early branches are raised to
 set balance_tolerance 10               ;# ps
