@@ -79,8 +79,9 @@ proc remove_unloaded_buffer {net} {
 }
 
 # Whether a wire can join two points with one bend and cross no memory, as the blocked layers would make a route
-# detour that the placement estimate doesn't see. A wire across a memory column above the memories' floor is refused
-# too, since it must take the gap between the rows, which every east-west net above the band shares.
+# detour that the placement estimate doesn't see. With channel taps, a wire across a memory column above the
+# memories' floor is refused too, since it must take the gap between the rows, which every east-west net above the
+# band shares.
 proc clock_reachable {x0 y0 x1 y1} {
   if {![info exists ::macro_boxes]} {
     set ::macro_boxes {}
@@ -103,7 +104,7 @@ proc clock_reachable {x0 y0 x1 y1} {
         if {max($ax, $bx) > $low_x && min($ax, $bx) < $high_x && max($ay, $by) > $low_y && min($ay, $by) < $high_y} {
           set clear 0
         }
-        if {$ay == $by && $ay >= $::macro_floor_y && max($ax, $bx) > $low_x && min($ax, $bx) < $high_x} {
+        if {$::channel_taps && $ay == $by && $ay >= $::macro_floor_y && max($ax, $bx) > $low_x && min($ax, $bx) < $high_x} {
           set clear 0
         }
       }
