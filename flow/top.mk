@@ -118,7 +118,7 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SLICE_GDS) $(ALIGNER_GDS) flow/top_gds.py
 	$(call top_stage,gds,klayout -zz -r flow/top_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(abspath $(TOP_LEFS))" -rd gds="$(abspath $(TOP_GDS_FILES))" \
-	  -rd def_file=$(TOP_DIR)/final.def -rd top=llrc -rd out=$@)
+	  -rd def_file=$(TOP_DIR)/final.def -rd top=llrc -rd allow_empty='fakeram_.*' -rd out=$@)
 
 # The bumps' feed points for sign-off's [power] table, kept in signoff/ with the configuration that includes them,
 # and the layout picture of the README.

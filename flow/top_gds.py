@@ -4,8 +4,8 @@ import sys
 import pya
 
 # Arguments come from klayout -rd: tech (the platform's .lyt), lefs and gds (space-separated lists), def_file, top,
-# out, and optionally allow_empty, a pattern of cells that may stay without layout (a partition whose final layout
-# has not been delivered; the result then fails drc and lvs).
+# out, and optionally allow_empty, a pattern of cells that may stay without layout (the memories, which the kit
+# ships as abstracts only).
 # The LEF paths are given whole, because a .lyt's own paths count from the DEF's folder and a DEF streamed from
 # elsewhere would lose its vias.
 technology = pya.Technology()
