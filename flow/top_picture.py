@@ -9,9 +9,9 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Only the drawn metal from M2 up (GDS layers 20 to 90, datatype 0) is shown: at this scale the cells' own shapes
-# are a grey blur.
-shown = {(layer, 0) for layer in range(20, 100, 10)}
+# Only the drawn signal metal, M2 to M7 (GDS layers 20 to 70, datatype 0), is shown: at this scale the cells' own shapes
+# are a grey blur, and the M8 and M9 mesh hides the rest.
+shown = {(layer, 0) for layer in range(20, 80, 10)}
 layer_iterator = view.begin_layers()
 while not layer_iterator.at_end():
     node = layer_iterator.current()

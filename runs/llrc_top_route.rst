@@ -71,3 +71,34 @@ view arrives 70 ps after the top's registers (Aligner route). In the 11.9 um
 run the slices' chain ends to ``scan_out[14]`` and ``scan_out[15]`` on the
 west edge also missed 117 ps in the functional mode, a 370 um wire behind one
 port buffer.
+
+Routed top
+----------
+
+The 17.3 um floorplan (commit 49c47f0, built in place from the global route
+of the band trial, whose inputs were identical) went through detailed routing
+with 8 threads in 78 minutes, peaking at 20 GB::
+
+  6633, 1776, 1497, 87, 19, 16, 16, 13, 1, 1, ... (64 passes)
+
+One violation is left, a 13 nm M2 spacing between ``dec_bit_data[59]`` and
+the routing blockage over the notch at x = 221.2 um; no antenna violation.
+The first GDS merge stopped on the memories, which have no layout in the kit,
+and the top's stream now leaves them empty as the partitions' streams do
+(commit 3471df9). The flow's final report on the extracted parasitics, with
+the slow and the fast corner loaded together:
+
+============  ======================  =====================  ===================
+corner        setup WNS / TNS         hold WNS / TNS         group spread
+============  ======================  =====================  ===================
+SS            -154.7 / -1382.0 ps     -10.4 ps               55.3 ps
+FF            -34.9 ps                -47.1 / -5802.9 ps     82.8 ps
+============  ======================  =====================  ===================
+
+The worst setup path is still the aligner's ``rb_page_ready`` output and the
+worst hold paths its ``rb_page_data`` inputs at FF, both carried by the
+aligner's views of flow 33ad4f8. The top's own misses are ``dec_llr_ready``
+into the ``dec_llr`` output register (-30.1 ps at SS, one input fanning out
+to the whole register) and 151 pins over the 320 ps slew limit, most of them
+inverters behind the stage flops on long band nets. The top flow has no ECO
+stage yet to repair them on the routed database.
