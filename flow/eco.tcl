@@ -28,15 +28,29 @@ proc elapsed {start} {
   return "[expr {[clock seconds] - $start}] s"
 }
 
+# NAMES
+# Tree buffers named after an escaped instance name keep its backslashes before plain characters (g_set\_1\_),
+# which the SPEF reader refuses. Those backslashes go here and in the extraction session, as in the finish stage.
+set strip_escapes {
+  foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
+    set name [$object getName]
+    if {[regexp {\\[^\]\[./\\]} $name]} {
+      $object rename [regsub -all {\\([^\]\[./\\])} $name {\1}]
+    }
+  }
+}
+eval $strip_escapes
+
 # PARASITICS
 # Extraction rewrites every net's wire and drops the router's patches, so it runs in a session of its own on the
 # written database, and this session only reads the SPEF. Both corners take the same file, one read each.
 proc read_extracted {database} {
-  global out_dir platform_dir corner_names
+  global out_dir platform_dir corner_names strip_escapes
   set spef $out_dir/eco.spef
   file delete $spef
   set commands [join [list \
     "read_db $database" \
+    $strip_escapes \
     "define_process_corner -ext_model_index 0 X" \
     "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
     "write_spef $spef"] \n]

@@ -143,7 +143,7 @@ llrc-final: $(TOP_DIR)/final.odb
 llrc-gds: $(TOP_DIR)/final.gds
 llrc-bumps: signoff/llrc.bumps.toml
 llrc-picture: runs/llrc.png
-llrc: llrc-gds
+llrc: llrc-gds llrc-bumps
 
 clean-llrc:
 	rm -rf $(TOP_DIR)

@@ -33,17 +33,20 @@ add_pdn_connect -grid top -layers [list M5 $mesh_horizontal] -cut_pitch {0.34 0.
 add_pdn_connect -grid top -layers [list $mesh_horizontal $mesh_vertical] -cut_pitch 0.114
 
 # PARTITIONS
-# Each partition brings its supplies out as M5 straps, which the mesh reaches through via stacks.
+# Each partition brings its supplies out as M5 straps, which the mesh reaches through via stacks. The grid's halo
+# cuts the top's straps, so it is one row high, not the placement halo: at the placement halo the straps stopped
+# short of the rails of the rows beside it, and those rails took 218 mV of static drop on VSS.
+set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 define_pdn_grid -macro -name partitions -cells {llrc_slice llrc_aligner} -voltage_domains CORE \
-  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+  -halo [list $row_height $row_height $row_height $row_height]
 add_pdn_connect -grid partitions -layers [list M5 $mesh_horizontal] -cut_pitch {0.34 0.08} -max_rows $stack_rows
 
 # The top's M5 straps belong to the band, the hub and the channels. Temporary M5 blockages over the
-# partitions and their halos keep them off the partitions' own M5 straps and pins, and are removed once
-# the grid is built.
+# partitions, one row high around them as the grid's halo, keep them off the partitions' own M5 straps and pins,
+# and are removed once the grid is built.
 set block [ord::get_db_block]
 set strap_layer [[ord::get_db_tech] findLayer M5]
-set halo [expr {round($partition_halo * [$block getDbUnitsPerMicron])}]
+set halo [expr {round($row_height * [$block getDbUnitsPerMicron])}]
 set blockages {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -65,10 +65,49 @@ because the top's chain links between levels are long unbuffered wires in the
 estimate. The aligner's ``rb_`` misses come from its own late clock, not from
 the split of the period.
 
+On extracted parasitics
+-----------------------
+
+The run was repeated with ``make own-flat_timing`` once the top was routed
+(commit f05b685), on the final netlists and SPEF of three sign-off runs: the
+slice of flow d88de73, the aligner of flow 33ad4f8, and the top of commit
+49c47f0 built on those two. Sessions took 85 s in all::
+
+  mode   corner setup WNS  setup TNS  hold WNS   hold TNS   skew ps
+  func   SS        -144.8    -8270.4      -7.7     -108.0      57.1
+  func   FF          -9.1       -9.1     -48.4    -7654.4      82.2
+  shift  SS        2384.8        0.0      -7.7     -108.0      57.1
+  shift  FF        2547.1        0.0     -48.4    -7654.4      82.2
+
+  flat_timing: FAIL setup -144.8 ps, hold -48.4 ps, skew 57.1 ps in func
+  57.1 ps in shift; ... 59 budget misses, worst -281.8 ps for u_slice3
+  setup in at scan_in[0] in shift SS
+
+===========  =====================================  ===================  ===================
+context      flat slack through the ports            setup (func SS)      hold
+===========  =====================================  ===================  ===================
+u_slice0     ``free_count``, ``llr_data``            +20.0 ps             +8.3 ps (SS)
+u_slice1     ``scan_in``, ``llr_data``               +32.5 ps             +8.1 ps (SS)
+u_slice2     ``scan_in``, ``llr_data``               -14.7 ps             -7.7 ps (SS)
+u_slice3     ``scan_in``, ``llr_data``               -110.3 ps            -7.0 ps (SS)
+u_aligner    ``rb_page_ready``, ``rb_page_data``     -144.8 ps            -48.4 ps (FF)
+===========  =====================================  ===================  ===================
+
+Against the estimate the aligner's misses stay where they were (-142.6 to
+-144.8 ps of setup, -33.8 to -48.4 ps of hold), the skew between levels grew
+from 45 to 57 ps at SS, and two new kinds show. The functional-mode scan
+paths into slices 2 and 3 now fail flat, since the top's chain links from the
+west edge are long wires behind one buffer. The slices' ``llr_data`` outputs
+miss hold by up to 7.7 ps in the far contexts, which the slice's own 5.3 ps of
+hold at FF had left no room for. Through slice 0 the worst flat path is
+``free_count`` at +20.0 ps, and its outside meets the new 640 ps budget with
+11.8 ps to spare. The run gives only the worst port of each context, so the
+``free_count`` slack of the other three contexts is not known from it.
+
 Not covered
 -----------
 
-The top's figures are estimates from global routing; the run is to be
-repeated on the top's extracted sign-off parasitics once the top is routed.
-The rebudget that this run decides is recorded in the plan, Budgets before and
-after rebudget.
+The partitions on record were built with the first budget set; the flat run
+times them against the constraint files, which hold the new ``free_count``
+budget. The aligner's views and netlist are those of flow 33ad4f8; the
+aligner clock rework (commit e69ef77) is not yet in a routed top.
