@@ -154,8 +154,10 @@ runs named in runs/ for the layout.
      - 2.5% for the top and 0.5% for each partition, with bumps on a 50 um
        grid per rail given as points across each pad.
      - IR drop at the first routed run
-     - open: slice 0.227% and aligner 0.339% against 0.5%; the top's bumps
-       are in its sign-off configuration, its run is not done
+     - open: slice 0.227% and aligner 0.339% against 0.5%; the top at its
+       bumps 5.05% on VDD and 34.6% on VSS against 2.5% (top sign-off,
+       49c47f0), the VSS figure on band rails that the grid's halo left
+       unconnected, fixed in the flow and not yet run
    * - R14
      - A count of 65535 makes log2(n + 1) a 17-bit operand, which a 16-bit
        sum wraps to 0.

@@ -102,3 +102,54 @@ into the ``dec_llr`` output register (-30.1 ps at SS, one input fanning out
 to the whole register) and 151 pins over the 320 ps slew limit, most of them
 inverters behind the stage flops on long band nets. The top flow has no ECO
 stage yet to repair them on the routed database.
+
+Sign-off
+--------
+
+The full sign-off run of the routed top (``signoff run signoff/llrc.toml
+-j 4``, 49 minutes, drc the longest at 2,938 s with patience 4) ended::
+
+  SIGNOFF FAIL llrc (not signed off): 24 passed; failed: routing, ir, slack,
+  electrical, levels, record
+
+DRC (213 of 1,064 windows drawn), LVS, equivalence, crossings, the bench,
+gate-level simulation, coverage and mutants passed. The misses:
+
+=============  ==========================================================
+check          miss
+=============  ==========================================================
+slack          -155.2 ps at SS, u_aligner/rb_page_ready to its port;
+               -29.7 ps at SS, ``dec_llr_ready`` into the ``dec_llr``
+               register (96 endpoints); hold -47.0 ps at FF on
+               ``rb_page_data`` into the aligner (207 endpoints) and
+               -10.7 ps at SS on ``dec_bit_data[16]``
+electrical     151 pins over the 320 ps slew limit at SS
+routing        the router's one M2 spacing against the notch blockage
+ir             VDD 5.05%, VSS 34.6% at the bumps, against 2.5%
+levels         the aligner's own run fails
+record         no row yet (written afterwards with ``--record``)
+=============  ==========================================================
+
+All of the VSS drop over 20 mV lies on the band's bottom row rail
+(y = 137.16 um, 218 mV at the east end) and on the rails of the west column.
+A count of the M2 vias on each band rail in pdn.odb gave 87 on every rail but
+the two beside the partitions' halos, which had 5 (y = 137.16 um) and 42
+(y = 152.28 um): the partition grid's halo of 1.08 um cuts the top's M5
+straps, which then stop short of those rails. With the grid's halo at one row
+(commit 07a78da) both rails have 87; the top has not been rebuilt with it.
+The largest drops elsewhere, by region:
+
+==============  ========  ========
+region          VDD (mV)  VSS (mV)
+==============  ========  ========
+slices          20.7      20.7
+aligner         31.8      38.7
+west column     12.3      20.6
+band            9.1       217.8
+hub             4.6       3.7
+==============  ========  ========
+
+The partitions alone drop 0.2 to 0.3% from their pins, so most of their 3 to
+6% here lies between the bumps and their M5 straps, in the M8 and M9 mesh
+(1.6 um straps at a 10 um pitch) and the via stacks of two rows of cuts. The
+grid needs more metal there; that is not yet tried.

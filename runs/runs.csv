@@ -15,3 +15,4 @@ band16_route,llrc,global route (band 17.3 um; first detailed-routing pass 6633 v
 band12_trial,llrc,global route (band 11.9 um; dropped: first detailed-routing pass 13156 violations),-182.4,-787.1,-31.0 (FF),103,not final,82275 (L die),9feefb0,2026-12-23
 density_trial,llrc,global route start (band 11.9 um and placement density 0.45; dropped),-167.6 (before repair),-1530.7 (before repair),-24.3 (FF; before repair),155,not run,82275 (L die),uncommitted trial on 9feefb0,2026-12-23
 band16_final,llrc,final (routed; 1 router violation against the notch blockage),-154.7,-1382.0,-47.1 (FF),0,1 (flow),84725 (L die),49c47f0 (GDS 3471df9),2026-12-23
+top_signoff,llrc,full sign-off: FAIL (24 passed; routing, ir, slack, electrical, levels, record),-155.2,not given,-47.0 (FF),0,1 (router); deck clean,84725 (L die),49c47f0 (GDS 3471df9),2026-12-23

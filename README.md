@@ -13,44 +13,51 @@ cycle behaviour, the plan (doc/plan.rst) the floorplan, budgets and clocking,
 and the design review (doc/design_review.rst) the faults found in the plan and
 the tests that cover them.
 
-![llrc_aligner, routed](runs/llrc_aligner.png)
+![llrc, routed](runs/llrc.png)
 
-The picture is the routed aligner (runs/llrc_aligner_route.rst, commit
-6a49565): its twelve page banks in two rows of three mirrored pairs, the
-channels between the pairs' pin edges, the gap between the rows where M4
-crosses, and the band along the south edge. The routed slice is in
-runs/llrc_slice.png.
+The picture is the routed top (runs/llrc_top_route.rst, commit 49c47f0, GDS
+stream 3471df9), signal metal M2 to M7 only: the four slices along the south
+edge, the aligner in the northwest arm with its twelve page banks, the hub at
+the inner corner, and the band between the slice row and the aligner, whose
+buses run on M6. The routed partitions are in runs/llrc_slice.png and
+runs/llrc_aligner.png.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 559e208
-(runs/rtl_freeze.rst). The slice and the aligner are routed, streamed to GDS
-and have had a full sign-off run. The top is placed, its clock trunk built and
-balanced, and globally routed against the partitions' final views; its
-detailed route had not finished in this session, so it has no GDS and no
-sign-off run yet.
+(runs/rtl_freeze.rst). Every level is routed, streamed to GDS and has had a
+full sign-off run, whose misses stand in signoff/pending with their figures.
 
-| level | sign-off | flow commit | record |
+| level | sign-off, full run on record | flow commit | record |
 |---|---|---|---|
 | llrc_slice | SIGNOFF PASS, 28 checks | d88de73 | runs/llrc_slice_signoff.rst |
 | llrc_aligner | SIGNOFF FAIL: slack, port skew, slew (22 checks passed) | 33ad4f8, finish 6a49565 | runs/llrc_aligner_route.rst |
-| llrc | not run: detailed route unfinished | 40882a4 | runs/llrc_top_route.rst |
+| llrc | SIGNOFF FAIL: slack, slew, one routing spacing, IR drop, the aligner's verdict (24 checks passed, DRC and LVS among them) | 49c47f0, GDS stream 3471df9, on the two partitions above | runs/llrc_top_route.rst |
+
+`make signoff` ran once from a clean checkout of commit 49c47f0, started in
+the same session. The slice was rebuilt with the new ``free_count`` budget
+(routed setup +16.8 ps at SS, hold +1.4 ps at FF, by the flow's final
+report). The aligner stopped in its ECO stage, whose extraction wrote tree
+buffer names that the SPEF reader refused (STA-1670), so the aligner and the
+top were not built and the run has no verdict for them. The fault is fixed
+in the flow at 07a78da; `make signoff` has not yet run end to end.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 256 cycles a codeword | 256 | bench workload, 559e208 |
-| update-loop latency | 14 cycles | 10 | bench workload, 559e208; gate level on the partitions' sign-off netlists and the top's global-route netlist (own update_loop), a108282 |
+| update-loop latency | 14 cycles | 10 | bench workload, 559e208; gate level on every level's sign-off netlist (own update_loop), f05b685 |
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
 | routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +19.2 ps / +5.3 ps | slice sign-off, d88de73 |
 | routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps | aligner sign-off, 33ad4f8 |
-| flat setup at SS / hold at FF, all levels | 0 ps or better | -142.6 ps / -33.8 ps (top on its global-route estimate) | own flat_timing, 365b91d |
-| skew between levels at SS | 30 ps (aim) | 45.0 ps, the aligner late | own flat_timing, 365b91d |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | -155.2 ps / -47.0 ps, both at the aligner's ports; the top's own paths -29.7 ps / -10.7 ps (hold at SS) | top sign-off, 49c47f0 |
+| flat setup at SS / hold at FF, all levels | 0 ps or better | -144.8 ps / -48.4 ps, on every level's extracted parasitics | own flat_timing, f05b685 |
+| skew between levels at SS | 30 ps (aim) | 57.1 ps, the aligner late | own flat_timing, f05b685 |
 | port skew, llrc_aligner | 44.4 ps | 76.8 ps | aligner sign-off, 33ad4f8 |
-| static IR drop | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%, top not run | sign-off runs above |
-| DRC and LVS | clean | slice and aligner clean; top not run | sign-off runs above |
-| SLVT share | at most 25% | slice 4.3%, aligner 9.6% (final), top 3.4% (placed) | own check_slvt, a108282 |
+| static IR drop | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 5.05%, VSS 34.6% | sign-off runs above |
+| DRC and LVS | clean | clean at every level | sign-off runs above |
+| SLVT share | at most 25% | slice 4.3%, aligner 9.6%, top 3.6% (final) | own check_slvt, f05b685 |
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
-| channels between partitions | at most 12 um | 8.1 um (slices), 6.0 um (aligner to hub) | floorplan check, 2b72b44 |
+| channels between partitions | at most 12 um | 8.1 um (slices), 6.0 um (aligner to hub); the band, the top's own region, 17.3 um | floorplan check, 49c47f0 |
 | mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | 29 / 29 / 24 of 30 | signoff mutants, 559e208 |
 | coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, 559e208 |
 | cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,087, 22,056, 7,891 | synthesis, 2b72b44 |
@@ -58,40 +65,47 @@ sign-off run yet.
 Closed: the RTL at full size with TABLE_ENTRIES = 64, frozen; the bench with
 its twelve runs, from the interface specification and the reference model;
 coverage at every level, in CI at the top from the freeze; mutants at the top
-and slice levels; the slice signed off; the slice and the aligner routed with
-no router violation, streamed to GDS and given a full sign-off run; flat timing in all
-four slice contexts, with the budgets before and after in the plan.
+and slice levels; the slice signed off; every level routed, streamed to GDS
+and given a full sign-off run, with DRC and LVS clean at every level; flat
+timing on every level's extracted parasitics in all four slice contexts; the
+budgets before and after the one rebudget in the plan, and the new
+``free_count`` budget in the slice's constraints; the scan shift through
+every chain on every level's final netlist.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
-- the aligner's timing: its clock and data nets that cross the bank columns
-  are routed round through the band, so its read-buffer input registers miss
-  105 ps of setup and 52 ps of hold, its port skew is 77 ps and 45 pins miss
-  the slew limit. The ECO stage (flow/eco.tcl, in the flow from ea37a9f) has
-  not yet run on the aligner that the top uses;
-- the top's detailed route, GDS and sign-off run, with its IR drop at the
-  bumps (signoff/llrc.bumps.toml, 34 VDD and 26 VSS);
+- the aligner's timing. Its read-buffer input registers miss 105 ps of setup
+  and 52 ps of hold, its port skew is 77 ps and 45 pins miss the slew limit,
+  and its views carry those misses to the top and to flat timing. The clock
+  rework of commit e69ef77 (runs/llrc_aligner_clock.rst) took the global
+  route stage from -167.4 ps to -104.0 ps of setup and from -52.5 to -0.6 ps
+  of hold, with 36 ps of spread at SS against 147; its routed build and
+  sign-off are not yet on record. The memory clock selection compares its
+  reach in the wrong unit, so every memory takes the nearest clock net;
+- the top's IR drop. The partition grid's halo cut the top's straps short of
+  the band's edge rails (218 mV on VSS); that is fixed in the flow at 07a78da
+  and not yet run. Apart from those rails the partitions' cells still drop
+  3.3 to 6.1% from the bumps, so the top's mesh and via stacks need more
+  metal;
+- the top's own misses: ``dec_llr_ready`` into the ``dec_llr`` output
+  register (-29.7 ps), one hold path on ``dec_bit_data`` (-10.7 ps at SS),
+  151 slew pins and one M2 spacing at the notch. The top flow has no ECO
+  stage yet;
+- flat timing: the skew between levels is 57 ps against the aim of 30, the
+  slices' ``llr_data`` miss hold by up to 7.7 ps in the far contexts, and the
+  top's scan chain links into slices 2 and 3 miss in the functional mode;
 - mutants at the aligner level (24 of 30): five survivors in the page store's
   late-write path act only under conditions that legal traffic did not
   produce, and the page store is open for a design review;
-- flat timing on the top's extracted parasitics: the run on record uses the
-  top's global-route estimate, misses 142.6 ps of setup and 33.8 ps of hold
-  at the aligner's read-buffer ports and shows 45 ps of skew between levels
-  (runs/flat_timing.rst). The rebudget it decided (the slices' free_count
-  output from 489 to 640 ps) is recorded in the plan but not yet in the
-  constraints;
-- the scan shift simulation on the top's final netlist: it passed on the
-  partitions' sign-off netlists and through the top's 16 chains (23,374 flops)
-  on the top's global-route netlist (own scan_shift, 365b91d);
-- `make signoff` has not been run end to end from a clean checkout; the runs
-  above were started stage by stage from an empty build folder.
+- `make signoff` end to end: the one run stopped in the aligner's ECO stage
+  (above).
 
-The project's own checks (`make signoff-own`, run one by one at a108282 on
-the partitions' sign-off netlists and the top's global-route netlist, since
-the top has no final netlist yet): flat_timing FAIL (setup -142.6 ps, hold
--33.8 ps, skew 45 ps, on the top's estimate), check_slvt PASS, scan_shift
-PASS, four_state PASS (no unknown control output after reset in the RTL,
-each level's netlist and the flat netlist), update_loop PASS (10 cycles
-against 14).
+The project's own checks, run one by one on every level's sign-off netlist
+(the slice of d88de73, the aligner of 33ad4f8, the top of 49c47f0) at commit
+f05b685: flat_timing FAIL (setup -144.8 ps, hold -48.4 ps, skew 57.1 ps),
+check_slvt PASS, scan_shift PASS (16 chains, 23,374 flops across the levels),
+four_state PASS, update_loop PASS (10 cycles against 14). The floorplan check
+passes on the three final databases (18 checks, commit 07a78da), with the
+band reported apart from the channels (the plan, Sizes and areas).
 
 The locked size limits give 40,000 cells for a slice, 38,000 for the aligner
 and 20,000 for the top, twice the estimates of the requirements. We size to
