@@ -19,9 +19,9 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins $mesh_v
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $band_strap_pitch -offset 0.3
-add_pdn_stripe -grid top -layer $mesh_horizontal -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] \
+add_pdn_stripe -grid top -layer $mesh_horizontal -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid top -layer $mesh_vertical -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] \
+add_pdn_stripe -grid top -layer $mesh_vertical -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset $mesh_offset
 
 # Vias above M6 use wider cut pitches than pdngen's default arrays, which break the kit's cut spacing. A stack

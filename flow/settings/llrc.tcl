@@ -26,6 +26,7 @@ set route_threads 8
 # POWER
 set mesh_layers {M8 M9}
 set mesh_pitch 10.0                 ;# divides the 50 um bump pitch
+set mesh_width 3.2                  ;# M8 and M9 straps; 1.6 um left the partitions 3 to 6% below the bumps
 set band_strap_pitch 4.32
 set stack_rows 2                    ;# rows of cuts in a via stack from M5 to the mesh
 set bump_layer M9
