@@ -11,18 +11,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails on every row of the band and the hub, M5 straps over them, and the M8 and M9 mesh over the whole
-# outline. Both mesh layers use one pitch that divides the 50 um bump pitch, so every bump lands on a strap
-# of its rail.
+# outline. Each mesh layer's pitch divides the 50 um bump pitch, so every bump lands on a strap of its rail. M9
+# is the thinner layer and runs at half M8's pitch; the via stacks from M5 land on M8 only, so their count and the
+# M6 tracks that they close stay as they were.
 lassign $mesh_layers mesh_horizontal mesh_vertical
-set mesh_offset [expr {$mesh_pitch / 4}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins $mesh_vertical
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $band_strap_pitch -offset 0.3
 add_pdn_stripe -grid top -layer $mesh_horizontal -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid top -layer $mesh_vertical -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset $mesh_offset
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid top -layer $mesh_vertical -width $mesh_vertical_width \
+  -spacing [expr {$mesh_vertical_pitch / 2 - $mesh_vertical_width}] -pitch $mesh_vertical_pitch \
+  -offset [expr {$mesh_vertical_pitch / 4}]
 
 # Vias above M6 use wider cut pitches than pdngen's default arrays, which break the kit's cut spacing. A stack
 # from M5 to the mesh is held to a few rows of cuts: its M6 and M7 landings would otherwise span the strap's whole

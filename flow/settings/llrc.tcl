@@ -25,8 +25,10 @@ set route_threads 8
 
 # POWER
 set mesh_layers {M8 M9}
-set mesh_pitch 10.0                 ;# divides the 50 um bump pitch
-set mesh_width 3.2                  ;# M8 and M9 straps; 1.6 um left the partitions 3 to 6% below the bumps
+set mesh_pitch 10.0                 ;# M8; divides the 50 um bump pitch
+set mesh_width 2.0                  ;# M8 straps, the layer's widest
+set mesh_vertical_pitch 5.0         ;# M9; 1.6 um straps at 10 um left the partitions 3 to 6% below the bumps
+set mesh_vertical_width 1.5         ;# 1 um apart, the spacing that wide M9 needs
 set band_strap_pitch 4.32
 set stack_rows 2                    ;# rows of cuts in a via stack from M5 to the mesh
 set bump_layer M9
