@@ -16,3 +16,6 @@ band12_trial,llrc,global route (band 11.9 um; dropped: first detailed-routing pa
 density_trial,llrc,global route start (band 11.9 um and placement density 0.45; dropped),-167.6 (before repair),-1530.7 (before repair),-24.3 (FF; before repair),155,not run,82275 (L die),uncommitted trial on 9feefb0,2026-12-23
 band16_final,llrc,final (routed; 1 router violation against the notch blockage),-154.7,-1382.0,-47.1 (FF),0,1 (flow),84725 (L die),49c47f0 (GDS 3471df9),2026-12-23
 top_signoff,llrc,full sign-off: FAIL (24 passed; routing, ir, slack, electrical, levels, record),-155.2,not given,-47.0 (FF),0,1 (router); deck clean,84725 (L die),49c47f0 (GDS 3471df9),2026-12-23
+make_signoff,llrc_slice,full sign-off: PASS (27 checks; make signoff from a clean checkout),16.8,0.0,1.4 (FF),0,0 judged,11694 (die),49c47f0,2026-12-23
+make_signoff,llrc_aligner,eco stage stopped (STA-1670 on the extracted SPEF); sign-off failed on missing files,not final,not final,not final,0,0 (flow),22787 (die),49c47f0,2026-12-23
+make_signoff,llrc,not built (the aligner's views were missing),not run,not run,not run,not run,not run,not run,49c47f0,2026-12-23

@@ -34,13 +34,13 @@ full sign-off run, whose misses stand in signoff/pending with their figures.
 | llrc_aligner | SIGNOFF FAIL: slack, port skew, slew (22 checks passed) | 33ad4f8, finish 6a49565 | runs/llrc_aligner_route.rst |
 | llrc | SIGNOFF FAIL: slack, slew, one routing spacing, IR drop, the aligner's verdict (24 checks passed, DRC and LVS among them) | 49c47f0, GDS stream 3471df9, on the two partitions above | runs/llrc_top_route.rst |
 
-`make signoff` ran once from a clean checkout of commit 49c47f0, started in
-the same session. The slice was rebuilt with the new ``free_count`` budget
-(routed setup +16.8 ps at SS, hold +1.4 ps at FF, by the flow's final
-report). The aligner stopped in its ECO stage, whose extraction wrote tree
-buffer names that the SPEF reader refused (STA-1670), so the aligner and the
-top were not built and the run has no verdict for them. The fault is fixed
-in the flow at 07a78da; `make signoff` has not yet run end to end.
+`make signoff` ran once from a clean checkout of commit 49c47f0. The slice,
+rebuilt with the new ``free_count`` budget, got SIGNOFF PASS (27 checks;
+setup +16.8 ps at SS, hold +1.4 ps at FF). The aligner stopped in its ECO
+stage, whose extraction wrote tree-buffer names that the SPEF reader refused
+(STA-1670), so its sign-off run failed on missing files and the top was not
+built. The fault is fixed in the flow at 07a78da; `make signoff` has not yet
+run end to end.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
