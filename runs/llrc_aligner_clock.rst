@@ -63,3 +63,40 @@ compares its 20 um reach with a distance in database units, so every memory
 takes the nearest net whatever its arrival; the memories are clocked at 409 to
 497 ps at SS against a register mean of 460, not the intended 60 ps ahead.
 That is not yet fixed.
+
+Routed build
+------------
+
+Commit eb161df (the rework, with the balance rule held to the aligner) was
+built from an empty folder through detailed routing, with 4 threads for the
+router (81 minutes, 13 GB, no violation left). Its global route stage ended
+worse than the trial's: setup -295.5 ps at SS and -188.4 ps at FF, on one
+input, ``rb_page_data[301]``, whose port drove 43.6 fF of wire to the first
+buffer (214 ps) and a second wire of 249 ps to ``page_in_data[301]``. The
+clock held: registers 448 to 486 ps at SS and 271 to 301 ps at FF.
+
+The ECO stage's first extraction of the routed database (commit 07a78da)
+measured it against the aligner on record:
+
+==========================  ====================  ====================
+routed, extracted           flow 33ad4f8          flow eb161df
+==========================  ====================  ====================
+setup WNS / TNS at SS       -105.0 / -1723 ps     -136.2 / -1748 ps
+setup WNS at FF             +64.1 ps              -39.3 ps
+hold WNS / TNS at FF        -51.5 / -2775 ps      -10.6 / -319 ps
+hold WNS at SS              0.0 ps                +9.0 ps
+slew violations             45                    90
+==========================  ====================  ====================
+
+The rework removed most of the hold misses, which came from the clock, but
+not the setup misses of the read-buffer inputs, which come from their long
+unbuffered wires across the bank columns. Its ECO round added 353 cells and
+then stopped three times in detailed routing (389, 584 and 2,535 s) on
+DRT-1231 at the scan enable pin of a flop that the round had not touched
+(``g_shifter[0].u_shifter.neighbor[14]_reg/SE``, then
+``word_region[71]_reg/SE``), each time after destroying the named net's wire
+and routing again, and the stage failed after its third attempt. The rework
+therefore has no final database, GDS or sign-off run yet. The next steps are
+a buffer at each read-buffer input near its pin (the plan registers them
+there), the memory clock reach in microns, and an ECO route that destroys
+every wire and keeps the guides when DRT-1231 comes back.

@@ -153,3 +153,46 @@ The partitions alone drop 0.2 to 0.3% from their pins, so most of their 3 to
 6% here lies between the bumps and their M5 straps, in the M8 and M9 mesh
 (1.6 um straps at a 10 um pitch) and the via stacks of two rows of cuts. The
 grid needs more metal there; that is not yet tried.
+
+Grid rework
+-----------
+
+Commit 07a78da sets the partition grid's halo to one row, and commit fe8bea5
+widens the mesh: M8 straps of 2.0 um (the layer's widest, PDN-0107 refused
+3.2 um) at the 10 um pitch, where the stacks from M5 land, and M9 straps of
+1.5 um at a 5 um pitch, 1 um apart as wide M9 requires; each bump now feeds
+every strap of its rail under its 16 um pad (291 VDD and 234 VSS points,
+against 102 and 78). The top was rebuilt from its pdn stage in a folder of
+its own, on the same partition views, and routed with 8 threads in 55
+minutes with no violation left::
+
+  6898, 1620, 1668, 116, 11, 2, 2, 0
+
+Its full sign-off run (``-j 6``, 37 minutes)::
+
+  SIGNOFF FAIL llrc (not signed off): 24 passed; failed: routing, record;
+  open: ir, slack, electrical, levels
+
+``routing`` failed only because the pending row for the router's spacing at
+the notch no longer matched anything, and ``record`` because the run's
+figures were not yet in the record; the row is gone and the record written.
+
+==================================  ===================  ===================
+top sign-off                        49c47f0              fe8bea5
+==================================  ===================  ===================
+IR drop VDD / VSS                   5.05% / 34.6%        3.99% / 5.03%
+worst VSS drop, band / slices       217.8 / 20.7 mV      6.2 / 15.5 mV
+worst drop, aligner VDD / VSS       31.8 / 38.7 mV       25.2 / 31.7 mV
+setup WNS at SS                     -155.2 ps            -139.8 ps
+``dec_llr_ready`` into its register -29.7 ps             -43.0 ps
+hold WNS at FF / SS                 -47.0 / -10.7 ps     -37.8 ps / met
+slew pins over at SS                151                  158
+router violations                   1                    0
+DRC, LVS                            clean                clean
+==================================  ===================  ===================
+
+The drop left lies inside the partitions' outlines, at 2.5 to 5% against
+0.2 to 0.3% for each partition fed at its own pins, so it sits between the
+mesh and the partitions' M5 straps: in the via stacks, held to two rows of
+cuts to keep M6 open over the partitions, and in the partitions' own straps
+between stacks 10 um apart. That is the next grid change to try.

@@ -19,3 +19,5 @@ top_signoff,llrc,full sign-off: FAIL (24 passed; routing, ir, slack, electrical,
 make_signoff,llrc_slice,full sign-off: PASS (27 checks; make signoff from a clean checkout),16.8,0.0,1.4 (FF),0,0 judged,11694 (die),49c47f0,2026-12-23
 make_signoff,llrc_aligner,eco stage stopped (STA-1670 on the extracted SPEF); sign-off failed on missing files,not final,not final,not final,0,0 (flow),22787 (die),49c47f0,2026-12-23
 make_signoff,llrc,not built (the aligner's views were missing),not run,not run,not run,not run,not run,not run,49c47f0,2026-12-23
+clock_rework_route,llrc_aligner,detailed route (0 violations); ECO stage failed on DRT-1231 after three attempts,-136.2 (extracted),-1748.1 (extracted),-10.6 (FF; extracted),0,0 (flow),22787 (die),eb161df (ECO stage 07a78da),2026-12-23
+grid_signoff,llrc,full sign-off: FAIL (24 passed; routing on a stale pending row, record; open: ir, slack, electrical, levels),-139.8,not given,-37.8 (FF),2 (global route),0,84725 (L die),fe8bea5,2026-12-23

@@ -1,10 +1,10 @@
 name,figure,value
-llrc,cell_area_um2,2279.12
+llrc,cell_area_um2,2284.61
 llrc,core_area_um2,102289
 llrc,die_area_um2,103693
-llrc,hold_slack_ns,-0.046961
+llrc,hold_slack_ns,-0.037754
 llrc,period_ns,0.8888
-llrc,setup_slack_ns,-0.155149
+llrc,setup_slack_ns,-0.139802
 llrc,synth_cells,7891
 llrc_aligner,cell_area_um2,4185.04
 llrc_aligner,core_area_um2,21463.6

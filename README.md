@@ -15,8 +15,8 @@ the tests that cover them.
 
 ![llrc, routed](runs/llrc.png)
 
-The picture is the routed top (runs/llrc_top_route.rst, commit 49c47f0, GDS
-stream 3471df9), signal metal M2 to M7 only: the four slices along the south
+The picture is the routed top (runs/llrc_top_route.rst, Grid rework, commit
+fe8bea5), signal metal M2 to M7 only: the four slices along the south
 edge, the aligner in the northwest arm with its twelve page banks, the hub at
 the inner corner, and the band between the slice row and the aligner, whose
 buses run on M6. The routed partitions are in runs/llrc_slice.png and
@@ -32,7 +32,7 @@ full sign-off run, whose misses stand in signoff/pending with their figures.
 |---|---|---|---|
 | llrc_slice | SIGNOFF PASS, 28 checks | d88de73 | runs/llrc_slice_signoff.rst |
 | llrc_aligner | SIGNOFF FAIL: slack, port skew, slew (22 checks passed) | 33ad4f8, finish 6a49565 | runs/llrc_aligner_route.rst |
-| llrc | SIGNOFF FAIL: slack, slew, one routing spacing, IR drop, the aligner's verdict (24 checks passed, DRC and LVS among them) | 49c47f0, GDS stream 3471df9, on the two partitions above | runs/llrc_top_route.rst |
+| llrc | SIGNOFF FAIL: slack, slew, IR drop and the aligner's verdict are open; routing failed on a pending row left from the run before, record on figures not yet written (24 checks passed, DRC and LVS among them) | fe8bea5, on the two partitions above | runs/llrc_top_route.rst, Grid rework |
 
 `make signoff` ran once from a clean checkout of commit 49c47f0. The slice,
 rebuilt with the new ``free_count`` budget, got SIGNOFF PASS (27 checks;
@@ -49,11 +49,11 @@ run end to end.
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
 | routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +19.2 ps / +5.3 ps | slice sign-off, d88de73 |
 | routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps | aligner sign-off, 33ad4f8 |
-| routed setup at SS / hold at FF, llrc | 0 ps or better | -155.2 ps / -47.0 ps, both at the aligner's ports; the top's own paths -29.7 ps / -10.7 ps (hold at SS) | top sign-off, 49c47f0 |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps, both at the aligner's ports; the top's own paths -43.0 ps / met | top sign-off, fe8bea5 |
 | flat setup at SS / hold at FF, all levels | 0 ps or better | -144.8 ps / -48.4 ps, on every level's extracted parasitics | own flat_timing, f05b685 |
 | skew between levels at SS | 30 ps (aim) | 57.1 ps, the aligner late | own flat_timing, f05b685 |
 | port skew, llrc_aligner | 44.4 ps | 76.8 ps | aligner sign-off, 33ad4f8 |
-| static IR drop | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 5.05%, VSS 34.6% | sign-off runs above |
+| static IR drop | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03%, inside the aligner | sign-off runs above |
 | DRC and LVS | clean | clean at every level | sign-off runs above |
 | SLVT share | at most 25% | slice 4.3%, aligner 9.6%, top 3.6% (final) | own check_slvt, f05b685 |
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
@@ -81,15 +81,12 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   of hold, with 36 ps of spread at SS against 147; its routed build and
   sign-off are not yet on record. The memory clock selection compares its
   reach in the wrong unit, so every memory takes the nearest clock net;
-- the top's IR drop. The partition grid's halo cut the top's straps short of
-  the band's edge rails (218 mV on VSS); that is fixed in the flow at 07a78da
-  and not yet run. Apart from those rails the partitions' cells still drop
-  3.3 to 6.1% from the bumps, so the top's mesh and via stacks need more
-  metal;
+- the top's IR drop: 3.99% on VDD and 5.03% on VSS, inside the aligner,
+  against 2.5%. The grid rework (07a78da, fe8bea5) took VSS from 34.6%, when
+  the band's edge rails had no straps, and VDD from 5.05%; the drop left lies
+  between the mesh and the partitions' M5 straps;
 - the top's own misses: ``dec_llr_ready`` into the ``dec_llr`` output
-  register (-29.7 ps), one hold path on ``dec_bit_data`` (-10.7 ps at SS),
-  151 slew pins and one M2 spacing at the notch. The top flow has no ECO
-  stage yet;
+  register (-43.0 ps) and 158 slew pins. The top flow has no ECO stage yet;
 - flat timing: the skew between levels is 57 ps against the aim of 30, the
   slices' ``llr_data`` miss hold by up to 7.7 ps in the far contexts, and the
   top's scan chain links into slices 2 and 3 miss in the functional mode;
