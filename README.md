@@ -38,9 +38,9 @@ full sign-off run, whose misses stand in signoff/pending with their figures.
 rebuilt with the new ``free_count`` budget, got SIGNOFF PASS (27 checks;
 setup +16.8 ps at SS, hold +1.4 ps at FF). The aligner stopped in its ECO
 stage, whose extraction wrote tree-buffer names that the SPEF reader refused
-(STA-1670), so its sign-off run failed on missing files and the top was not
-built. The fault is fixed in the flow at 07a78da; `make signoff` has not yet
-run end to end.
+(STA-1670), so the top was not built, and the sign-off runs of both, the own
+checks and the floorplan check failed on the missing files. The fault is
+fixed in the flow at 07a78da; `make signoff` has not yet run end to end.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -127,5 +127,6 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level and the floorplan check. On a
-clean clone of commit 40882a4 it passed its 12 steps in 845 s. Build results go to build/, which should be a link to
+clean clone of commit 6509633 with an empty HOME it passed its 12 steps in
+755 s. Build results go to build/, which should be a link to
 a scratch folder.
