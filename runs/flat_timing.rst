@@ -104,6 +104,26 @@ hold at FF had left no room for. Through slice 0 the worst flat path is
 11.8 ps to spare. The run gives only the worst port of each context, so the
 ``free_count`` slack of the other three contexts is not known from it.
 
+With the top of the grid rework
+-------------------------------
+
+The same run on the top of commit fe8bea5 (``NETLIST_llrc`` and
+``SPEF_DIR_llrc`` naming its sign-off netlist and SPEF, the partitions as
+above)::
+
+  mode   corner setup WNS  setup TNS  hold WNS   hold TNS   skew ps
+  func   SS        -130.1    -9828.4     -13.2     -486.0      54.4
+  func   FF           0.6        0.0     -44.1    -6730.0      73.9
+  shift  SS        2372.0        0.0     -13.2     -486.0      54.4
+  shift  FF        2556.8        0.0     -44.1    -6730.0      73.9
+
+  flat_timing: FAIL setup -130.1 ps, hold -44.1 ps, skew 54.4 ps ...
+  60 budget misses, worst -271.4 ps for u_slice3 setup in at scan_in[0] in
+  shift SS
+
+The slices' ``llr_data`` hold misses now reach -13.2 ps at SS (slice 0) and
+-5.2 ps at FF, and the scan link into slice 2 is met within 0.9 ps.
+
 Not covered
 -----------
 

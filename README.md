@@ -50,8 +50,8 @@ fixed in the flow at 07a78da; `make signoff` has not yet run end to end.
 | routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +19.2 ps / +5.3 ps | slice sign-off, d88de73 |
 | routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps | aligner sign-off, 33ad4f8 |
 | routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps, both at the aligner's ports; the top's own paths -43.0 ps / met | top sign-off, fe8bea5 |
-| flat setup at SS / hold at FF, all levels | 0 ps or better | -144.8 ps / -48.4 ps, on every level's extracted parasitics | own flat_timing, f05b685 |
-| skew between levels at SS | 30 ps (aim) | 57.1 ps, the aligner late | own flat_timing, f05b685 |
+| flat setup at SS / hold at FF, all levels | 0 ps or better | -130.1 ps / -44.1 ps (hold -13.2 ps at SS), on every level's extracted parasitics with the top of fe8bea5 | own flat_timing, 440ee38 |
+| skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late | own flat_timing, 440ee38 |
 | port skew, llrc_aligner | 44.4 ps | 76.8 ps | aligner sign-off, 33ad4f8 |
 | static IR drop | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03%, inside the aligner | sign-off runs above |
 | DRC and LVS | clean | clean at every level | sign-off runs above |
@@ -87,9 +87,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   between the mesh and the partitions' M5 straps;
 - the top's own misses: ``dec_llr_ready`` into the ``dec_llr`` output
   register (-43.0 ps) and 158 slew pins. The top flow has no ECO stage yet;
-- flat timing: the skew between levels is 57 ps against the aim of 30, the
-  slices' ``llr_data`` miss hold by up to 7.7 ps in the far contexts, and the
-  top's scan chain links into slices 2 and 3 miss in the functional mode;
+- flat timing: the skew between levels is 54 ps against the aim of 30, the
+  slices' ``llr_data`` miss hold by up to 13.2 ps at SS, and the top's scan
+  chain link into slice 3 misses in the functional mode;
 - mutants at the aligner level (24 of 30): five survivors in the page store's
   late-write path act only under conditions that legal traffic did not
   produce, and the page store is open for a design review;
@@ -98,7 +98,8 @@ Open (the sign-off misses stand in signoff/pending with their figures):
 
 The project's own checks, run one by one on every level's sign-off netlist
 (the slice of d88de73, the aligner of 33ad4f8, the top of 49c47f0) at commit
-f05b685: flat_timing FAIL (setup -144.8 ps, hold -48.4 ps, skew 57.1 ps),
+f05b685: flat_timing FAIL (setup -144.8 ps, hold -48.4 ps, skew 57.1 ps; with
+the top of fe8bea5 at 440ee38, -130.1 ps, -44.1 ps and 54.4 ps),
 check_slvt PASS, scan_shift PASS (16 chains, 23,374 flops across the levels),
 four_state PASS, update_loop PASS (10 cycles against 14). The floorplan check
 passes on the three final databases (18 checks, commit 07a78da), with the
