@@ -58,3 +58,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 103700
