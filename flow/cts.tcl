@@ -66,7 +66,7 @@ foreach entry $memory_clocks {
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     set error [expr {abs($arrival - $wanted)}]
-    set cost [expr {$distance > $memory_clock_reach ? 1e6 + $distance : $error}]
+    set cost [expr {[microns $distance] > $memory_clock_reach ? 1e6 + $distance : $error}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
