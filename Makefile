@@ -275,3 +275,4 @@ sizing: $(BUILD_DIR)/llrc_slice/sizing.txt
 -include flow/top.mk
 -include flow/own.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
