@@ -125,9 +125,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SLICE_GDS) $(ALIGNER_GDS) flow/top_
 signoff/llrc.bumps.toml: $(TOP_DIR)/pdn.odb flow/top_bumps.tcl $(TOP_SETTINGS)
 	$(call top_stage,bumps,env $(TOP_ENV) BUMPS_FILE=$(CURDIR)/$@ openroad -no_init -exit flow/top_bumps.tcl)
 
-runs/llrc.png: $(TOP_DIR)/final.gds flow/top_picture.py
+runs/llrc.png: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def flow/top_picture.py
 	$(call top_stage,picture,klayout -zz -r flow/top_picture.py -rd gds=$(TOP_DIR)/final.gds \
-	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@)
+	  -rd def_file=$(TOP_DIR)/final.def -rd width=800 \
+	  -rd lefs="$(foreach name,fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(name).lef)" -rd out=$@)
 
 llrc-synth: $(TOP_DIR)/synth.v
 llrc-floorplan: $(TOP_DIR)/floorplan.odb
