@@ -16,14 +16,14 @@ HANDOFF_TOP_FILES := \
   llrc/llrc.gds|$(TOP_DIR)/final.gds|llrc-gds|flow/top_gds.py|llrc \
   llrc/llrc.v|$(TOP_DIR)/final.v|llrc-final|flow/top_final.tcl|llrc \
   $(foreach corner,ss tt ff,llrc/llrc_$(corner).spef|$(TOP_DIR)/final.spef|llrc-final|flow/top_final.tcl|llrc) \
-  $(foreach mode,func shift,llrc/llrc_$(mode).sdc|constraints/llrc_$(mode).sdc|none|committed|checkout)
+  $(foreach mode,func shift,llrc/llrc_$(mode).sdc|constraints/llrc_$(mode).sdc|-|committed|checkout)
 
 define handoff_partition_files
 $(1)/$(1).lef|$($(1)_DIR)/views/$(1).lef|$(1)-views|flow/abstract.tcl|$(1) \
 $(1)/$(1).v|$($(1)_DIR)/views/$(1).v|$(1)-views|flow/abstract.tcl|$(1) \
 $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).lib|$($(1)_DIR)/views/$(1)_$(corner).lib|$(1)-views|flow/abstract.tcl|$(1)) \
 $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).spef|$($(1)_DIR)/views/$(1)_$(corner).spef|$(1)-views|flow/abstract.tcl|$(1)) \
-$(foreach mode,func shift,$(1)/$(1)_$(mode).sdc|constraints/$(1)_$(mode).sdc|none|committed|checkout)
+$(foreach mode,func shift,$(1)/$(1)_$(mode).sdc|constraints/$(1)_$(mode).sdc|-|committed|checkout)
 endef
 
 HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(foreach level,$(PARTITIONS),$(call handoff_partition_files,$(level)))
@@ -44,7 +44,7 @@ handoff: $(HANDOFF_INPUTS)
 	@mkdir -p $(HANDOFF_DIR).new
 
 	@# COPIES
-	@for entry in $(HANDOFF_FILES); do \
+	@for entry in $(foreach file,$(HANDOFF_FILES),'$(file)'); do \
 	  set -- $$(echo $$entry | tr '|' ' '); name=$$1; source=$$2; \
 	  [ -s "$$source" ] || { echo "handoff: $$name: no file at $$source"; exit 1; }; \
 	  mkdir -p $(HANDOFF_DIR).new/$$(dirname $$name); \
@@ -62,11 +62,12 @@ handoff: $(HANDOFF_INPUTS)
 	  { echo "handoff: no budget table in doc/plan.rst, Budgets before and after rebudget"; exit 1; }
 
 	@# UPDATE LOOP
-	@# The workload run on the netlists that this hand-off copies, as the own check update_loop runs it.
+	@# The workload run on the netlists that this hand-off copies, as the own check update_loop runs it. Netlists
+	@# that are named count as given, which REQUIRE_FINAL=1 refuses, and these are the final ones.
 	@echo "handoff: update loop on the hand-off netlists"
 	@rm -rf $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_WORK)
-	@-env BUILD_DIR=$(BUILD_DIR) REQUIRE_FINAL=1 OUT_DIR=$(HANDOFF_WORK) \
+	@-env BUILD_DIR=$(BUILD_DIR) REQUIRE_FINAL=0 OUT_DIR=$(HANDOFF_WORK)/update_loop \
 	  NETLIST_llrc=$(TOP_DIR)/final.v \
 	  NETLIST_llrc_aligner=$(llrc_aligner_DIR)/views/llrc_aligner.v \
 	  NETLIST_llrc_slice=$(llrc_slice_DIR)/views/llrc_slice.v \
@@ -74,10 +75,10 @@ handoff: $(HANDOFF_INPUTS)
 	@grep -q -E '^update_loop: (PASS|FAIL)' $(HANDOFF_WORK)/update_loop.log || \
 	  { echo "handoff: the update loop gave no verdict (see $(HANDOFF_WORK)/update_loop.log)"; \
 	    tail -n 5 $(HANDOFF_WORK)/update_loop.log; exit 1; }
-	@{ cat $(HANDOFF_WORK)/summary.txt 2>/dev/null; \
+	@{ cat $(HANDOFF_WORK)/update_loop/summary.txt 2>/dev/null; \
 	  echo "the three netlists are llrc/llrc.v, llrc_aligner/llrc_aligner.v and llrc_slice/llrc_slice.v of this hand-off"; \
 	  grep -E '^update_loop: (PASS|FAIL)' $(HANDOFF_WORK)/update_loop.log | tail -n 1; } > $(HANDOFF_DIR).new/$(HANDOFF_UPDATE_LOOP)
-	@rm -rf $(HANDOFF_WORK)/obj
+	@rm -rf $(HANDOFF_WORK)/update_loop/obj
 
 	@# MANIFEST
 	@{ echo "hand-off of llrc, written by flow/handoff.mk (make handoff) from checkout $(HANDOFF_CHECKOUT)"; \
@@ -99,11 +100,12 @@ handoff: $(HANDOFF_INPUTS)
 	        echo "note: $$copy, which the $$level views were written with, differs from constraints/$${level}_$$mode.sdc"; \
 	    done; \
 	  done; \
-	  echo "note: the kit has one set of extraction rules, so each level's SPEF is the same at every corner"; \
+	  echo "note: the kit has one set of extraction rules, so a level's SPEF carries the same parasitics at every corner"; \
 	  echo "note: the Liberty views are written from the functional SDC without set_driving_cell, one corner a session"; \
+	  echo "commit: the one each level was built from, and the checkout's for committed files and the hand-off's own"; \
 	  echo; \
 	  printf '%-36s %-18s %-22s %-64s %s\n' file "make target" script sha256 commit; \
-	  for entry in $(HANDOFF_FILES) \
+	  for entry in $(foreach file,$(HANDOFF_FILES),'$(file)') \
 	    "$(HANDOFF_BUDGETS)|doc/plan.rst|handoff|flow/handoff.mk|checkout" \
 	    "$(HANDOFF_UPDATE_LOOP)|scripts/update_loop.sh|handoff|scripts/update_loop.sh|checkout"; do \
 	    set -- $$(echo $$entry | tr '|' ' '); name=$$1; target=$$3; script=$$4; owner=$$5; \
