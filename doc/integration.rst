@@ -1,0 +1,353 @@
+Douai-LLRC integration notes
+============================
+
+Douai-LLRC is one hard block, ``llrc``, with one clock, one synchronous reset,
+two supply rails and 16 scan chains. It contains four instances of the slice
+partition and one aligner partition, each hardened on its own, and the top's
+own cells in the band and the hub between them. The ports, registers and
+cycle behaviour are given in the interface specification, and the floorplan,
+budgets and clocking in the design plan. These notes give what the chip needs
+to place, power, clock and time the block.
+
+Figures that come from a run and will move when a level is rebuilt are kept
+in one table, Figures on record, at the end. The block is not signed off, and
+that table lists its open misses.
+
+Outline
+-------
+
+The outline is an L, drawn as a six-point polygon. The bounding box is
+378.000 x 274.320 um. The decoder takes the northeast corner, the notch, from
+x = 221.184 um and y = 153.360 um (0.41 of the width by 0.44 of the height).
+The die area is 103,693 um2. The outline, pin and grid figures of these notes
+come from the DEF, GDS and bump file of the routed top of commit fe8bea5.
+
+==========================  ========  ========
+corner, anticlockwise       x (um)    y (um)
+==========================  ========  ========
+south-west                  0         0
+south-east                  378.000   0
+east end of the notch       378.000   153.360
+inner corner of the notch   221.184   153.360
+north end of the notch      221.184   274.320
+north-west                  0         274.320
+==========================  ========  ========
+
+Inside, the four slices stand in a row along the south edge, the top's band
+runs above them from y = 136.080 to 153.360 um, the aligner fills the
+north-west arm from x = 5.184 um, and the hub lies between the aligner and
+the notch, from x = 203.040 to 221.184 um.
+
+Layers, keep-outs and blockages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block routes signals on M1 to M7 and carries its power mesh on M8 and M9
+over the whole L, so the chip must route nothing over the block on any layer.
+We measured the shapes of that top's GDS layer by layer:
+
+- no shape of any layer lies inside the notch, so the decoder's own cells and
+  wires can use it up to the notch's edges;
+- within 1.0 um of the outline there are only the pins and the wires that
+  reach them, on M2 to M7 along the three pin edges, and the M9 straps that
+  end 1.0 um short of the notch's south edge;
+- the pins are stubs 0.4 um deep inside the outline, on M4 along the west
+  edge and the notch's west edge, and on M5 along the notch's south edge.
+
+The block needs no blockage outside its outline. Along the pin edges its
+wires run up to the outline, so the chip's wires there must keep the layers'
+spacing from the outline and reach each pin on its own layer. We have not
+defined a wider halo. The memories are streamed as empty cells, as the kit
+ships them, so their outlines are in the partitions' LEF and the GDS holds
+only their placement.
+
+Pins
+~~~~
+
+Each bus is placed in bit order, and the table gives the order of the
+control pins around it. Every pin lies on an M4 or M5 track (pitch
+0.048 um).
+
+================================  ==================  =====  ======================================  ==========
+pins, in order                    edge                layer  span (um)                               pitch (um)
+================================  ==================  =====  ======================================  ==========
+``rb_sense_cfg``,                 west                M4     y 156.636 to 193.884, northwards        0.144 to
+``rb_sense_data[0:191]``,                                                                            0.192
+``rb_sense_last``, ``_ready``,
+``_valid``
+``rb_page_data[0:383]``,          west                M4     y 195.084 to 268.908, northwards        0.144 to
+``rb_page_last``, ``_ready``,                                                                        0.192
+``_valid``
+``clk``, ``rst_n``, ``scan_en``,  west, at the band   M4     y 153.132 to 136.812, southwards        0.480
+``scan_in[0:15]``,
+``scan_out[0:15]``
+``dec_llr_last``, ``_ready``,     notch, south edge   M5     x 221.388 to 369.612, eastwards from    0.384
+``_valid``,                                                  the inner corner
+``dec_llr_data[0:383]``
+``dec_bit_fail``, ``_last``,      notch, west edge    M4     y 154.236 to 270.012, northwards from   1.728
+``_ready``, ``_valid``,                                      the inner corner
+``dec_bit_data[0:63]``
+================================  ==================  =====  ======================================  ==========
+
+The read-buffer pins face the aligner's own pins of the same name, so their
+pitch follows the aligner's pin order and is three or four M4 tracks. The
+supply pins are the M9 straps of the mesh (Power).
+
+Clock
+-----
+
+``clk`` enters on the west edge at the top of the band (y = 153.132 um). A
+trunk of binary branches runs east along the band and feeds the top's own
+registers and one tap for each partition, to the aligner's clock pin on its
+south edge and to each slice's on its north edge. Each partition has its own
+tree below its pin. The top's delay against the partitions sits once, in
+front of the top's root, and the taps only get trims (run record Top-level
+clock trunk, scan stitch and balance).
+
+The clock runs at 888.8 ps (1.125 GHz) in the func mode and at 5.0 ns in the
+shift mode. Sign-off used the following on every level:
+
+===================================  =========================================
+item                                 value
+===================================  =========================================
+uncertainty                          27 ps for setup, 8 ps for hold
+derate, cells and nets               0.95 early, 1.05 late
+derate, memory cells, partitions     0.90 early, 1.10 late (typical view only)
+corners                              SS for setup, SS and FF for hold
+clock at the port                    propagated, from a BUFx4_ASAP7_75t_R driver
+===================================  =========================================
+
+The insertion delay from ``clk`` to the registers, and the spread between the
+levels, are in Figures on record. Port budgets count from the mean arrival
+at the registers, not from the pin, so a chip that times the block against
+its pin must add that mean.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it is sampled on every edge. It
+is registered twice at the top, and the second stage is the reset of every
+partition, which registers it once more. Every register of the block enters
+and leaves reset at the same edge. Every clock gate is held open while reset
+is asserted, so that the synchronous reset reaches the gated registers.
+
+- From the cycle after the edge ``R`` that first samples ``rst_n`` low,
+  ``rb_page_ready``, ``rb_sense_ready``, ``dec_bit_ready`` and
+  ``dec_llr_valid`` are low, so no transfer happens.
+- A reset may last a single edge. It loads the register defaults, empties
+  every queue, buffer and page set, gives back every credit and loads the
+  table defaults.
+- If ``E`` is the edge that first samples ``rst_n`` high, the ready outputs
+  rise after ``E + 2``, and the first transfer on ``rb_page``, ``rb_sense``
+  or ``dec_bit`` can happen at edge ``E + 3``.
+- The decoder must be reset with ``rst_n``, because a return that started
+  before the reset cannot be told from a new one.
+
+``rst_n`` is timed as an input of the clock with the 445 ps budget of the
+read-buffer ports (Timing and port budgets). The interface specification,
+Reset, gives the full behaviour.
+
+Power
+-----
+
+The block has two rails, ``VDD`` and ``VSS``, analysed at SS (0.63 V). Each
+partition brings its supply out as M5 straps, and the top's mesh covers the
+whole L:
+
+- M8 straps of 2.0 um at a 10 um pitch, where the via stacks from M5 land;
+- M9 straps of 1.5 um at a 5 um pitch, 1 um apart, which are the block's
+  supply pins;
+- bumps on a 50 um grid for each rail, ``VSS`` half a pitch off ``VDD`` in
+  both directions, each a 16 um pad centred on an M9 strap of its rail. A
+  bump is kept only where its strap runs under the whole pad, which leaves
+  out the notch and the die's edges.
+
+================  ====================================  ======================
+rail              bump centres (um)                     bumps
+================  ====================================  ======================
+``VDD``           x = 27.33 + 50 i, y = 25 + 50 j       34
+``VSS``           x = 49.83 + 50 i, y = 50 + 50 j       26
+================  ====================================  ======================
+
+Sign-off fed each bump at points along every strap under its pad. The chip's
+bumps must land on these positions, or the drop must be analysed again with
+the chip's own.
+
+The static IR drop limit is 3% for each rail, shared out between the levels
+because their drops add: 0.5% for each partition, from its own M5 pins, and
+2.5% for the top, from the bumps. The top's figure is taken from the bumps
+to every cell of the whole design, so it contains the partitions' own drop.
+The power of each level comes from the
+workload run of the testbench at SS, with 1.5 mW counted for each
+fakeram_256x64 and 2.5 mW for each fakeram_256x128. Each level's power and
+drop are in Figures on record.
+
+Scan
+----
+
+Scan uses mux-D scan flops (SDFHx1), swapped in before placement and
+stitched by location after the clock tree. There are 16 chains, each with its
+own pair of top ports. The lengths are those of the stitch reports of the
+slice of flow d88de73, the aligner of flow 33ad4f8 and the top of commit
+fe8bea5:
+
+================  ======  ==============================  ========================
+level             chains  ports                           flops in each chain
+================  ======  ==============================  ========================
+llrc (own)        4       ``scan_in[3:0]``                944, 944, 944, 944
+llrc_aligner      4       ``scan_in[7:4]``                1,062, 1,063, 1,062, 1,063
+slice ``k``       2       ``scan_in[9+2k:8+2k]``          1,918, 1,919
+================  ======  ==============================  ========================
+
+``scan_out`` has the same numbering. The chains hold 23,374 flops. The longest
+chain (1,919 flops) takes 9.6 us to load at 5.0 ns a bit. Shift runs with
+``scan_en`` high, and every clock gate is open while ``scan_en`` is high.
+
+**Open: timing of scan_en.** At present both modes hold ``scan_en`` by case
+analysis, 0 in func and 1 in shift, so sign-off times no path from
+``scan_en``, and its change between shift and capture is not timed at any
+level. How the chip must time it is still being decided, and this paragraph
+will change with that decision.
+
+Timing and port budgets
+-----------------------
+
+The top's ports have fixed budgets, in both directions and counted from the
+mean clock arrival at the registers:
+
+=====================================  ===============  ================  ===================
+ports                                  func, max (ps)   func, min (ps)    shift, max (ps)
+=====================================  ===============  ================  ===================
+``rb_page_*``, ``rb_sense_*``          445              0                 2000
+``dec_llr_*``, ``dec_bit_*``           310              0                 2000
+``rst_n``, ``scan_en``, ``scan_*``     445              0                 2000
+=====================================  ===============  ================  ===================
+
+Inputs are driven by BUFx4_ASAP7_75t_R, and each output is loaded with 4 fF.
+
+The partitions' port budgets are the design plan's, Budgets before and after
+rebudget. The one rebudget moved the slice's ``free_count`` output to 640 ps
+and was decided by the first flat timing run, on the partitions' sign-off
+parasitics (slice flow d88de73, aligner flow 33ad4f8) and the top's
+global-route estimate at commit 40882a4 (run record Flat timing across the
+levels). Every other partition budget stayed as first set, by the same run.
+The hand-off carries that table beside the slice's constraint files.
+
+The rate and the decoder:
+
+- The block sends one codeword every 256 cycles while both read-buffer ports
+  run at full rate, ``dec_llr_ready`` stays high, and the decoder returns the
+  first corrected bit of each codeword within 238 cycles of that codeword's
+  last LLR transfer (``DECODER_ALLOWANCE``, measured by the testbench run
+  decoder_latency). A slower decoder slows the block by back-pressure only.
+- ``rb_page`` must run without gaps. The next page set must arrive while the
+  codeword before it is read, because every page bank is busy in every cycle.
+- ``dec_llr_ready`` drives the load enable of the ``dec_llr`` output register
+  directly, and ``dec_llr_valid`` rises whatever the state of ready, so a
+  decoder may wait for valid before it raises ready.
+
+The constraint files source the sign-off command's arrival helper
+(``/opt/signoff/sdc.tcl``) to count port delays from the mean register
+arrival. A chip flow without it must give the port delays against ``clk``
+with that mean added.
+
+Hand-off files
+--------------
+
+``make handoff`` writes one folder, ``build/handoff_release``. It builds the
+levels through their own targets, or, with ``HANDOFF_REBUILD=0``, takes the
+level folders as they stand and records the commit given for each.
+
+In the table, ``P`` stands for ``llrc_slice`` and for ``llrc_aligner``.
+
+=======================================  ======================================================================
+file                                     contents
+=======================================  ======================================================================
+``llrc/llrc.gds``                        top GDS, with the partitions' layouts and the memories as empty cells
+``llrc/llrc.v``                          top netlist
+``llrc/llrc_{ss,tt,ff}.spef``            top parasitics
+``llrc/llrc_{func,shift}.sdc``           top constraints in both modes
+``P/P.lef``                              partition abstract
+``P/P_{ss,tt,ff}.lib``                   partition timing model, one corner a session, written from the func
+                                         constraints without ``set_driving_cell``
+``P/P.v``                                partition netlist
+``P/P_{ss,tt,ff}.spef``                  partition parasitics
+``P/P_{func,shift}.sdc``                 partition constraints in both modes
+``llrc_slice/llrc_slice_budgets.rst``    the slice budget table, taken from the design plan
+``update_loop.txt``                      update-loop latency on the hand-off's netlists
+``manifest.txt``                         each file with its make target, script, SHA-256 and commit
+=======================================  ======================================================================
+
+The kit has one set of extraction rules, so each level's SPEF carries the
+same parasitics at every corner. The update loop is measured by the
+workload run on the hand-off's three netlists, against the limit of 14
+cycles.
+
+Estimates and what was not checked
+-----------------------------------
+
+The memories have a typical timing view only, and the partitions reach the
+top as abstracts. These figures are therefore estimates:
+
+- every path through a memory, at every corner, timed with a 10% derate on
+  the memory cells in place of the kit's corners;
+- the power of every level and the IR drop, which count the memories at the
+  fixed figures above and the logic from a run without cell delays, so glitch
+  power is left out;
+- the top's sign-off timing, which reads the partitions through their
+  Liberty views. Flat timing of all levels is the reference, and its figures
+  are in Figures on record.
+
+Not checked, or not part of the hand-off:
+
+- There is no abstract (LEF or Liberty) of ``llrc`` as a whole. The chip
+  must take its outline and pins from the GDS and these notes.
+- The partition timing models are written from the func constraints only.
+- DRC ran on a sample of windows (213 of the top's 1,064), and LVS traced
+  the metal to the cells' pins, since the kit has no LVS deck. The kit has
+  no antenna rules and no current-density limits, so neither was checked.
+- ``scan_en`` is not timed at any level (Scan).
+- The scan shift simulation passed on the netlists of an earlier top
+  (commit 49c47f0), not on the top of Figures on record.
+- The slice in Figures on record was built with the first budget set. Its
+  constraint files now hold the ``free_count`` budget of 640 ps, under which
+  the slice rebuilt by ``make signoff`` at commit 49c47f0 passed sign-off.
+- The aligner's clock rework (commit e69ef77) has no routed, signed-off
+  database yet, so the aligner of record is the one of flow 33ad4f8.
+
+Figures on record
+-----------------
+
+Every figure below names the run that made it. Several levels are being
+rebuilt, and this table is where their figures change.
+
+==============================================  ============================================  ==============================================
+figure                                          value                                         run, commit
+==============================================  ============================================  ==============================================
+sign-off verdict, llrc_slice                    SIGNOFF PASS, 28 checks                       slice sign-off, flow d88de73
+sign-off verdict, llrc_aligner                  SIGNOFF FAIL: slack, port skew, slew          aligner sign-off, flow 33ad4f8 (finish
+                                                                                              6a49565)
+sign-off verdict, llrc                          SIGNOFF FAIL: routing, record; open: IR       top sign-off, fe8bea5 (run record Top back
+                                                drop, slack, slew, the aligner's verdict      end on the partitions' final views, Grid
+                                                                                              rework)
+insertion delay, top's registers from ``clk``   710.8 ps at SS, 518.2 ps at TT,               top sign-off, fe8bea5
+                                                409.7 ps at FF
+insertion delay inside a slice, from its pin    226.0 ps at SS, 132.5 ps at FF                slice sign-off, d88de73
+insertion delay inside the aligner, from its    412.1 ps at SS, 272.8 ps at FF                aligner sign-off, 33ad4f8
+pin
+skew between levels (aim 30 ps)                 54.4 ps at SS, 73.9 ps at FF, the aligner     flat timing with the top of fe8bea5, own
+                                                late                                          flat_timing at 440ee38
+flat setup at SS / hold at FF                   -130.1 ps / -44.1 ps (hold -13.2 ps at SS)    flat timing, as above
+top setup at SS / hold at FF (abstracts)        -139.8 ps / -37.8 ps                          top sign-off, fe8bea5
+power at SS, llrc_slice (each of four)          20.04 mW (estimate)                           slice sign-off, d88de73
+power at SS, llrc_aligner                       77.70 mW (estimate)                           aligner sign-off, 33ad4f8
+power at SS, llrc own cells                     10.25 mW (estimate), 168.1 mW for the block   top sign-off, fe8bea5
+IR drop, llrc_slice (share 0.5%)                0.227% VDD, 0.189% VSS (estimate)             slice sign-off, d88de73
+IR drop, llrc_aligner (share 0.5%)              0.339% VDD, 0.320% VSS (estimate)             aligner sign-off, 33ad4f8
+IR drop from the bumps, llrc (share 2.5%)       3.99% VDD (25.2 mV), 5.03% VSS (31.7 mV),     top sign-off, fe8bea5
+                                                inside the aligner (estimate)
+update-loop latency (limit 14 cycles)           10 cycles                                     own update_loop on the sign-off netlists,
+                                                                                              f05b685; hand-off run in the manifest
+decoder allowance                               238 cycles                                    testbench run decoder_latency, 559e208
+throughput                                      256 cycles a codeword                         testbench run workload, 559e208
+scan chains                                     16 chains, 23,374 flops, all shift            own scan_shift, f05b685, top of 49c47f0
+==============================================  ============================================  ==============================================

@@ -8,31 +8,57 @@ decoder's corrected bits. It takes 64 cells a cycle, one 16,384-cell codeword
 every 256 cycles at 1.125 GHz, in ASAP7. The design has an aligner partition,
 four instances of one slice partition and a top, on an L-shaped outline.
 
-The interface specification (doc/interface.rst) gives the ports, registers and
-cycle behaviour, the plan (doc/plan.rst) the floorplan, budgets and clocking,
-and the design review (doc/design_review.rst) the faults found in the plan and
-the tests that cover them.
-
 ![llrc, routed](runs/llrc.png)
 
-The picture is the routed top (runs/llrc_top_route.rst, Grid rework, commit
-fe8bea5), signal metal M2 to M7 only: the four slices along the south
-edge, the aligner in the northwest arm with its twelve page banks, the hub at
-the inner corner, and the band between the slice row and the aligner, whose
-buses run on M6. The routed partitions are in runs/llrc_slice.png and
-runs/llrc_aligner.png.
+The routed top of commit fe8bea5 (run record Top back end on the partitions'
+final views, Grid rework), drawn from its GDS and DEF by `make llrc-picture`:
+the four slices along the south edge with their two index macros each, the
+aligner in the north-west arm with its twelve page banks, the top's own cells
+(orange) in the band and the hub, and the pins on the west edge and on the
+notch's two inner edges, where the decoder sits.
 
-## Status
+## Targets and results
 
-The design is not signed off. The RTL is frozen at commit 559e208
-(runs/rtl_freeze.rst). Every level is routed, streamed to GDS and has had a
-full sign-off run, whose misses stand in signoff/pending with their figures.
+The design is not signed off. Figures marked as estimates rest on the
+memories' typical-only timing view, on their fixed power figures, or on the
+partitions' Liberty abstracts.
 
-| level | sign-off, full run on record | flow commit | record |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| llrc_slice | SIGNOFF PASS, 28 checks | d88de73 | runs/llrc_slice_signoff.rst |
-| llrc_aligner | SIGNOFF FAIL: slack, port skew, slew (22 checks passed) | 33ad4f8, finish 6a49565 | runs/llrc_aligner_route.rst |
-| llrc | SIGNOFF FAIL: slack, slew, IR drop and the aligner's verdict are open; routing failed on a pending row left from the run before, record on figures not yet written (24 checks passed, DRC and LVS among them) | fe8bea5, on the two partitions above | runs/llrc_top_route.rst, Grid rework |
+| throughput | 256 cycles a codeword | 256 | bench workload, 559e208 |
+| update-loop latency | 14 cycles | 10 | bench workload, 559e208; gate level on every level's sign-off netlist (own update_loop), f05b685; hand-off netlists (make handoff), 01a4400 |
+| decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
+| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +19.2 ps / +5.3 ps (estimate where a path meets a memory) | slice sign-off, d88de73 |
+| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps | aligner sign-off, 33ad4f8 |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps, both at the aligner's ports; the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts) | top sign-off, fe8bea5 |
+| flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | -130.1 ps / -44.1 ps (hold -13.2 ps at SS), on every level's extracted parasitics with the top of fe8bea5 | own flat_timing, 440ee38 |
+| read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; worst port path -139.8 ps at ``rb_page_ready``, from the aligner | top sign-off, fe8bea5 |
+| skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late | own flat_timing, 440ee38 |
+| port skew, llrc_aligner | 44.4 ps | 76.8 ps | aligner sign-off, 33ad4f8 |
+| slew | 320 ps | slice met; aligner 45 pins over; top 158 pins over | sign-off runs above |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03%, inside the aligner (estimates) | sign-off runs above |
+| power at SS, workload | not limited | slice 20.04 mW each, aligner 77.70 mW, block 168.1 mW (estimates) | sign-off runs above |
+| DRC and LVS | clean | clean at every level | sign-off runs above |
+| routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
+| SLVT share | at most 25% | slice 4.3%, aligner 9.6%, top 3.6% (final) | own check_slvt, f05b685 |
+| starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
+| channels between partitions | at most 12 um | 8.1 um (slices), 6.0 um (aligner to hub); the band, the top's own region, 17.3 um | floorplan check, 49c47f0 |
+| die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,787, 103,693 um2 | sign-off runs above |
+| mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | 29 / 29 / 24 of 30 | signoff mutants, 559e208 |
+| coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, 559e208 |
+| cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,087, 22,056, 7,891 | synthesis, 2b72b44 |
+
+The sign-off runs above are the full runs on record:
+
+| level | sign-off, full run on record | flow commit | run record |
+|---|---|---|---|
+| llrc_slice | SIGNOFF PASS, 28 checks | d88de73 | llrc_slice: first route and full sign-off, Second route and sign-off |
+| llrc_aligner | SIGNOFF FAIL: slack, port skew, slew (22 checks passed) | 33ad4f8, finish 6a49565 | Aligner route: channel taps and the port registers |
+| llrc | SIGNOFF FAIL: slack, slew, IR drop and the aligner's verdict are open; routing failed on a pending row left from the run before, record on figures not yet written (24 checks passed, DRC and LVS among them) | fe8bea5, on the two partitions above | Top back end on the partitions' final views, Grid rework |
+
+The RTL is frozen at commit 559e208 (run record RTL freeze). Every level is
+routed, streamed to GDS and has had a full sign-off run, whose misses stand in
+signoff/pending with their figures.
 
 `make signoff` ran once from a clean checkout of commit 49c47f0. The slice,
 rebuilt with the new ``free_count`` budget, got SIGNOFF PASS (27 checks;
@@ -42,26 +68,6 @@ stage, whose extraction wrote tree-buffer names that the SPEF reader refused
 checks and the floorplan check failed on the missing files. The fault is
 fixed in the flow at 07a78da; `make signoff` has not yet run end to end.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| throughput | 256 cycles a codeword | 256 | bench workload, 559e208 |
-| update-loop latency | 14 cycles | 10 | bench workload, 559e208; gate level on every level's sign-off netlist (own update_loop), f05b685 |
-| decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
-| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +19.2 ps / +5.3 ps | slice sign-off, d88de73 |
-| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps | aligner sign-off, 33ad4f8 |
-| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps, both at the aligner's ports; the top's own paths -43.0 ps / met | top sign-off, fe8bea5 |
-| flat setup at SS / hold at FF, all levels | 0 ps or better | -130.1 ps / -44.1 ps (hold -13.2 ps at SS), on every level's extracted parasitics with the top of fe8bea5 | own flat_timing, 440ee38 |
-| skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late | own flat_timing, 440ee38 |
-| port skew, llrc_aligner | 44.4 ps | 76.8 ps | aligner sign-off, 33ad4f8 |
-| static IR drop | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03%, inside the aligner | sign-off runs above |
-| DRC and LVS | clean | clean at every level | sign-off runs above |
-| SLVT share | at most 25% | slice 4.3%, aligner 9.6%, top 3.6% (final) | own check_slvt, f05b685 |
-| starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
-| channels between partitions | at most 12 um | 8.1 um (slices), 6.0 um (aligner to hub); the band, the top's own region, 17.3 um | floorplan check, 49c47f0 |
-| mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | 29 / 29 / 24 of 30 | signoff mutants, 559e208 |
-| coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, 559e208 |
-| cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,087, 22,056, 7,891 | synthesis, 2b72b44 |
-
 Closed: the RTL at full size with TABLE_ENTRIES = 64, frozen; the bench with
 its twelve runs, from the interface specification and the reference model;
 coverage at every level, in CI at the top from the freeze; mutants at the top
@@ -70,17 +76,20 @@ and given a full sign-off run, with DRC and LVS clean at every level; flat
 timing on every level's extracted parasitics in all four slice contexts; the
 budgets before and after the one rebudget in the plan, and the new
 ``free_count`` budget in the slice's constraints; the scan shift through
-every chain on every level's final netlist.
+every chain on every level's final netlist; `make handoff`, tested on the
+levels of record.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
 - the aligner's timing. Its read-buffer input registers miss 105 ps of setup
   and 52 ps of hold, its port skew is 77 ps and 45 pins miss the slew limit,
   and its views carry those misses to the top and to flat timing. The clock
-  rework of commit e69ef77 (runs/llrc_aligner_clock.rst) took the global
+  rework of commit e69ef77 (run record Aligner clock: nets above the taps)
+  took the global
   route stage from -167.4 ps to -104.0 ps of setup and from -52.5 to -0.6 ps
   of hold, with 36 ps of spread at SS against 147; its routed build and
-  sign-off are not yet on record. The memory clock selection compares its
-  reach in the wrong unit, so every memory takes the nearest clock net;
+  sign-off are not yet on record. The memory clock selection compared its
+  reach in the wrong unit, so every memory took the nearest clock net; the
+  flow is fixed at 9e5a8a5, but no routed aligner has it yet;
 - the top's IR drop: 3.99% on VDD and 5.03% on VSS, inside the aligner,
   against 2.5%. The grid rework (07a78da, fe8bea5) took VSS from 34.6%, when
   the band's edge rails had no straps, and VDD from 5.05%; the drop left lies
@@ -94,7 +103,11 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   late-write path act only under conditions that legal traffic did not
   produce, and the page store is open for a design review;
 - `make signoff` end to end: the one run stopped in the aligner's ECO stage
-  (above).
+  (above);
+- for chip integration (integration notes, Estimates and what was not
+  checked): the timing of ``scan_en``, which both modes hold by case
+  analysis, and an abstract of ``llrc`` as a whole, which the hand-off does
+  not have.
 
 The project's own checks, run one by one on every level's sign-off netlist
 (the slice of d88de73, the aligner of 33ad4f8, the top of 49c47f0) at commit
@@ -103,11 +116,16 @@ the top of fe8bea5 at 440ee38, -130.1 ps, -44.1 ps and 54.4 ps),
 check_slvt PASS, scan_shift PASS (16 chains, 23,374 flops across the levels),
 four_state PASS, update_loop PASS (10 cycles against 14). The floorplan check
 passes on the three final databases (18 checks, commit 07a78da), with the
-band reported apart from the channels (the plan, Sizes and areas).
+band reported apart from the channels (the design plan, Sizes and areas).
 
-The locked size limits give 40,000 cells for a slice, 38,000 for the aligner
-and 20,000 for the top, twice the estimates of the requirements. We size to
-the estimates; the limits only bound the size check.
+The specification's size limits allow 40,000 cells for a slice, 38,000 for
+the aligner and 20,000 for the top, twice its estimates. We size to the
+estimates, and the limits only bound the size check.
+
+The interface specification gives the ports, registers and cycle behaviour,
+the design plan the floorplan, budgets and clocking, the design review the
+faults found in the plan and the tests that cover them, and the integration
+notes what chip integration needs to place, power, clock and time the block.
 
 ## Tools
 
@@ -123,6 +141,7 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
     make llrc_slice-place    # one level through placement; llrc_aligner, llrc alike
     make llrc_slice          # one level to GDS and its hand-off views
     make signoff             # every level to GDS, signoff at each level, the own scripts
+    make handoff             # the hand-off folder: GDS, abstracts, netlists, SPEF, SDC, manifest
     python3 model/gen_cases.py   # regenerate tests/cases from the reference model
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
