@@ -346,7 +346,8 @@ IR drop, llrc_aligner (share 0.5%)              0.339% VDD, 0.320% VSS (estimate
 IR drop from the bumps, llrc (share 2.5%)       3.99% VDD (25.2 mV), 5.03% VSS (31.7 mV),     top sign-off, fe8bea5
                                                 inside the aligner (estimate)
 update-loop latency (limit 14 cycles)           10 cycles                                     own update_loop on the sign-off netlists,
-                                                                                              f05b685; hand-off run in the manifest
+                                                                                              f05b685; make handoff on the levels of this
+                                                                                              table, 133dfa5
 decoder allowance                               238 cycles                                    testbench run decoder_latency, 559e208
 throughput                                      256 cycles a codeword                         testbench run workload, 559e208
 scan chains                                     16 chains, 23,374 flops, all shift            own scan_shift, f05b685, top of 49c47f0

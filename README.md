@@ -26,7 +26,7 @@ partitions' Liberty abstracts.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 256 cycles a codeword | 256 | bench workload, 559e208 |
-| update-loop latency | 14 cycles | 10 | bench workload, 559e208; gate level on every level's sign-off netlist (own update_loop), f05b685; hand-off netlists (make handoff), 01a4400 |
+| update-loop latency | 14 cycles | 10 | bench workload, 559e208; gate level on every level's sign-off netlist (own update_loop), f05b685; hand-off netlists of the levels above (make handoff), 133dfa5 |
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
 | routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +19.2 ps / +5.3 ps (estimate where a path meets a memory) | slice sign-off, d88de73 |
 | routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps | aligner sign-off, 33ad4f8 |
