@@ -5,7 +5,8 @@
 HANDOFF_DIR := $(BUILD_DIR)/handoff_release
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_REBUILD ?= 1
-HANDOFF_CHECKOUT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')
+HANDOFF_HEAD := $(shell git rev-parse --short HEAD 2>/dev/null)
+HANDOFF_CHECKOUT := $(if $(HANDOFF_HEAD),$(HANDOFF_HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes'))
 HANDOFF_COMMIT_llrc ?= $(HANDOFF_CHECKOUT)
 HANDOFF_COMMIT_llrc_slice ?= $(HANDOFF_CHECKOUT)
 HANDOFF_COMMIT_llrc_aligner ?= $(HANDOFF_CHECKOUT)
