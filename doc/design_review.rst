@@ -238,3 +238,29 @@ runs named in runs/ for the layout.
        every case. An assertion in the RTL holds the bound.
      - return_errors, with nine even early ends in one busy stretch
      - passed (return_errors)
+
+Page store logic that legal traffic never uses
+----------------------------------------------
+
+The aligner's mutants check leaves six survivors, and none can be reached
+from the ports with traffic that the interface specification allows. The
+arguments and proofs are in the run record Aligner mutants. Five of them
+point at logic in the page store that never decides anything, which we
+record here as a finding for the next RTL change. The design is not changed
+for it.
+
+- The bank of a word in a write register is never read in the cycle after
+  the word was taken, so the ``late_busy`` term, ``late_free`` and the hold
+  paths of ``late_valid`` and ``late_address`` are redundant (proved for any
+  input sequence at the page store's ports, with the beat flags from the
+  beat count).
+- The beat-255 conflict guard of the early prime and the ``~beat_first``
+  term of ``beat_ready`` act only if offsets change inside a codeword, which
+  packets between codewords rule out (proved under that rule).
+- No read decision consults a page that writes through its write register
+  before its word 255 is in that register, so the final-word flag of the
+  words before it makes no difference (proved under the same rule and the
+  aligner's drain before a packet).
+
+The sixth survivor changes ``ix_data`` only while ``ix_valid`` is low, which
+the slices ignore.

@@ -25,7 +25,8 @@ cmp -s rtl/llrc_page_store.sv "$bad" && fail "the early-ready edit no longer app
 # fails where its condition is taken away.
 results=()
 for entry in "write_path:PASS:" "between_codewords:PASS:" \
-             "early_ready:FAIL:late_valid[p] && issue_read" "any_beat:FAIL:count == 8'd0 || primed"; do
+             "early_ready:FAIL:late_valid[p] && issue_read" "any_beat:FAIL:count == 8'd0 || primed" \
+             "all_ready:FAIL:stuck_beat_ready == beat_ready"; do
   IFS=: read -r task expected claim <<< "$entry"
   rm -rf "$OUT/$task"
   run_limited "$LIMIT" "$OUT/$task.log" sby -f -d "$OUT/$task" tests/formal/page_store.sby "$task"

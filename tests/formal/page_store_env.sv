@@ -140,41 +140,154 @@ bind llrc_page_store page_store_write_checker u_write_checker (
   .issue_last(issue_last), .issue_set(issue_set));
 
 // READ SEQUENCER CLAIMS UNDER PACKETS BETWEEN CODEWORDS
+// The last three claims compare each read decision with the one the page
+// store would take if page_in_final were stuck at 1, so that every word in a
+// write register, and a held word while rb_page_ready is low, counted as
+// word 255.
 `ifdef BETWEEN_CODEWORDS
 module page_store_read_checker
   import llrc_pkg::*;
 (
   input logic                   clk,
+  input logic                   rst_n,
   input logic [7:0]             count,
+  input logic                   issue_request,
   input logic                   beat_issue,
+  input logic                   beat_first,
   input logic                   beat_final,
+  input logic                   beat_ready,
   input logic                   primed,
+  input logic                   early_prime,
+  input logic                   prime_issue,
+  input logic                   config_write,
+  input logic                   read_select,
   input logic [PAGES-1:0]       beat_inside,
   input logic [PAGES-1:0]       start_inside,
   input logic [PAGES*3-1:0]     offset_words,
-  input logic [9:0]             beat_word [PAGES]
+  input logic [9:0]             beat_word [PAGES],
+  input logic                   issue_valid,
+  input logic                   issue_last,
+  input logic                   issue_set,
+  input logic                   rb_page_ready,
+  input logic                   accept_set,
+  input logic [7:0]             accept_count,
+  input logic                   page_in_valid,
+  input logic                   page_in_set,
+  input logic                   page_in_final,
+  input logic [7:0]             page_in_address,
+  input logic [PAGES-1:0]       late_valid,
+  input logic                   late_set,
+  input logic                   late_final,
+  input logic [7:0]             late_address,
+  input logic [1:0][PAGES-1:0]  page_full,
+  input logic [1:0][PAGES-1:0]  page_ready,
+  input logic [1:0][PAGES-1:0]  page_full_next,
+  input logic [PAGES-1:0]       late_valid_next,
+  input logic                   late_set_next,
+  input logic                   page_in_valid_next,
+  input logic                   page_in_set_next
 );
-  logic started = 1'b0;
+  logic                  started = 1'b0;
+  logic [1:0][PAGES-1:0] stuck_ready;
+  logic [1:0]            stuck_start_ready;
+  logic                  stuck_beat_ready;
+  logic                  stuck_early_prime;
+  logic                  stuck_prime_issue;
 
-  always_ff @(posedge clk)
+  // ALL_READY marks every page ready, which the claims must catch.
+  always_ff @(posedge clk) begin
     started <= 1'b1;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < PAGES; p++)
+`ifdef ALL_READY
+        stuck_ready[s][p] <= rst_n;
+`else
+        stuck_ready[s][p] <= rst_n && (page_full_next[s][p]
+          | (late_valid_next[p] ? (late_set_next == 1'(s))
+                                : page_in_valid_next & (page_in_set_next == 1'(s)) & (rb_page_ready ? &accept_count : 1'b1)));
+`endif
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    assign stuck_start_ready[s] = &(~start_inside | stuck_ready[s]);
+  end
+  assign stuck_beat_ready = (~beat_first | primed) & (&(~beat_inside | stuck_ready[read_select])) & ~config_write;
+  assign stuck_early_prime = beat_issue & beat_final & stuck_start_ready[~read_select] & ~|(beat_inside & start_inside);
+  assign stuck_prime_issue = beat_first & ~primed & stuck_start_ready[read_select] & ~config_write;
 
   always_comb begin
     if (started) begin
 `ifndef ANY_BEAT
+      // read addresses follow the offsets
       if (count != 8'd0 || primed)
         for (int p = 0; p < PAGES; p++)
           assert (beat_word[p] == 10'({{7{offset_words[3*p+2]}}, offset_words[3*p +: 3]} + 10'd1 + 10'(count)));
+
+      // a page read in this codeword stays ready
+      for (int p = 0; p < PAGES; p++)
+        if ((count != 8'd0 && $signed(beat_word[p]) >= 1) || (primed && start_inside[p]))
+          assert (page_ready[read_select][p]);
+
+      // reads against a page that writes late, by its address
+      for (int p = 0; p < PAGES; p++)
+        if (late_valid[p] && !late_final) begin
+          if (read_select == late_set) begin
+            if (count != 8'd0 || primed)
+              assert ($signed(beat_word[p]) + 255 <= $signed({2'b00, late_address}));
+            assert (!start_inside[p]);
+            assert (late_address >= 8'd251);
+          end
+          else if (count != 8'd0 || primed) begin
+            if (start_inside[p])
+              assert (count <= late_address);
+            else
+              assert ($signed(beat_word[p]) <= $signed({2'b00, late_address}) + 1);
+          end
+        end
+
+      // order of page sets and codewords
+      for (int s = 0; s < 2; s++)
+        if (((page_in_valid && page_in_set == 1'(s) && page_in_address != 8'd0) || (|late_valid && late_set == 1'(s) && !late_final))
+            && read_select != 1'(s))
+          assert (&page_ready[read_select]);
+      if (issue_valid)
+        assert ((issue_set == read_select) != issue_last);
+      if (accept_set != read_select && !(issue_valid && issue_last && issue_set == accept_set))
+        assert (page_full[accept_set] == '0);
+      if (accept_set != read_select)
+        for (int p = 0; p < PAGES; p++)
+          assert (page_ready[read_select][p] || (page_in_valid && page_in_set == read_select && page_in_final));
+      if (accept_set == read_select && accept_count <= 8'd1 && |page_full[read_select])
+        for (int p = 0; p < PAGES; p++)
+          assert (page_ready[!read_select][p] || (page_in_valid && page_in_set != read_select && page_in_final));
+      if (accept_set == read_select && (accept_count >= 8'd2 || page_full[read_select] == '0))
+        assert ((page_full[!read_select] == '0 || (issue_valid && issue_last && issue_set != read_select))
+                && !(|late_valid && late_set != read_select) && !(page_in_valid && page_in_set != read_select));
 `endif
+
+      // claims
       assert (!(beat_issue && beat_final && |(beat_inside & start_inside)));
       assert (count == 8'd0 || primed);
+      if (issue_request)
+        assert (stuck_beat_ready == beat_ready);
+      assert (stuck_early_prime == early_prime);
+      assert (stuck_prime_issue == prime_issue);
     end
   end
 endmodule
 
 bind llrc_page_store page_store_read_checker u_read_checker (
-  .clk(clk), .count(u_write_checker.count), .beat_issue(beat_issue), .beat_final(beat_final), .primed(primed),
-  .beat_inside(beat_inside), .start_inside(start_inside), .offset_words(offset_words), .beat_word(beat_word));
+  .clk(clk), .rst_n(rst_n), .count(u_write_checker.count), .issue_request(page_store_proof.issue_request),
+  .beat_issue(beat_issue), .beat_first(beat_first), .beat_final(beat_final), .beat_ready(beat_ready),
+  .primed(primed), .early_prime(early_prime), .prime_issue(prime_issue), .config_write(config_write),
+  .read_select(read_select), .beat_inside(beat_inside), .start_inside(start_inside), .offset_words(offset_words),
+  .beat_word(beat_word), .issue_valid(issue_valid), .issue_last(issue_last), .issue_set(issue_set),
+  .rb_page_ready(rb_page_ready), .accept_set(accept_set), .accept_count(accept_count),
+  .page_in_valid(page_in_valid), .page_in_set(page_in_set), .page_in_final(page_in_final),
+  .page_in_address(page_in_address), .late_valid(late_valid), .late_set(late_set), .late_final(late_final),
+  .late_address(late_address), .page_full(page_full), .page_ready(page_ready), .page_full_next(page_full_next),
+  .late_valid_next(late_valid_next), .late_set_next(late_set_next), .page_in_valid_next(page_in_valid_next),
+  .page_in_set_next(page_in_set_next));
 `endif
 
 // ENVIRONMENT
