@@ -119,8 +119,9 @@ Runs
 =====================================  ==============================================================
 run                                    result
 =====================================  ==============================================================
-scripts/page_store_proof.sh, 22 s      PASS: write_path and between_codewords proved, early_ready,
-                                       any_beat and all_ready fail at their claims as they must
+scripts/page_store_proof.sh, 37 s      PASS: write_path, between_codewords and packet_rule proved;
+                                       early_ready, any_beat, all_ready and packet_anywhere fail at
+                                       their claims as they must
 bench with a monitor, twelve runs      all pass; no write register read again, no guard or unprimed
                                        beat, no read decision changed by mutant 26's ready (11,083
                                        cycles with a late page in mid fill)
@@ -146,6 +147,14 @@ marks every page ready (all_ready). The induction needs 34 helper
 assertions on the order of page sets and codewords, the words in flight and
 the read addresses, which are proved with the claims.
 
+packet_rule proves that the whole aligner, with its banks cut out, gives
+the page store what that environment assumes, whenever a packet starts
+between codewords at the ports: the beat flags follow a count of issued
+beats, a configuration write comes at beat count 0 and at least six cycles
+after the last issue, and the offsets change only in the cycle after a
+write or a reset. Without the packet rule the first claim fails after 17
+cycles (packet_anywhere).
+
 The monitor runs were made on a copy of the bench with a bound monitor in
 the page store, outside the repository, because the bench does not reach
 inside the design.
@@ -153,9 +162,9 @@ inside the design.
 Not checked
 -----------
 
-- The proofs cover the page store alone. The beat flags, the packet rule
-  and the drain are modelled in the proof's environment from the packet
-  receiver and the aligner's issue logic, which were read, not proved.
+- The two proofs meet at the page store's ports by name. That the page
+  store in the aligner is driven by the signals that packet_rule checks
+  was read, not proved, and neither proof covers the banks or the data.
 - Survivor 5 rests on reading the index former, the top's index stage and
   the slice: ``ix_data`` is loaded in reset and on each valid beat, and the
   slices use it only with ``ix_valid``.

@@ -26,7 +26,8 @@ cmp -s rtl/llrc_page_store.sv "$bad" && fail "the early-ready edit no longer app
 results=()
 for entry in "write_path:PASS:" "between_codewords:PASS:" \
              "early_ready:FAIL:late_valid[p] && issue_read" "any_beat:FAIL:count == 8'd0 || primed" \
-             "all_ready:FAIL:stuck_beat_ready == beat_ready"; do
+             "all_ready:FAIL:stuck_beat_ready == beat_ready" "packet_rule:PASS:" \
+             "packet_anywhere:FAIL:assert (u_aligner.beat_first);"; do
   IFS=: read -r task expected claim <<< "$entry"
   rm -rf "$OUT/$task"
   run_limited "$LIMIT" "$OUT/$task.log" sby -f -d "$OUT/$task" tests/formal/page_store.sby "$task"
@@ -34,9 +35,10 @@ for entry in "write_path:PASS:" "between_codewords:PASS:" \
   [ -n "$verdict" ] || fail "$task gave no verdict (see $OUT/$task.log)"
   [ "$verdict" = "$expected" ] || fail "$task: $verdict, expected $expected (see $OUT/$task.log)"
   if [ "$expected" = FAIL ]; then
-    line=$(sed -n 's/.*failed assertion .* at page_store_env.sv:\([0-9]*\)\..*/\1/p' "$OUT/$task.log" | head -n 1)
-    [ -n "$line" ] || fail "$task failed without a failed assertion (see $OUT/$task.log)"
-    sed -n "${line}p" tests/formal/page_store_env.sv | grep -qF "$claim" \
+    place=$(sed -n 's/.*failed assertion .* at \([a-z_]*_env\.sv\):\([0-9]*\)\..*/\1 \2/p' "$OUT/$task.log" | head -n 1)
+    [ -n "$place" ] || fail "$task failed without a failed assertion (see $OUT/$task.log)"
+    read -r harness line <<< "$place"
+    sed -n "${line}p" "tests/formal/$harness" | grep -qF "$claim" \
       || fail "$task failed at line $line of the harness, not at its claim (see $OUT/$task.log)"
   fi
   results+=("$task $verdict")
