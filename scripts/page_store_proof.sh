@@ -21,7 +21,7 @@ sed 's/assign page_in_final_next = rb_page_ready ? &accept_count : page_in_final
 cmp -s rtl/llrc_page_store.sv "$bad" && fail "the early-ready edit no longer applies to rtl/llrc_page_store.sv"
 
 # TASKS
-# Each task and the verdict it must reach: the two claims are proved, and each
+# Each task and the verdict it must reach: the proofs pass, and each claim
 # fails where its condition is taken away.
 results=()
 for entry in "write_path:PASS:" "between_codewords:PASS:" \

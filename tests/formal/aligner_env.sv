@@ -23,11 +23,11 @@ module llrc_sram_256x64 (
 endmodule
 
 // ENVIRONMENT AND CLAIMS
-// The claims are the two rules that the page store's proof assumes of a
-// configuration write: it comes at beat count 0, and no sense beat was issued
-// in the five cycles before it. The third is that the offsets change only in
-// the cycle after a write or a reset. The beat flags and the beat count that
-// it assumes are checked among the helpers.
+// The claims are the three rules that the page store's proof assumes: a
+// configuration write comes at beat count 0, no sense beat was issued in the
+// five cycles before it, and the offsets change only in the cycle after a
+// write or a reset. The beat flags and the beat count that it assumes are
+// checked among the helpers.
 module aligner_proof
   import llrc_pkg::*;
 (
