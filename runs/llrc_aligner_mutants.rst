@@ -129,7 +129,8 @@ bench with a monitor, 120 seeded runs  the same, all passing: random, page_gaps,
                                        with seeds 2 to 31 (278,314 cycles with a late page in mid
                                        fill)
 signoff mutants, -j 4, 627 s           24 of 30 (bar 26) and control 16 of 20 (bar 14), the same
-                                       survivors as before
+                                       survivors as before, at commit 9e5a8a5, whose RTL and bench
+                                       the later commits leave unchanged
 =====================================  ==============================================================
 
 The proofs take the page store alone, with its banks cut out and its clock
