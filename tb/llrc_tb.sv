@@ -919,6 +919,7 @@ module llrc_tb;
         begin_segment(2);
         add_case_with_probe("offsets_every_page", first, count);
         end_segment();
+        build_late_write_test();
       end
 
       "one_owner": begin
@@ -1009,6 +1010,10 @@ module llrc_tb;
 
       "random": begin
         build_random_test();
+      end
+
+      "late_write": begin
+        build_late_write_test();
       end
 
       default: begin
@@ -1287,6 +1292,187 @@ module llrc_tb;
     end_packet();
   endfunction
 
+  // LATE WRITES
+  int           page_gap_beat [MAX_CODEWORDS] = '{default: -1}; // page beat held back for page_gap_cycles, or -1
+  int           page_gap_cycles [MAX_CODEWORDS] = '{default: 0};
+  int           page_gap_left = 0;
+  int           page_gap_done = -1;         // page beat whose gap has run
+  bit           first_llr_timed [MAX_CODEWORDS] = '{default: 1'b0};
+  int           first_llr_edge [MAX_CODEWORDS] = '{default: -1};
+  int           set_last_edge [MAX_CODEWORDS] = '{default: -1};   // acceptance of the set's beat 255
+  bit           set_last_waited [MAX_CODEWORDS] = '{default: 1'b0}; // the codeword waits for its set's last beat
+  int           set_use_least = 1 << 30;
+  int           set_free_least = 1 << 30;
+  int           set_free_most = -1;
+
+  // A set's first beat is accepted no earlier than SET_FREE_EDGES after sense
+  // beat 254 of the codeword two before it, and exactly then at full rate.
+  // LLR beat 3 leaves no earlier than SET_USE_EDGES after the set's last beat.
+  localparam int SET_FREE_EDGES = 2;
+  localparam int SET_USE_EDGES = 13;
+  localparam int SET_WAIT_EDGES = 14;       // LLR beat 0 of a codeword that waits for its set
+
+  // rb_page_valid low before the planned beat, counted from the cycle the beat is due
+  function automatic bit page_gap_hold();
+    int codeword;
+    codeword = page_pointer / WORDS;
+    if (page_pointer >= page_end || page_gap_beat[codeword] != page_pointer % WORDS || page_gap_done == page_pointer)
+      return 1'b0;
+    if (page_gap_left == 0)
+      page_gap_left = page_gap_cycles[codeword];
+    page_gap_left--;
+    if (page_gap_left == 0)
+      page_gap_done = page_pointer;
+    return 1'b1;
+  endfunction
+
+  function automatic void note_page_beat(int edge_number);
+    int codeword;
+    int earliest;
+    codeword = page_pointer / WORDS;
+    if (page_pointer % WORDS == WORDS - 1)
+      set_last_edge[codeword] = edge_number;
+    if (page_pointer % WORDS != 0 || codeword < segment_base + 2)
+      return;
+    earliest = accept_edge[(codeword - 2) * WORDS + WORDS - 2] + SET_FREE_EDGES;
+    if (sense_count < (codeword - segment_base - 2) * WORDS + WORDS - 1)
+      fail_check($sformatf("late writes: set %0d began at edge %0d, before sense beat 254 of codeword %0d",
+                           codeword - segment_base, edge_number, codeword - segment_base - 2));
+    else if (edge_number < earliest)
+      fail_check($sformatf("late writes: set %0d began %0d edges after sense beat 254 of codeword %0d, under %0d",
+                           codeword - segment_base, edge_number - earliest + SET_FREE_EDGES,
+                           codeword - segment_base - 2, SET_FREE_EDGES));
+    if (first_llr_timed[codeword]) begin
+      if (edge_number != earliest)
+        fail_check($sformatf("late writes: set %0d began %0d edges after sense beat 254 of codeword %0d, not %0d",
+                             codeword - segment_base, edge_number - earliest + SET_FREE_EDGES,
+                             codeword - segment_base - 2, SET_FREE_EDGES));
+      if (edge_number - earliest + SET_FREE_EDGES < set_free_least)
+        set_free_least = edge_number - earliest + SET_FREE_EDGES;
+      if (edge_number - earliest + SET_FREE_EDGES > set_free_most)
+        set_free_most = edge_number - earliest + SET_FREE_EDGES;
+    end
+  endfunction
+
+  // Beat 3 is the first that reads every page at any offset, so it bounds the
+  // use of a set in every run. A timed codeword's first LLR beat leaves exactly
+  // one codeword after the one before.
+  function automatic void note_llr_beat(int codeword, int beat, int edge_number);
+    if (beat == 3 && set_last_edge[codeword] >= 0) begin
+      if (edge_number - set_last_edge[codeword] < set_use_least)
+        set_use_least = edge_number - set_last_edge[codeword];
+      if (edge_number < set_last_edge[codeword] + SET_USE_EDGES)
+        fail_check($sformatf("late writes: LLR beat 3 of codeword %0d %0d edges after its set's last beat, under %0d",
+                             codeword - segment_base, edge_number - set_last_edge[codeword], SET_USE_EDGES));
+    end
+    if (beat != 0)
+      return;
+    first_llr_edge[codeword] = edge_number;
+    if (set_last_waited[codeword]) begin
+      $display("late writes: codeword %0d waited for its set, first LLR beat %0d edges after the set's last beat",
+               codeword - segment_base, edge_number - set_last_edge[codeword]);
+      if (edge_number != set_last_edge[codeword] + SET_WAIT_EDGES)
+        fail_check($sformatf("late writes: first LLR beat of codeword %0d %0d edges after its set's last beat, not %0d",
+                             codeword - segment_base, edge_number - set_last_edge[codeword], SET_WAIT_EDGES));
+    end
+    if (!first_llr_timed[codeword])
+      return;
+    if (codeword == 0 || first_llr_edge[codeword - 1] < 0)
+      fail_check($sformatf("late writes: codeword %0d is timed with no codeword before it", codeword));
+    else begin
+      $display("late writes: first LLR beat of codeword %0d %0d cycles after the one before",
+               codeword - segment_base, edge_number - first_llr_edge[codeword - 1]);
+      if (edge_number - first_llr_edge[codeword - 1] != WORDS)
+        fail_check($sformatf("late writes: first LLR beat of codeword %0d came %0d cycles after the one before, not %0d",
+                             codeword - segment_base, edge_number - first_llr_edge[codeword - 1], WORDS));
+    end
+  endfunction
+
+  // codewords at full rate on both ports, each but the first timed
+  function automatic void add_timed_codewords(int number);
+    int codeword;
+    for (int k = 0; k < number; k++) begin
+      codeword = add_random_codeword();
+      rate_counted[codeword] = (k > 0);
+      first_llr_timed[codeword] = (k > 0);
+    end
+  endfunction
+
+  // Page 0 at 0 and page 1 at -1: page 1 writes every set late, page 0 in step.
+  function automatic void add_mixed_sign_segment();
+    begin_segment(3);
+    begin_packet(1'b1);
+    add_fixed_table(6'h2d);
+    add_offsets(0, -1, 0, 0, 0, 0);
+    end_packet();
+    add_timed_codewords(8);
+    end_segment();
+  endfunction
+
+  // All six pages at one offset, where the reads for beats 255 and -1 would
+  // fall outside the page.
+  function automatic void add_equal_offset_segment();
+    int offsets [4] = '{0, -1, 255, -256};
+    begin_segment(2);
+    for (int n = 0; n < 4; n++) begin
+      begin_packet(1'b1);
+      if (n == 0)
+        add_fixed_table(6'h12);
+      add_offsets(offsets[n], offsets[n], offsets[n], offsets[n], offsets[n], offsets[n]);
+      end_packet();
+      add_timed_codewords(3);
+    end
+    end_segment();
+  endfunction
+
+  // Codewords 0 and 1 at (0, -1, 0, 0, 0, 0), so page 1 writes set 2 late from
+  // its first beat. A packet between codewords 1 and 2 sets new offsets, and
+  // rb_page_valid falls for gap_cycles before beat gap_beat of set 2. Page 1's
+  // last writes of set 2 then meet the first reads of codeword 2.
+  function automatic void add_offset_change_segment(int gap_beat, int gap_cycles, int variant);
+    int codeword;
+    begin_segment(2);
+    segment_hold_checked[segments] = 1'b0;
+    begin_packet(1'b1);
+    add_fixed_table((variant == 1) ? 6'h2d : 6'h21);
+    add_offsets(0, -1, 0, 0, 0, 0);
+    end_packet();
+    void'(add_random_codeword());
+    void'(add_random_codeword());
+    begin_packet(1'b0);
+    case (variant)
+      0: add_record(ADDR_PAGE_OFFSET + 16'd1, 32'h0);
+      1: begin
+        add_record(ADDR_PAGE_OFFSET + 16'd0, 32'h1ff);
+        add_record(ADDR_PAGE_OFFSET + 16'd1, 32'h0);
+      end
+      default: add_offsets(-1, 255, 64, -64, -256, 1);
+    endcase
+    end_packet();
+    codeword = add_random_codeword();
+    page_gap_beat[codeword] = gap_beat;
+    page_gap_cycles[codeword] = gap_cycles;
+    set_last_waited[codeword] = (gap_cycles >= 100);
+    void'(add_random_codeword());
+    end_segment();
+  endfunction
+
+  function automatic void report_late_writes();
+    if (set_free_most >= 0)
+      $display("late writes: timed sets began %0d to %0d edges after sense beat 254 of the codeword two before",
+               set_free_least, set_free_most);
+    if (set_use_least < (1 << 30))
+      $display("late writes: LLR beat 3 left at least %0d edges after its set's last beat", set_use_least);
+  endfunction
+
+  task automatic build_late_write_test();
+    add_mixed_sign_segment();
+    add_equal_offset_segment();
+    add_offset_change_segment(100, 200, 0);
+    add_offset_change_segment(255, 40, 1);
+    add_offset_change_segment(-1, 0, 2);
+  endtask
+
   // MIRROR
 
   function automatic void history_write(int entry, int edge_number, int value, int write_epoch);
@@ -1518,6 +1704,7 @@ module llrc_tb;
       loop_change_accept = accepted;
       loop_change_before = (beat > 0) ? accept_edge[beat_number - 1] : -1;
     end
+    note_llr_beat(codeword, beat, edge_number);
     llr_count++;
     if (beat == WORDS - 1) begin
       done_count++;
@@ -1684,6 +1871,12 @@ module llrc_tb;
   task automatic drive_page();
     if (page_presented) begin
       rb_page_valid = 1'b1;
+      return;
+    end
+    if (page_gap_hold()) begin
+      rb_page_valid = 1'b0;
+      rb_page_data = '0;
+      rb_page_last = 1'b0;
       return;
     end
     if (page_pointer < page_end && (segment_page_gap[segment] == 0 || random_below(100) >= segment_page_gap[segment]) &&
@@ -2093,6 +2286,7 @@ module llrc_tb;
 
       // bookkeeping of the transfers, in port order
       if (page_transfer) begin
+        note_page_beat(edge_number);
         page_presented = 1'b0;
         page_pointer++;
       end
@@ -2183,6 +2377,7 @@ module llrc_tb;
     int pairs;
     worst = 0;
     pairs = 0;
+    report_late_writes();
     for (int k = 1; k < codewords; k++)
       if (rate_counted[k]) begin
         if (last_llr_edge[k] < 0 || last_llr_edge[k - 1] < 0)
