@@ -75,12 +75,24 @@ page, and bit ``c`` of page ``p``'s word ``j`` is the page's column
 and beat 255 ends a set.
 
 The block holds two page sets. Codeword ``k`` after reset uses the ``k``-th
-page set received after reset. ``rb_page_ready`` is high while a set is
-free, and a set becomes free in the cycle of its last read for the codeword
-that uses it, the read for beat 255. Ready rises one cycle earlier, and the
-first beat of the next set waits in the input register until the set is free.
-To sustain the rate, the next page set must arrive without gaps while the
-codeword before it is read.
+page set received after reset. The block counts beats from 0 after every
+reset, so a set cut short by a reset must be sent again from its beat 0.
+
+Set ``k+2`` goes into the banks of set ``k``, which become free in the cycle
+of codeword ``k``'s read for beat 255. The first beat of set ``k+2`` can be
+accepted from two edges after the edge that accepts sense beat 254 of
+codeword ``k``, and is accepted at that edge when it is waiting and the
+aligner does not stall. It waits in the input register, which captures
+every ``rb_page`` beat at the pins, until the banks are free, with
+``rb_page_ready`` low meanwhile, and one beat an edge follows.
+Between the input register and the banks, each page has a one-word write
+register. A word whose bank is being read is written one cycle late through
+it, and so is every later word of that page until a gap on ``rb_page``. Each
+page is read for its codeword only after its own word 255 is written, so
+LLR beat 3 of codeword ``k+2``, the first beat that uses every page at any
+offset, leaves no earlier than 13 edges after the set's last beat. To sustain
+the rate, the next page set must arrive without gaps while the codeword
+before it is read.
 
 Sense beats and configuration packets (rb_sense)
 ------------------------------------------------
@@ -295,9 +307,11 @@ Requests that meet
 ==================================  =====================================================
 case                                outcome
 ==================================  =====================================================
-page set write and read             A set is read only after its last write. A set that is
-                                    still read when its replacement starts is written one
-                                    cycle late, page by page, through a one-word register.
+page set write and read             Each page is read only after its own last write. A
+                                    word whose bank is being read is written one cycle late
+                                    through the page's one-word register, and so are the
+                                    page's later words until a gap on ``rb_page``. A bank
+                                    never has a read and a write in one cycle.
 index ring write and return read    The read goes first; the write waits one cycle in a
                                     one-entry buffer. Beat 0 of every codeword is held in
                                     registers and never meets a read.

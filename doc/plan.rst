@@ -404,23 +404,46 @@ return_errors run drives nine even early ends inside one busy stretch.
 Page write registers
 ~~~~~~~~~~~~~~~~~~~~
 
-Each bank is busy in every cycle, with 256 writes and 256 reads every 512
-cycles. The read for beat ``j`` of a page at offset ``o`` is word
-``j + 1 + (o >> 6)``, so banks at different offsets finish their reads in
-different cycles. Take codeword ``k`` in cycles 0 to 255, with its first
-window word read in cycle -1, page 0 at offset 0 and page 1 at -1. Page 0
-reads words 0 to 255 in cycles -1 to 254 and page 1 in cycles 0 to 255. The
-set for codeword ``k+2`` goes into the same banks. Written in step, it could
-start only at cycle 256, after page 1's last read, and would write word 255
-in cycle 511, when page 0 must read word 0 for codeword ``k+2``. That
-codeword would slip a cycle, 513 cycles per two codewords.
+The read for beat ``j`` of a page at offset ``o`` is word ``j + 1 + q``,
+where ``q = o >> 6`` (-4 to 3), and the first window word, word ``q``, is
+read one cycle before beat 0. A word outside 0 to 255 is never read, and
+the shifter takes ``FILL[p]`` in its place. A bank therefore has at most 256
+reads a codeword (``256 - q`` for ``q >= 0`` and ``257 + q`` for ``q < 0``)
+against 256 writes a set, and at offsets from -64 to 63 it is busy in every
+cycle at full rate.
 
-Each page therefore has a one-word write register. The next set is accepted
-one cycle early, in cycle 255, and a page whose bank is still being read then
-(every page with ``o >> 6`` of -1 or less) writes each word one cycle late
-through its register. Page 0 then writes in cycles 255 to 510 and page 1 in
-256 to 511, ahead of their first reads in 511 and 512. Each bank sees at most
-one access a cycle, whatever the six offsets are.
+Banks at different offsets finish their reads in different cycles. Take
+codeword ``k`` in cycles 0 to 255, with its first window word read in cycle
+-1, page 0 at offset 0 and page 1 at -1. Page 0 reads words 0 to 255 in
+cycles -1 to 254 and page 1 in cycles 0 to 255. The set for codeword ``k+2``
+goes into the same banks. Written in step, it could start only at cycle 256,
+after page 1's last read, and would write word 255 in cycle 511, when page 0
+must read word 0 for codeword ``k+2``. That codeword would slip a cycle, 513
+cycles per two codewords.
+
+Each page therefore has a one-word write register, and the next set is
+accepted one cycle early, so that its first beat waits in the input register
+in cycle 255, the cycle of the old set's read for beat 255. A word is written
+from the input register unless its page's bank is read in that cycle. It
+then moves to the page's write register and is written one cycle later, and
+the page's following words go the same way until the input register runs
+empty. The choice is made by the read that the word meets, not by the
+offsets, so with a set that arrives at the earliest cycle the late pages are
+those with ``q`` of -1 or less in the codeword still reading the set. A set that arrives later writes in step, and so does a late page
+after any gap on ``rb_page``. Page 0 then writes in cycles 255 to 510 and
+page 1 in 256 to 511.
+
+Each page is released for reading on its own. A page's bank is read for the
+next codeword only from the cycle after its word 255 is written, whether
+that word is written in step or from the register, so page 0 reads word 0
+in cycle 511 while page 1 writes its word 255 in its own bank, and page 1
+reads from cycle 512. A bank never takes a read and a write in one cycle,
+because a word is held whenever its bank is read, and the rate is one
+codeword every 256 cycles at offsets of any sign. The bench's late_write
+segments time the first LLR beats of successive codewords at exactly 256
+cycles, with pages 0 and 1 at 0 and -1 and with all six pages at 0, -1, 255
+and -256, and change the offsets between codewords while page 1 writes late,
+with and without a gap on ``rb_page``.
 
 Index ring and decoder allowance
 --------------------------------
