@@ -238,3 +238,141 @@ runs named in runs/ for the layout.
        every case. An assertion in the RTL holds the bound.
      - return_errors, with nine even early ends in one busy stretch
      - passed (return_errors)
+
+Late-write path
+---------------
+
+After the first review, the page store's late-write path was reviewed on its
+own: the one-word write register of each page, the page set accepted one
+cycle early, and the pages that write one cycle late. That review read the
+requirements and the page store's part of the specification only, and worked
+each case on a cycle model of that text. Its findings are L1 to L5, and L6
+to L10 are outcomes that the text left unstated. We checked each against the
+RTL and the bench. The RTL has none of the faults. It decides lateness word by
+word from the read that the word meets, never reads a word outside the page,
+and releases each page for reading once its own word 255 is written. The
+text was wrong or silent, and the design plan (Page write registers) and the
+interface specification (Hard pages, Requests that meet) now state what the
+RTL does. The late_write segments run at the end of the offsets run, and
+alone with ``+test=late_write``. The status is the bench at commit d47786c.
+
+No assertion watches the banks themselves, because the bench may not reach
+inside the design. A read and a write on one bank in one cycle would show
+only as a wrong LLR, which the bench checks on every cell of every beat
+against its own indices, with a table in which most entries have an LLR of
+their own in the late_write segments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 14 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - L1
+     - "A set is read only after its last write" breaks the text's own
+       schedule. With page 0 at 0 and page 1 at -1 at full rate, page 1
+       writes word 255 of set ``k+2`` in cycle 511, when page 0 reads word
+       0 of that set. Built as written, codeword ``k+2`` starts in 512, 513
+       cycles per two codewords.
+     - medium
+     - Text only. The RTL releases each page on its own, from the cycle
+       after its word 255 is written, so page 0 reads in 511 and page 1
+       from 512. The rule now reads per page.
+     - late_write, eight codewords at (0, -1, 0, 0, 0, 0) with their first
+       LLR beats timed
+     - passed, 256 cycles in 7 of 7
+   * - L2
+     - Page 1 at -1 for codewords ``k`` and ``k+1``, a packet that sets it
+       to 0 before ``k+2``, and a gap on ``rb_page`` inside set ``k+2``.
+       With the read start of the text, the cycle after the set's last
+       beat, page 1's late write of word 255 meets ``k+2``'s read of word 0
+       on one bank.
+     - high
+     - Text only. A gap empties the input register, the write register
+       writes out, and the page then writes in step. A page is read only
+       after its own word 255 is written, and a word is held while its bank
+       is read, so no bank has a read and a write in one cycle.
+     - late_write, with a 200-cycle gap before beat 100 of set ``k+2``, a
+       gap before beat 255 with page 0 also going to -1, and no gap with
+       all six offsets changed
+     - passed
+   * - L3
+     - The read rule never says that words outside 0 to 255 are not read.
+       An 8-bit address wraps, and at offset 0 the read for beat 255 (word
+       256, so 0) meets the in-step write of word 0.
+     - medium
+     - Text only. The RTL issues no read outside the page and gives the
+       window ``FILL[p]`` there. The plan now says so.
+     - late_write, all six pages at 0, -1, 255 and -256 at full rate
+     - passed, 256 cycles in 8 of 8
+   * - L4
+     - "Each bank is busy in every cycle, with 256 reads every 512 cycles"
+       holds only for offsets from -64 to 63. At 255 a bank has 253 reads a
+       codeword.
+     - low
+     - Text only, no functional effect. A bank has at most 256 reads a
+       codeword, ``256 - q`` for ``q >= 0`` and ``257 + q`` for ``q < 0``.
+     - none, wording
+     - text changed
+   * - L5
+     - "A set that is still read when its replacement starts is written one
+       cycle late, page by page" can be read as the whole set late. Page 0
+       at offset 0 would then write word 255 in cycle 511 and read word 0
+       for ``k+2`` in the same cycle.
+     - low
+     - Text only. Only a page whose own bank is read when its word is due
+       writes late.
+     - late_write, as L1 and L2
+     - passed
+   * - L6
+     - Which offset decides lateness, and when. A packet that changes page
+       1 from -1 to 0 before codeword ``k``'s read for beat 255 would judge
+       the page in step while its bank is still read.
+     - medium
+     - None needed. The RTL decides from the bank's read in the cycle the
+       word is due, not from the offsets, and a packet is issued only after
+       the beats ahead of it have left the aligner's pipeline.
+     - late_write, config
+     - passed
+   * - L7
+     - ``rb_page_ready`` only in internal terms, with no count of the
+       registers between the pin and the bank.
+     - medium
+     - The interface now counts the first beat of set ``k+2`` from the
+       acceptance of sense beat 254 of codeword ``k`` (2 edges, exactly at
+       full rate) and names the input and write registers.
+     - every run checks the bound; late_write checks the edge at full rate
+     - passed, 2 edges for all 15 timed sets
+   * - L8
+     - No rule, in port terms, for the earliest use of a set after its
+       last beat.
+     - medium
+     - The interface now gives it: LLR beat 3, the first that reads every
+       page at any offset, leaves no earlier than 13 edges after the set's
+       last beat.
+     - every run; late_write times a codeword that waits for its set
+     - passed, 13 edges at the least (offsets), 14 for beat 0 of the
+       waiting codeword
+   * - L9
+     - A gap inside a set: whether a word waiting in the write register is
+       written when no beat follows.
+     - low
+     - None needed. The write register writes in the cycle after it takes
+       a word, whether or not a beat follows, and the page is in step
+       after the gap.
+     - late_write, both gap cases
+     - passed
+   * - L10
+     - Reset: whether a beat taken at edge ``R`` is lost, and that the read
+       buffer must restart a set at beat 0.
+     - low
+     - The hard-page text now says that a set cut short by a reset is sent
+       again from beat 0. The Reset section still says only that a beat
+       accepted before ``R`` is lost. The bench drops the transfers at
+       ``R`` and the RTL agrees, but that text is not yet changed.
+     - reset, with sets cut at chosen beats
+     - passed, the Reset text at ``R`` open
