@@ -262,6 +262,16 @@ only as a wrong LLR, which the bench checks on every cell of every beat
 against its own indices, with a table in which most entries have an LLR of
 their own in the late_write segments.
 
+The segments catch none of the five mutant survivors in the page store.
+With them the aligner's mutants stand at 24 of 30 and 16 of 20 in control
+logic, each mutant with the same verdict as before (signoff mutants on
+llrc_aligner, commit d47786c). Those survivors act only when a word waits
+in the write register while its bank is read, when one page needs words of
+both sets at beat 255, after a packet inside a codeword, or in the first
+cycle after a reset, while the input register is empty. By our reading of the
+RTL, and with no proof, no legal traffic does any of the first three, and the
+last changes nothing that is used.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 33 14 6
