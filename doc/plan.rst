@@ -431,9 +431,11 @@ two fakeram_256x128 macros. Beat ``b`` of codeword ``k`` lies in macro
 (96 bits at 64 entries, 112 at 128) and the beat's 2-bit generation, and the
 other bits are written as zero. The ring is released beat by beat. A return
 beat frees its ring beat when it is read, and a failed or early-ended return
-frees the rest of its codeword at once. The aligner counts free ring beats
-(the least of the four slices' releases) and issues beat ``j`` of codeword
-``k+2`` only after beat ``j`` of codeword ``k`` has been read in every slice.
+frees the rest of its codeword at once. The four slices take every return
+beat at the same edge and release the same ring beats, so the aligner counts
+free ring beats from slice 0's releases, and an assertion in the RTL holds the
+four counts equal. It issues beat ``j`` of codeword ``k+2`` only after beat
+``j`` of codeword ``k`` has been read in every slice.
 
 The decoder allowance ``D`` follows from the ring. At full rate the aligner
 issues beat ``j`` of codeword ``k`` at ``a + 256k + j``. Let ``L_out`` be the

@@ -39,9 +39,6 @@ module llrc_update_route
   logic [SLICES-1:0][SLICES-1:0]     ev_route;
   logic [SLICES-1:0][LOCAL_BITS-1:0] ev_local;
   logic [SLICES-1:0][SLICES-1:0]     credit_route;
-  logic [FREE_BITS-1:0]              free_low;
-  logic [FREE_BITS-1:0]              free_high;
-  logic [FREE_BITS-1:0]              free_minimum;
 
   // EVENT AND CREDIT ROUTING
   // Entry bits 1:0 name the owner, which keeps only the bits above them.
@@ -85,17 +82,17 @@ module llrc_update_route
   end
 
   // RING RELEASE
-  // The slices run in lockstep, and the smallest count is passed on in case they ever differ.
-  assign free_low = free_count[1] < free_count[0] ? free_count[1] : free_count[0];
-  assign free_high = free_count[3] < free_count[2] ? free_count[3] : free_count[2];
-  assign free_minimum = free_high < free_low ? free_high : free_low;
-
+  // The four slices take every return beat at the same edge and release the same ring beats, so slice 0's count
+  // stands for all four. The assertion holds them equal.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_free <= '0;
     end else begin
-      ring_free <= free_minimum;
+      ring_free <= free_count[0];
     end
   end
+
+  free_counts_equal: assert property (@(posedge clk) disable iff (!rst_n)
+    free_count[1] == free_count[0] && free_count[2] == free_count[0] && free_count[3] == free_count[0]);
 
 endmodule

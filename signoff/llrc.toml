@@ -47,8 +47,3 @@ lef = "$slice/views/llrc_slice.lef"
 gds = "$slice/final.gds"
 lib = { slow = "$slice/views/llrc_slice_ss.lib", typical = "$slice/views/llrc_slice_tt.lib", fast = "$slice/views/llrc_slice_ff.lib" }
 
-# COVERAGE
-[[coverage.exclude]]
-module = "llrc_update_route"
-text = ["free_low = free_count[1] < free_count[0]", "free_high = free_count[3] < free_count[2]", "free_minimum = free_high < free_low"]
-reason = "the four slices take every return beat at the same edge and release the same ring beats, so their free counts never differ"
