@@ -5,7 +5,7 @@ The plan was reviewed before any design work, by reading only, against the
 requirements. Each finding below is a case that fails under the plan as it
 stood, worked step by step. The fix is now part of the design plan and the
 interface specification. A second review of the revised plan found five more
-cases, R16 to R20, and R21 was found by analysis of the RTL.
+cases, R16 to R20, and R21 and R22 were found by analysis of the RTL.
 
 Each row names the run or check that covers it. Runs are the testbench's run
 names. The status gives the result at commit a1d5ef2 for the bench and the
@@ -238,3 +238,20 @@ runs named in runs/ for the layout.
        every case. An assertion in the RTL holds the bound.
      - return_errors, with nine even early ends in one busy stretch
      - passed (return_errors)
+   * - R22
+     - A packet with ``COUNT`` writes is accepted while a return is taken.
+       An event of the old generation that its owner picks in the last
+       cycles before the slices use the new generation still counts, but its
+       broadcast reaches the tables after the change and is dropped. For an
+       entry that the packet does not write, the table then lags the counts
+       until the entry's next update, and training from a codeword read
+       before the packet lands after it, which the interface specification
+       had ruled out.
+     - low
+     - Open for a decision on the RTL. The interface specification now
+       gives this outcome (Update loop, Generation) and leaves the order
+       free for entries that the packet does not write (Requests that meet).
+       Entries that the packet writes hold exactly the written counts.
+     - generation, whose last segment sends a ``COUNT`` write of every entry
+       while a return is taken
+     - open; the specified outcome passed (generation)

@@ -255,8 +255,11 @@ not advance it. The new value is used from the edge at which the write is
 captured in the slices: picks and table writes after that edge compare
 against it. A ``SAMPLE_ENABLE`` write acts from the same edge. The ring holds two
 codewords, so a generation cannot return to an older codeword's value while
-that codeword's return is outstanding, and training from codewords read
-before a packet never lands after it.
+that codeword's return is outstanding. An event of a codeword read before a
+packet is dropped if it is picked after the new value is used. One picked
+earlier still counts in its owner, and if its broadcast reaches the tables
+after the change, the entry's LLR follows its counts only at the entry's next
+update.
 
 Timing. With no contention, the event of a return beat accepted at edge ``t``
 is captured at edge ``t + 5`` (loop cycle 0), and its broadcast is written
@@ -292,25 +295,45 @@ the loop cycle at which the table is written.
 Requests that meet
 ------------------
 
-==================================  =====================================================
-case                                outcome
-==================================  =====================================================
-page set write and read             A set is read only after its last write. A set that is
-                                    still read when its replacement starts is written one
-                                    cycle late, page by page, through a one-word register.
-index ring write and return read    The read goes first; the write waits one cycle in a
-                                    one-entry buffer. Beat 0 of every codeword is held in
-                                    registers and never meets a read.
-table lookup and broadcast write    The lookup in the cycle after the write sees the new
-                                    value; the lookup at the write edge sees the old one.
-broadcasts to one table             Up to four a cycle, one an owner; their entries differ.
-event and COUNT write at one owner  The write is picked first; events wait in their queues.
-two events to one entry             Picked in successive cycles; both count.
-generation change and old events    Events and broadcasts of the old generation are
-                                    dropped wherever they are.
-return beat and reset               The return is abandoned; the decoder is reset too.
-configuration and sense beats       In arrival order, with the hold after each packet.
-==================================  =====================================================
+Where two requests meet on one entry, register or resource, the outcome is as
+below. Where the order is free, the ports do not fix which of the outcomes
+given happens.
+
+======================================  =====================================================
+case                                    outcome
+======================================  =====================================================
+page set write and read                 A set is read only after its last write. A set that is
+                                        still read when its replacement starts is written one
+                                        cycle late, page by page, through a one-word register.
+index ring write and return read        The read goes first; the write waits one cycle in a
+                                        one-entry buffer. Beat 0 of every codeword is held in
+                                        registers and never meets a read.
+table lookup and broadcast write        The lookup in the cycle after the write sees the new
+                                        value; the lookup at the write edge sees the old one.
+broadcasts to one table                 Up to four a cycle, one an owner; their entries differ.
+two events to one entry                 Picked in successive cycles; both count.
+credit return and event to one owner    A credit counted in one cycle can be taken by the
+                                        event captured in the next, with no other credit held.
+event and COUNT write at one owner      The write is picked first; events wait in their queues.
+last LLR beat and first return beat     A return beat at the edge that transfers its
+                                        codeword's last LLR beat is taken for that codeword.
+configuration and sense beats           In arrival order, with the hold after each packet.
+two writes to one register              Applied in packet order, so the later value stands.
+                                        Two ``COUNT`` writes to one entry are both broadcast,
+                                        in order.
+packet during a return                  Every entry that the packet's ``COUNT`` writes set
+                                        holds the written counts and their LLR after the
+                                        hold, whatever events were on their way. For other
+                                        entries the order is free: an event on its way may
+                                        count or be dropped, and return beats near a
+                                        ``SAMPLE_ENABLE`` write may be sampled under either
+                                        value.
+generation change and old events        An event of the old generation picked after the
+                                        change is dropped, and so is a broadcast that reaches
+                                        a table after it. An event picked before the change
+                                        still counts in its owner.
+return beat and reset                   The return is abandoned; the decoder is reset too.
+======================================  =====================================================
 
 Partition interfaces
 --------------------

@@ -318,6 +318,166 @@ module llrc_tb;
   int           history_epoch [128][HISTORY];
   int           history_writes [128];
 
+  // REQUESTS THAT MEET
+  // Packets that go in while a return is still taken, and counts of the cases of the interface specification's
+  // table of requests that meet. Each case must turn up in the run named for it in check_meets.
+  localparam int MEET_BEAT = 32;            // return beats taken before such a packet goes in
+  localparam int MAX_MEETS = 4;
+  int           meet_first [MAX_MEETS];     // first and last item of each packet that meets a return
+  int           meet_last [MAX_MEETS];
+  int           meets = 0;
+  int           meet_packets_in = 0;
+  int           meet_in_flight = 0;         // return beats and events between transfer and pick at those packets
+  int           meet_credit_before [SLICES][SLICES];
+  int           meet_credit_back [SLICES][SLICES];
+  int           meet_writes_before [128];
+  int           meet_credit_reused = 0;     // credits taken at the edge they came back, with none held before
+  int           meet_successive_picks = 0;  // events to one entry picked at successive edges
+  int           meet_most_broadcasts = 0;   // entries written into the tables at one edge
+  int           meet_first_return = 0;      // return beats taken at the edge of their codeword's last LLR beat
+
+  function automatic void begin_meet_packet();
+    begin_packet(1'b1);
+    meet_first[meets] = items;
+  endfunction
+
+  function automatic void end_meet_packet();
+    end_packet();
+    meet_last[meets] = items - 1;
+    meets++;
+  endfunction
+
+  function automatic bit in_meet_packet(int item);
+    for (int n = 0; n < meets; n++)
+      if (item >= meet_first[n] && item <= meet_last[n])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // such a packet goes in once the return of the codeword ahead of it has taken MEET_BEAT beats
+  function automatic bit meet_ready();
+    if (!dec_active || dec_beat < MEET_BEAT || stray_left > 0 || in_reset)
+      return 1'b0;
+    meet_packets_in++;
+    for (int i = 0; i < 8; i++)
+      meet_in_flight += int'(capture_valid[i]);
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < SLICES; s++)
+        meet_in_flight += int'(arrive_valid[i][s]);
+    for (int o = 0; o < SLICES; o++)
+      for (int s = 0; s < SLICES; s++)
+        meet_in_flight += queue_fill[o][s];
+    return 1'b1;
+  endfunction
+
+  // A COUNT write of such a packet goes into the mirror's table history after the broadcasts already on their way.
+  // No lookup falls between, since the codewords ahead have left and the hold keeps the next one back.
+  function automatic int meet_write_edge(int entry, int edge_number);
+    int latest;
+    latest = edge_number;
+    if (history_writes[entry] > 0 && history_edge[entry][(history_writes[entry] - 1) % HISTORY] > latest)
+      latest = history_edge[entry][(history_writes[entry] - 1) % HISTORY];
+    return latest;
+  endfunction
+
+  function automatic void meet_before_loop(int edge_number);
+    for (int s = 0; s < SLICES; s++)
+      for (int o = 0; o < SLICES; o++) begin
+        meet_credit_before[s][o] = credit[s][o];
+        meet_credit_back[s][o] = credit_back[edge_number % 8][s][o];
+      end
+    for (int e = 0; e < ENTRIES; e++)
+      meet_writes_before[e] = history_writes[e];
+  endfunction
+
+  function automatic void meet_after_loop(int edge_number, bit last_llr_transfer, bit bit_transfer);
+    int written;
+    int writes;
+    for (int s = 0; s < SLICES; s++)
+      for (int o = 0; o < SLICES; o++)
+        if (meet_credit_before[s][o] == 0 && meet_credit_back[s][o] > 0 && credit[s][o] < meet_credit_back[s][o])
+          meet_credit_reused++;
+    written = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      writes = history_writes[e];
+      if (writes > meet_writes_before[e]) begin
+        written++;
+        if (writes >= 2 && history_edge[e][(writes - 2) % HISTORY] == edge_number + 6)
+          meet_successive_picks++;
+      end
+    end
+    if (written > meet_most_broadcasts)
+      meet_most_broadcasts = written;
+    if (last_llr_transfer && bit_transfer && done_count > 0 && first_return_edge[segment_base + done_count - 1] == edge_number)
+      meet_first_return++;
+  endfunction
+
+  // The first packet writes every count while the events of a return are on their way, and must leave exactly
+  // the written table. The second turns sampling off during a return, which the ports leave free for the beats
+  // around it, so the third writes every count again, with two writes to some registers.
+  function automatic void add_meet_segment();
+    begin_segment(2);
+    begin_packet(1'b1);
+    add_mixing_maps();
+    add_count_preset(1'b1);
+    end_packet();
+    for (int k = 0; k < 2; k++)
+      void'(add_random_codeword());
+    begin_meet_packet();
+    add_count_preset(1'b1);
+    end_meet_packet();
+    void'(add_random_codeword());
+    begin_meet_packet();
+    add_record(ADDR_SAMPLE_ENABLE, 32'h0);
+    end_meet_packet();
+    begin_packet(1'b1);
+    add_count_preset(1'b1);
+    add_record(ADDR_COUNT + 16'd5, counts_for(-17));
+    add_record(ADDR_COUNT + 16'd5, counts_for(23));
+    add_record(ADDR_COUNT + 16'd9, counts_for(30));
+    add_record(ADDR_PAGE_OFFSET + 16'd1, 32'h1f3);
+    add_record(ADDR_FILL, 32'h2a);
+    add_record(ADDR_PAGE_OFFSET + 16'd1, 32'h24);
+    add_record(ADDR_COUNT + 16'd9, counts_for(-6));
+    add_record(ADDR_NEXT_CLASS_MAP, 32'h1be4);
+    add_record(ADDR_FILL, 32'h15);
+    add_record(ADDR_NEXT_CLASS_MAP, 32'hb1e4);
+    add_record(ADDR_SAMPLE_ENABLE, 32'h0);
+    add_record(ADDR_SAMPLE_ENABLE, 32'h1);
+    end_packet();
+    void'(add_random_codeword());
+    end_segment();
+  endfunction
+
+  function automatic void check_meets();
+    $display("requests that meet: %0d credits taken at the edge they came back, %0d events to one entry picked at successive edges, up to %0d broadcasts at one edge, %0d return beats at the edge of their last LLR beat",
+             meet_credit_reused, meet_successive_picks, meet_most_broadcasts, meet_first_return);
+    if (meets > 0) begin
+      $display("%0d of %0d packets went in during a return, with %0d return beats and events in flight", meet_packets_in, meets, meet_in_flight);
+      if (meet_packets_in != meets || meet_in_flight == 0)
+        fail_check("a packet did not meet a return");
+    end
+    case (test_name)
+      "workload": begin
+        if (meet_first_return == 0)
+          fail_check("no return beat was taken at the edge of its codeword's last LLR beat");
+        if (meet_most_broadcasts < SLICES)
+          fail_check($sformatf("at most %0d broadcasts at one edge, not %0d", meet_most_broadcasts, SLICES));
+      end
+      "one_owner": begin
+        if (meet_credit_reused == 0)
+          fail_check("no credit was taken at the edge it came back");
+        if (meet_successive_picks == 0)
+          fail_check("no two events to one entry were picked at successive edges");
+      end
+      "generation": begin
+        if (meets == 0)
+          fail_check("no packet met a return");
+      end
+      default: ;
+    endcase
+  endfunction
+
   // HELPERS
 
   function automatic int random_below(int limit);
@@ -1005,6 +1165,7 @@ module llrc_tb;
         begin_segment(2);
         add_case_with_probe("generation_wrap", first, count);
         end_segment();
+        add_meet_segment();
       end
 
       "random": begin
@@ -1435,9 +1596,10 @@ module llrc_tb;
         sense_since_advance = 1'b0;
         epoch++;
       end
-      if (!mirror_idle(edge_number))
+      if (!mirror_idle(edge_number) && !in_meet_packet(item_pointer))
         fail_check("bench: COUNT write while the update loop is busy");
-      update_counts(entry, int'(value[15:0]), int'(value[31:16]), edge_number, epoch);
+      update_counts(entry, int'(value[15:0]), int'(value[31:16]),
+                    in_meet_packet(item_pointer) ? meet_write_edge(entry, edge_number) : edge_number, epoch);
     end
     if (last)
       packet_open = 1'b0;
@@ -1718,7 +1880,8 @@ module llrc_tb;
       // A packet goes in only while the update loop is idle, and the return of the
       // codeword just ahead of it waits until after the hold. The ports do not fix
       // when a COUNT write or a generation change meets events in flight.
-      if (!dec_active && stray_left == 0 && return_codeword >= pause_limit && mirror_idle(edge_number) && !in_reset) begin
+      if (in_meet_packet(item_pointer) ? meet_ready() :
+          !dec_active && stray_left == 0 && return_codeword >= pause_limit && mirror_idle(edge_number) && !in_reset) begin
         if (item_stray[item_pointer] > 0) begin
           stray_left = item_stray[item_pointer];
           item_stray[item_pointer] = 0;
@@ -2139,7 +2302,9 @@ module llrc_tb;
           decoder_advance(edge_number);
         mirror_return(dec_bit_data, dec_bit_last, dec_bit_fail, edge_number);
       end
+      meet_before_loop(edge_number);
       mirror_loop(edge_number);
+      meet_after_loop(edge_number, llr_transfer && dec_llr_last, bit_transfer);
 
       // end of a segment
       if (!segment_over && item_pointer >= item_end && page_pointer >= page_end &&
@@ -2233,6 +2398,7 @@ module llrc_tb;
       else
         fail_check($sformatf("update loop not measured (trigger edge %0d)", loop_trigger_edge));
     end
+    check_meets();
     if (test_name == "decoder_latency" && run_finished)
       for (int n = 0; n < segments; n++)
         check_decoder_rate(n);
