@@ -11,8 +11,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # MODE
-# Shift mode holds the scan enable high, so every flop shifts.
-set_case_analysis 1 [get_ports scan_en]
+# No case analysis on the scan enable, so that its tree to every scan flop and every clock gate's test enable is
+# timed here, as it is in no other mode. The flops' data inputs are then timed at the shift period as well.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

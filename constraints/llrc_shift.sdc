@@ -10,8 +10,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Scan shift: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# No case analysis on the scan enable, so that its tree to every scan flop and every clock gate's test enable is
+# timed here, as it is in no other mode. The flops' data inputs are then timed at the shift period as well.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

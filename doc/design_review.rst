@@ -5,7 +5,8 @@ The plan was reviewed before any design work, by reading only, against the
 requirements. Each finding below is a case that fails under the plan as it
 stood, worked step by step. The fix is now part of the design plan and the
 interface specification. A second review of the revised plan found five more
-cases, R16 to R20, and R21 and R22 were found by analysis of the RTL.
+cases, R16 to R20. R21 and R22 were found by analysis of the RTL, and R23 when
+the scan enable was first timed.
 
 Each row names the run or check that covers it. Runs are the testbench's run
 names. The status gives the result at commit a1d5ef2 for the bench and the
@@ -255,3 +256,16 @@ runs named in runs/ for the layout.
      - generation, whose last segment sends a ``COUNT`` write of every entry
        while a return is taken
      - open; the specified outcome passed (generation)
+   * - R23
+     - ``scan_en`` was held by case analysis in both modes at every level,
+       so its tree to about 23,400 scan flops and to every clock gate's test
+       enable was timed in neither. The partition flows also take its paths
+       as false in repair, so its hold is never repaired there.
+     - medium
+     - The shift mode sets no case analysis on ``scan_en`` (the plan,
+       Scan). The partition flows must repair hold on it as the top's flow
+       does.
+     - signoff slack in the shift mode at every level
+     - open: the slice misses hold from ``scan_en`` by 16.8 ps at SS and
+       9.4 ps at FF (flow d88de73); the aligner's and the top's paths from
+       it meet, the top's setup with 94.4 ps at SS

@@ -554,3 +554,32 @@ slice ``k``       2       ``scan_in[9+2k:8+2k]``    3,300             1,650
 
 The 16 chains use all 16 scan port pairs. The longest chain takes about
 8.3 us to load at 5.0 ns a bit.
+
+``scan_en`` reaches about 23,400 scan flops and every clock gate's test
+enable. The func mode holds it low by case analysis. The shift mode sets no
+case analysis on it, so that its tree is timed against the 5.0 ns shift clock
+with the 2,000 ps outside budget of every shift port, and the flops' data
+inputs are timed at that period too, as in a slow capture. The partitions'
+Liberty views carry no arc on ``scan_en``, so the top times its own tree up to
+the partition pins, and the flat timing run times the whole path.
+
+We timed the shift mode this way with signoff's slack check on the sign-off
+databases of the slice (flow d88de73), the aligner (flow 33ad4f8) and the top
+(commit fe8bea5), against the same databases with the old constraints:
+
+=========  ==================================  ===================================  ===============================
+level      shift setup at SS, before / after   shift hold at SS / FF, before        after
+=========  ==================================  ===================================  ===============================
+slice      +2,620.1 / +2,381.6 ps              +16.2 / +5.3 ps                      -16.8 / -9.4 ps, ``scan_en``
+aligner    +2,486.2 / +2,042.5 ps              0.0 / -51.5 ps, ``rb_page_data``     unchanged
+llrc       +2,378.2 / +94.4 ps                 +0.5 / -37.8 ps, ``rb_page_data``    unchanged
+=========  ==================================  ===================================  ===============================
+
+The slice misses hold from ``scan_en`` at 9 LLR queue registers at SS and 14
+at FF, because the partition flows take every path from ``scan_en`` as false
+in repair and so never repair its hold. The top's flow repairs that hold, and
+its own ``scan_en`` paths keep +31.7 ps at SS and +16.8 ps at FF, the
+aligner's +3.2 ps and +23.2 ps. The top's ``scan_en`` runs through a string of
+about twenty repeaters along the band and arrives 2.6 ns after its pin, which
+leaves 94 ps of setup at SS. The partition flows must repair hold on
+``scan_en`` as the top's does before the slice signs off again.
