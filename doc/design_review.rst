@@ -264,8 +264,10 @@ runs named in runs/ for the layout.
      - medium
      - The shift mode sets no case analysis on ``scan_en`` (the plan,
        Scan). The partition flows must repair hold on it as the top's flow
-       does.
-     - signoff slack in the shift mode at every level
+       does, and the top needs a buffer tree for it.
+     - signoff slack in the shift mode at every level, and the flat timing
+       run in the shift mode
      - open: the slice misses hold from ``scan_en`` by 16.8 ps at SS and
-       9.4 ps at FF (flow d88de73); the aligner's and the top's paths from
-       it meet, the top's setup with 94.4 ps at SS
+       9.4 ps at FF (flow d88de73); flat timing misses setup by 339.8 ps at
+       SS into slice 3, behind the top's string of repeaters, which the top's
+       own sign-off (+94.4 ps) does not see

@@ -580,6 +580,14 @@ at FF, because the partition flows take every path from ``scan_en`` as false
 in repair and so never repair its hold. The top's flow repairs that hold, and
 its own ``scan_en`` paths keep +31.7 ps at SS and +16.8 ps at FF, the
 aligner's +3.2 ps and +23.2 ps. The top's ``scan_en`` runs through a string of
-about twenty repeaters along the band and arrives 2.6 ns after its pin, which
-leaves 94 ps of setup at SS. The partition flows must repair hold on
-``scan_en`` as the top's does before the slice signs off again.
+about twenty repeaters along the band and arrives at its last flop 2.6 ns after
+its pin, which leaves 94 ps of setup at SS.
+
+The top's sign-off ends the path at the partition pins. The flat timing run
+in the shift mode, on the netlists and parasitics of the same three runs,
+times it through: ``scan_en`` reaches slice 3's LLR queue registers 339.8 ps
+late at SS, and it arrives at every partition pin after the partition's
+2,000 ps budget, at slice 3 by 2,705 ps. Two changes are needed before the
+shift mode signs off. The top's ``scan_en`` needs a buffer tree in place of the
+string along the band, and the partition flows must repair hold on
+``scan_en`` as the top's flow does.
