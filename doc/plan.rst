@@ -299,7 +299,9 @@ llrc, ``dec_``                                         310 / 310                
 
 The slice's constraints and sign-off configuration now hold the new
 ``free_count`` budget. The routed slice of the first sign-off record (flow
-d88de73) was built with the first set.
+d88de73) was built with the first set. The top has since dropped the minimum
+of four and passes slice 0's count on (Index ring and decoder allowance), so
+the 640 ps budget no longer has the reason given in the table.
 
 Loops and buffers
 -----------------
