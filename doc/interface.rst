@@ -322,8 +322,8 @@ two writes to one register              Applied in packet order, so the later va
                                         Two ``COUNT`` writes to one entry are both broadcast,
                                         in order.
 packet during a return                  Every entry that the packet's ``COUNT`` writes set
-                                        holds the written counts and their LLR after the
-                                        hold, whatever events were on their way. For other
+                                        holds the written counts and their LLR when the hold
+                                        ends, whatever events were on their way. For other
                                         entries the order is free: an event on its way may
                                         count or be dropped, and return beats near a
                                         ``SAMPLE_ENABLE`` write may be sampled under either
