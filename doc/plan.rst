@@ -299,7 +299,9 @@ llrc, ``dec_``                                         310 / 310                
 
 The slice's constraints and sign-off configuration now hold the new
 ``free_count`` budget. The routed slice of the first sign-off record (flow
-d88de73) was built with the first set.
+d88de73) was built with the first set. The top has since dropped the minimum
+of four and passes slice 0's count on (Index ring and decoder allowance), so
+the 640 ps budget no longer has the reason given in the table.
 
 Loops and buffers
 -----------------
@@ -454,9 +456,11 @@ two fakeram_256x128 macros. Beat ``b`` of codeword ``k`` lies in macro
 (96 bits at 64 entries, 112 at 128) and the beat's 2-bit generation, and the
 other bits are written as zero. The ring is released beat by beat. A return
 beat frees its ring beat when it is read, and a failed or early-ended return
-frees the rest of its codeword at once. The aligner counts free ring beats
-(the least of the four slices' releases) and issues beat ``j`` of codeword
-``k+2`` only after beat ``j`` of codeword ``k`` has been read in every slice.
+frees the rest of its codeword at once. The four slices take every return
+beat at the same edge and release the same ring beats, so the aligner counts
+free ring beats from slice 0's releases, and an assertion in the RTL holds the
+four counts equal. It issues beat ``j`` of codeword ``k+2`` only after beat
+``j`` of codeword ``k`` has been read in every slice.
 
 The decoder allowance ``D`` follows from the ring. At full rate the aligner
 issues beat ``j`` of codeword ``k`` at ``a + 256k + j``. Let ``L_out`` be the
@@ -575,3 +579,40 @@ slice ``k``       2       ``scan_in[9+2k:8+2k]``    3,300             1,650
 
 The 16 chains use all 16 scan port pairs. The longest chain takes about
 8.3 us to load at 5.0 ns a bit.
+
+``scan_en`` reaches about 23,400 scan flops and every clock gate's test
+enable. The func mode holds it low by case analysis. The shift mode sets no
+case analysis on it, so that its tree is timed against the 5.0 ns shift clock
+with the 2,000 ps outside budget of every shift port, and the flops' data
+inputs are timed at that period too, as in a slow capture. The partitions'
+Liberty views carry no arc on ``scan_en``, so the top times its own tree up to
+the partition pins, and the flat timing run times the whole path.
+
+We timed the shift mode this way with signoff's slack check on the sign-off
+databases of the slice (flow d88de73), the aligner (flow 33ad4f8) and the top
+(commit fe8bea5), against the same databases with the old constraints:
+
+=========  ==================================  ===================================  ===============================
+level      shift setup at SS, before / after   shift hold at SS / FF, before        after
+=========  ==================================  ===================================  ===============================
+slice      +2,620.1 / +2,381.6 ps              +16.2 / +5.3 ps                      -16.8 / -9.4 ps, ``scan_en``
+aligner    +2,486.2 / +2,042.5 ps              0.0 / -51.5 ps, ``rb_page_data``     unchanged
+llrc       +2,378.2 / +94.4 ps                 +0.5 / -37.8 ps, ``rb_page_data``    unchanged
+=========  ==================================  ===================================  ===============================
+
+The slice misses hold from ``scan_en`` at 9 LLR queue registers at SS and 14
+at FF, because the partition flows take every path from ``scan_en`` as false
+in repair and so never repair its hold. The top's flow repairs that hold, and
+its own ``scan_en`` paths keep +31.7 ps at SS and +16.8 ps at FF, the
+aligner's +3.2 ps and +23.2 ps. The top's ``scan_en`` runs through a string of
+about twenty repeaters along the band and arrives at its last flop 2.6 ns after
+its pin, which leaves 94 ps of setup at SS.
+
+The top's sign-off ends the path at the partition pins. The flat timing run
+in the shift mode, on the netlists and parasitics of the same three runs,
+times it through: ``scan_en`` reaches slice 3's LLR queue registers 339.8 ps
+late at SS, and it arrives at every partition pin after the partition's
+2,000 ps budget, at slice 3 by 2,705 ps. Two changes are needed before the
+shift mode signs off. The top's ``scan_en`` needs a buffer tree in place of the
+string along the band, and the partition flows must repair hold on
+``scan_en`` as the top's flow does.
