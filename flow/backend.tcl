@@ -265,11 +265,12 @@ proc read_corner_views {corners} {
   }
 }
 
-# The scan enable is left free in repair, so that the shift paths get hold repair too. It is static in either mode
-# and timed in neither, so its own paths are false here.
+# The scan enable is left free in repair, so that the shift paths get hold repair too. Its own paths are timed in
+# the shift mode at 5 ns, so repair here takes their hold only: the functional input budget would ask setup of them
+# at the functional period, which no mode requires.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # A database for repair: both corners and the functional constraints. Clock wires are estimated on M5, where the
