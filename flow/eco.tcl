@@ -124,52 +124,178 @@ proc destroy_wire {net} {
   return 1
 }
 
-# DETAILED ROUTE
-# On a routed block the router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not
-# touch. That net's wire is destroyed too and the router runs again.
-proc route_eco {round} {
-  global out_dir block
-  set_thread_count $::env(ROUTE_THREADS)
-  for {set attempt 1} {1} {incr attempt} {
-    set start [clock seconds]
-    file delete $out_dir/reports/eco_drc.rpt
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $out_dir/reports/eco_drc.rpt -output_maze $out_dir/reports/eco_maze.log \
-        -drc_report_iter_step 5 -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    report_line "round $round detailed route, attempt $attempt: [elapsed $start][expr {$failed ? ", stopped: $message" : ""}]"
-    if {!$failed} break
-    set names {}
-    foreach {match name} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {
-      lappend names $name
-    }
-    set names [lsort -unique $names]
-    if {![string match *DRT-1231* $message] || ![llength $names] || $attempt == 3} {
-      error "detailed route: $message"
-    }
-    foreach name $names {
-      set slash [string last / $name]
-      set iterm ""
-      if {$slash > 0} {
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-        if {$inst ne "NULL"} {
-          set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        }
+# STALE PIN CONTACTS
+# A routed net keeps the router's split points, which lie on the gcell grid. Where such a point sits on a pin (the M2
+# bar of a scan flop's SE or SI, for one), a router worker whose edge runs through that point finds the pin without
+# an access point in its box and stops with DRT-1231, although the net is untouched. Those nets lose their wires
+# ahead of the router, which routes them again from their guides.
+proc pin_shapes {iterm layer} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[$geometry getTechLayer] ne $layer} continue
+      lassign [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] low_x low_y high_x high_y
+      switch [$inst getOrient] {
+        R0 {lappend shapes [list [expr {$x0 + $low_x}] [expr {$y0 + $low_y}] [expr {$x0 + $high_x}] [expr {$y0 + $high_y}]]}
+        MX {lappend shapes [list [expr {$x0 + $low_x}] [expr {$y0 + $height - $high_y}] [expr {$x0 + $high_x}] \
+          [expr {$y0 + $height - $low_y}]]}
+        MY {lappend shapes [list [expr {$x0 + $width - $high_x}] [expr {$y0 + $low_y}] [expr {$x0 + $width - $low_x}] \
+          [expr {$y0 + $high_y}]]}
+        R180 {lappend shapes [list [expr {$x0 + $width - $high_x}] [expr {$y0 + $height - $high_y}] \
+          [expr {$x0 + $width - $low_x}] [expr {$y0 + $height - $low_y}]]}
+        default {error "[$inst getName]: orientation [$inst getOrient] not handled"}
       }
-      if {$iterm ne "" && $iterm ne "NULL"} {
-        set net [$iterm getNet]
-      } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
-        set net [$bterm getNet]
-      } else {
-        error "detailed route: DRT-1231 names $name, which is no pin of $::level"
-      }
-      destroy_wire $net
-      report_line "round $round: $name has no access point, wire of [$net getName] destroyed"
     }
   }
-  set_thread_count 4
+  return $shapes
+}
+
+proc grid_contacts {net grid_x grid_y} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set layers [list [$decoder getLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layers [list [$via getBottomLayer] [$via getTopLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+      set layers [list [$via getBottomLayer] [$via getTopLayer]]
+    } else {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {[dict exists $grid_x $x] || [dict exists $grid_y $y]} {
+      foreach layer $layers {
+        lappend points [list $x $y $layer]
+      }
+    }
+  }
+  set contacts {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach point $points {
+      lassign $point x y layer
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+      foreach shape [pin_shapes $iterm $layer] {
+        lassign $shape low_x low_y high_x high_y
+        if {$x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+          lappend contacts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($x $y [$layer getName])"
+        }
+      }
+    }
+  }
+  return [lsort -unique $contacts]
+}
+
+proc destroy_grid_contacts {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set grid_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set grid_x $x 1
+  }
+  set grid_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set contacts [grid_contacts $net $grid_x $grid_y]
+    if {[llength $contacts]} {
+      destroy_wire $net
+      lappend names [$net getName]
+      puts "[$net getName]: wire ends on the gcell grid at [join $contacts {, }]"
+    }
+  }
+  return $names
+}
+
+# DETAILED ROUTE
+# The router runs in a session of its own on the written database. After DRT-1231 a second detailed_route in the same
+# session starts from the stopped run's markers and wires, so every attempt starts afresh. An attempt that stops on
+# DRT-1231 destroys the named nets' wires in its input database and leaves it for the next one.
+set route_session {
+  read_db INPUT
+  set block [ord::get_db_block]
+  set_thread_count THREADS
+  set_routing_layers -signal LAYERS -clock CLOCK_LAYERS
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc OUT_DIR/reports/eco_drc.rpt -output_maze OUT_DIR/reports/eco_maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {![string match *DRT-1231* $message]} {
+      puts "detailed route: $message"
+      exit 1
+    }
+    foreach {match name} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$slash < 0 || $inst eq "NULL"} {
+        puts "detailed route: DRT-1231 names $name, which is no instance pin"
+        exit 1
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO ROUTE: $name has no access point, wire of [$net getName] destroyed"
+    }
+    write_db INPUT
+    exit 3
+  }
+  check_antennas -report_file OUT_DIR/reports/eco_antennas.rpt
+  puts "ECO ROUTE: antenna violations [ant::antenna_violation_count]"
+  write_db OUT_DIR/eco.odb
+  exit 0
+}
+
+proc route_eco {round} {
+  global out_dir min_routing_layer max_routing_layer route_session
+  set input $out_dir/eco_unrouted.odb
+  write_db $input
+  set commands [string map [list INPUT $input OUT_DIR $out_dir THREADS $::env(ROUTE_THREADS) \
+    CLOCK_LAYERS M4-$max_routing_layer LAYERS $min_routing_layer-$max_routing_layer] $route_session]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set start [clock seconds]
+    file delete $out_dir/reports/eco_drc.rpt $out_dir/eco.odb
+    set log $out_dir/logs/eco_route_${round}_$attempt.log
+    set code 0
+    if {[catch {exec openroad -no_init << $commands >& $log}]} {
+      set code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : "none ($::errorCode)"}]
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    foreach line [regexp -all -inline -line {^ECO ROUTE: .*$} $text] {
+      report_line "round $round attempt $attempt: [string range $line 11 end]"
+    }
+    report_line "round $round detailed route, attempt $attempt: [elapsed $start], exit $code, log [file tail $log]"
+    if {$code == 0} {
+      if {![file exists $out_dir/eco.odb] || ![regexp -line {^ECO ROUTE: antenna violations (\d+)$} $text match antennas]} {
+        error "round $round: the routing session wrote no eco.odb or no antenna count, see $log"
+      }
+      file delete $input
+      return $antennas
+    }
+    if {$code != 3} {
+      error "detailed route of round $round failed (exit $code), see $log"
+    }
+  }
+  error "detailed route of round $round still stopped on DRT-1231 after 3 attempts, see $out_dir/logs"
 }
 
 proc drc_count {file} {
@@ -236,19 +362,19 @@ proc repair_round {round} {
       }
     }
   }
+  set stale [destroy_grid_contacts]
   set start [clock seconds]
   global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
-  report_line "round $round: wires of $destroyed nets destroyed, incremental global route [elapsed $start]"
+  report_line "round $round: wires of $destroyed changed nets and [llength $stale] nets ending on pins at the gcell grid\
+    destroyed, incremental global route [elapsed $start]"
 
   # FILL
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
 
-  route_eco $round
+  set antennas [route_eco $round]
   set violations [drc_count $out_dir/reports/eco_drc.rpt]
-  check_antennas -report_file $out_dir/reports/eco_antennas.rpt
-  set antennas [ant::antenna_violation_count]
   report_line "round $round: $violations DRC violations after detailed route, $antennas antenna violations"
   if {$violations} {
     error "round $round left $violations DRC violations, see $out_dir/reports/eco_drc.rpt"
@@ -266,7 +392,6 @@ set rounds 0
 while {$rounds < $eco_rounds && [dict get $figures violations]} {
   set round [incr rounds]
   repair_round $round
-  write_db $out_dir/eco.odb
   set start [clock seconds]
   read_extracted $out_dir/eco.odb
   report_line "extraction of round $round: [elapsed $start]"
