@@ -301,6 +301,62 @@ The slice's constraints and sign-off configuration now hold the new
 ``free_count`` budget. The routed slice of the first sign-off record (flow
 d88de73) was built with the first set.
 
+Port hold margins
+~~~~~~~~~~~~~~~~~
+
+Flat timing on extracted parasitics, with the top of commit fe8bea5 (run
+record Flat timing across the levels), found the slices' ``llr_data`` outputs
+13.2 ps short of hold at SS and 5.2 ps at FF, while the slice alone kept 82.2
+and 40.4 ps. The loss comes from the top's clock. It reaches a slice's pin
+through about 450 ps of trunk and delay buffers at SS, and the top register
+that captures the output sits at the end of another branch, about 760 ps from
+the clock pin. In flat timing the 5% early and late derates act on both of
+these paths, which share only the first 160 ps, while the slice alone counts
+from its own mean arrival.
+The top's tree sets that loss, so the slice carries it as extra hold on its
+port paths.
+
+For every slice port we take the loss D as the slice's own hold slack less
+the worst flat hold slack through that port over u_slice0 to u_slice3, in
+both modes. The margin of a group is its largest D at FF plus 6 ps, rounded
+up. The 6 ps is the upper end of the 4 to 6 ps by which hold inside a block
+has been seen to fall between its own timing and flat timing, and here it
+also covers the change of the slice's tree in a rebuild. The figures come
+from the slice of flow d88de73 (its sign-off netlist and SPEF) in that flat
+run, and each is the worst over the group's ports.
+
+=================================  ====================  ====================  =================  ===========
+ports                              flat hold, SS / FF    slice alone, SS / FF  D, SS / FF         margin (ps)
+=================================  ====================  ====================  =================  ===========
+``llr_data``                       -13.2 / -5.2          82.2 / 40.4           99.5 / 48.3        55
+``llr_valid``, ``llr_last``        28.6 / 22.1           88.4 / 43.3           59.7 / 21.1        28
+``bc_`` outputs                    8.3 / 13.6            103.4 / 57.0          96.5 / 44.6        51
+``ev_`` outputs                    49.6 / 26.4           112.4 / 57.3          95.7 / 48.9        55
+``bit_data``, ``ev_credit_in``     74.3 / 14.7           38.2 / 12.0           -21.7 / 4.3        11
+``free_count``, ``scan_out``       99.4 / 44.7           81.1 / 39.1           -1.1 / -4.6        none
+every other input                  66.8 / 16.2           40.4 / 6.4            -2.0 / -0.3        none
+=================================  ====================  ====================  =================  ===========
+
+The repair stage gives each of these ports a minimum input or output delay
+of minus its margin on top of the SDC, and then repairs hold with its own 10
+ps margin as everywhere else. Global routing, the ECO stage and sign-off
+time the SDC as written.
+
+The margins are FF's, because the repair sees both corners with one set of
+constraints, so a margin acts at both. A hold buffer gives about three times
+its FF delay at SS (a BUFx2 about 35 ps against 11 ps), so the delay that
+meets FF's need also meets SS's. On ``llr_data`` FF needs 11.2 ps more, or
+about 34 ps at SS, where SS itself needs 19.2 ps. A first build with the SS
+figures (106 ps on the LLR beats) forced 116 ps of hold at FF, put seven hold
+buffers on some ``llr_data`` paths and left ``llr_data[12]`` 13.0 ps short of
+setup at SS after global routing. SS's own need, D + 6 ps at SS, is
+therefore checked on the built slice instead (run record Slice port hold
+margins).
+
+No margin is given where D + 6 ps stays within the repair's 10 ps. One of
+these, ``ev_in_valid``, is also the input with the least setup slack at SS
+(19.9 ps).
+
 Loops and buffers
 -----------------
 

@@ -18,15 +18,15 @@ llrc_aligner,wire_length_um,303282
 llrc_slice,bench_cycles_per_codeword,256
 llrc_slice,bench_decoder_allowance,238
 llrc_slice,bench_update_loop_cycles,10
-llrc_slice,cell_area_um2,3363.08
+llrc_slice,cell_area_um2,3363.4
 llrc_slice,core_area_um2,10756.5
 llrc_slice,die_area_um2,11693.6
 llrc_slice,excepted_endpoints,0
 llrc_slice,exceptions,2
-llrc_slice,hold_slack_ns,0.005341
+llrc_slice,hold_slack_ns,0.004048
 llrc_slice,period_ns,0.8888
-llrc_slice,power_mw,20.0359
-llrc_slice,setup_slack_ns,0.019184
+llrc_slice,power_mw,20.0981
+llrc_slice,setup_slack_ns,0.011921
 llrc_slice,synth_cells,20087
 llrc_slice,timed_endpoints,16142
-llrc_slice,wire_length_um,166270
+llrc_slice,wire_length_um,167084
