@@ -318,6 +318,166 @@ module llrc_tb;
   int           history_epoch [128][HISTORY];
   int           history_writes [128];
 
+  // REQUESTS THAT MEET
+  // Packets that go in while a return is still taken, and counts of the cases of the interface specification's
+  // table of requests that meet. Each case must turn up in the run named for it in check_meets.
+  localparam int MEET_BEAT = 32;            // return beats taken before such a packet goes in
+  localparam int MAX_MEETS = 4;
+  int           meet_first [MAX_MEETS];     // first and last item of each packet that meets a return
+  int           meet_last [MAX_MEETS];
+  int           meets = 0;
+  int           meet_packets_in = 0;
+  int           meet_in_flight = 0;         // return beats and events between transfer and pick at those packets
+  int           meet_credit_before [SLICES][SLICES];
+  int           meet_credit_back [SLICES][SLICES];
+  int           meet_writes_before [128];
+  int           meet_credit_reused = 0;     // credits taken at the edge they came back, with none held before
+  int           meet_successive_picks = 0;  // events to one entry picked at successive edges
+  int           meet_most_broadcasts = 0;   // entries written into the tables at one edge
+  int           meet_first_return = 0;      // return beats taken at the edge of their codeword's last LLR beat
+
+  function automatic void begin_meet_packet();
+    begin_packet(1'b1);
+    meet_first[meets] = items;
+  endfunction
+
+  function automatic void end_meet_packet();
+    end_packet();
+    meet_last[meets] = items - 1;
+    meets++;
+  endfunction
+
+  function automatic bit in_meet_packet(int item);
+    for (int n = 0; n < meets; n++)
+      if (item >= meet_first[n] && item <= meet_last[n])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // such a packet goes in once the return of the codeword ahead of it has taken MEET_BEAT beats
+  function automatic bit meet_ready();
+    if (!dec_active || dec_beat < MEET_BEAT || stray_left > 0 || in_reset)
+      return 1'b0;
+    meet_packets_in++;
+    for (int i = 0; i < 8; i++)
+      meet_in_flight += int'(capture_valid[i]);
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < SLICES; s++)
+        meet_in_flight += int'(arrive_valid[i][s]);
+    for (int o = 0; o < SLICES; o++)
+      for (int s = 0; s < SLICES; s++)
+        meet_in_flight += queue_fill[o][s];
+    return 1'b1;
+  endfunction
+
+  // A COUNT write of such a packet goes into the mirror's table history after the broadcasts already on their way.
+  // No lookup falls between, since the codewords ahead have left and the hold keeps the next one back.
+  function automatic int meet_write_edge(int entry, int edge_number);
+    int latest;
+    latest = edge_number;
+    if (history_writes[entry] > 0 && history_edge[entry][(history_writes[entry] - 1) % HISTORY] > latest)
+      latest = history_edge[entry][(history_writes[entry] - 1) % HISTORY];
+    return latest;
+  endfunction
+
+  function automatic void meet_before_loop(int edge_number);
+    for (int s = 0; s < SLICES; s++)
+      for (int o = 0; o < SLICES; o++) begin
+        meet_credit_before[s][o] = credit[s][o];
+        meet_credit_back[s][o] = credit_back[edge_number % 8][s][o];
+      end
+    for (int e = 0; e < ENTRIES; e++)
+      meet_writes_before[e] = history_writes[e];
+  endfunction
+
+  function automatic void meet_after_loop(int edge_number, bit last_llr_transfer, bit bit_transfer);
+    int written;
+    int writes;
+    for (int s = 0; s < SLICES; s++)
+      for (int o = 0; o < SLICES; o++)
+        if (meet_credit_before[s][o] == 0 && meet_credit_back[s][o] > 0 && credit[s][o] < meet_credit_back[s][o])
+          meet_credit_reused++;
+    written = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      writes = history_writes[e];
+      if (writes > meet_writes_before[e]) begin
+        written++;
+        if (writes >= 2 && history_edge[e][(writes - 2) % HISTORY] == edge_number + 6)
+          meet_successive_picks++;
+      end
+    end
+    if (written > meet_most_broadcasts)
+      meet_most_broadcasts = written;
+    if (last_llr_transfer && bit_transfer && done_count > 0 && first_return_edge[segment_base + done_count - 1] == edge_number)
+      meet_first_return++;
+  endfunction
+
+  // The first packet writes every count while the events of a return are on their way, and must leave exactly
+  // the written table. The second turns sampling off during a return, which the ports leave free for the beats
+  // around it, so the third writes every count again, with two writes to some registers.
+  function automatic void add_meet_segment();
+    begin_segment(2);
+    begin_packet(1'b1);
+    add_mixing_maps();
+    add_count_preset(1'b1);
+    end_packet();
+    for (int k = 0; k < 2; k++)
+      void'(add_random_codeword());
+    begin_meet_packet();
+    add_count_preset(1'b1);
+    end_meet_packet();
+    void'(add_random_codeword());
+    begin_meet_packet();
+    add_record(ADDR_SAMPLE_ENABLE, 32'h0);
+    end_meet_packet();
+    begin_packet(1'b1);
+    add_count_preset(1'b1);
+    add_record(ADDR_COUNT + 16'd5, counts_for(-17));
+    add_record(ADDR_COUNT + 16'd5, counts_for(23));
+    add_record(ADDR_COUNT + 16'd9, counts_for(30));
+    add_record(ADDR_PAGE_OFFSET + 16'd1, 32'h1f3);
+    add_record(ADDR_FILL, 32'h2a);
+    add_record(ADDR_PAGE_OFFSET + 16'd1, 32'h24);
+    add_record(ADDR_COUNT + 16'd9, counts_for(-6));
+    add_record(ADDR_NEXT_CLASS_MAP, 32'h1be4);
+    add_record(ADDR_FILL, 32'h15);
+    add_record(ADDR_NEXT_CLASS_MAP, 32'hb1e4);
+    add_record(ADDR_SAMPLE_ENABLE, 32'h0);
+    add_record(ADDR_SAMPLE_ENABLE, 32'h1);
+    end_packet();
+    void'(add_random_codeword());
+    end_segment();
+  endfunction
+
+  function automatic void check_meets();
+    $display("requests that meet: %0d credits taken at the edge they came back, %0d events to one entry picked at successive edges, up to %0d broadcasts at one edge, %0d return beats at the edge of their last LLR beat",
+             meet_credit_reused, meet_successive_picks, meet_most_broadcasts, meet_first_return);
+    if (meets > 0) begin
+      $display("%0d of %0d packets went in during a return, with %0d return beats and events in flight", meet_packets_in, meets, meet_in_flight);
+      if (meet_packets_in != meets || meet_in_flight == 0)
+        fail_check("a packet did not meet a return");
+    end
+    case (test_name)
+      "workload": begin
+        if (meet_first_return == 0)
+          fail_check("no return beat was taken at the edge of its codeword's last LLR beat");
+        if (meet_most_broadcasts < SLICES)
+          fail_check($sformatf("at most %0d broadcasts at one edge, not %0d", meet_most_broadcasts, SLICES));
+      end
+      "one_owner": begin
+        if (meet_credit_reused == 0)
+          fail_check("no credit was taken at the edge it came back");
+        if (meet_successive_picks == 0)
+          fail_check("no two events to one entry were picked at successive edges");
+      end
+      "generation": begin
+        if (meets == 0)
+          fail_check("no packet met a return");
+      end
+      default: ;
+    endcase
+  endfunction
+
   // HELPERS
 
   function automatic int random_below(int limit);
@@ -919,6 +1079,7 @@ module llrc_tb;
         begin_segment(2);
         add_case_with_probe("offsets_every_page", first, count);
         end_segment();
+        build_late_write_test();
       end
 
       "one_owner": begin
@@ -1005,10 +1166,15 @@ module llrc_tb;
         begin_segment(2);
         add_case_with_probe("generation_wrap", first, count);
         end_segment();
+        add_meet_segment();
       end
 
       "random": begin
         build_random_test();
+      end
+
+      "late_write": begin
+        build_late_write_test();
       end
 
       default: begin
@@ -1287,6 +1453,187 @@ module llrc_tb;
     end_packet();
   endfunction
 
+  // LATE WRITES
+  int           page_gap_beat [MAX_CODEWORDS] = '{default: -1}; // page beat held back for page_gap_cycles, or -1
+  int           page_gap_cycles [MAX_CODEWORDS] = '{default: 0};
+  int           page_gap_left = 0;
+  int           page_gap_done = -1;         // page beat whose gap has run
+  bit           first_llr_timed [MAX_CODEWORDS] = '{default: 1'b0};
+  int           first_llr_edge [MAX_CODEWORDS] = '{default: -1};
+  int           set_last_edge [MAX_CODEWORDS] = '{default: -1};   // acceptance of the set's beat 255
+  bit           set_last_waited [MAX_CODEWORDS] = '{default: 1'b0}; // the codeword waits for its set's last beat
+  int           set_use_least = 1 << 30;
+  int           set_free_least = 1 << 30;
+  int           set_free_most = -1;
+
+  // A set's first beat is accepted no earlier than SET_FREE_EDGES after sense
+  // beat 254 of the codeword two before it, and exactly then at full rate.
+  // LLR beat 3 leaves no earlier than SET_USE_EDGES after the set's last beat.
+  localparam int SET_FREE_EDGES = 2;
+  localparam int SET_USE_EDGES = 13;
+  localparam int SET_WAIT_EDGES = 14;       // LLR beat 0 of a codeword that waits for its set
+
+  // rb_page_valid low before the planned beat, counted from the cycle the beat is due
+  function automatic bit page_gap_hold();
+    int codeword;
+    codeword = page_pointer / WORDS;
+    if (page_pointer >= page_end || page_gap_beat[codeword] != page_pointer % WORDS || page_gap_done == page_pointer)
+      return 1'b0;
+    if (page_gap_left == 0)
+      page_gap_left = page_gap_cycles[codeword];
+    page_gap_left--;
+    if (page_gap_left == 0)
+      page_gap_done = page_pointer;
+    return 1'b1;
+  endfunction
+
+  function automatic void note_page_beat(int edge_number);
+    int codeword;
+    int earliest;
+    codeword = page_pointer / WORDS;
+    if (page_pointer % WORDS == WORDS - 1)
+      set_last_edge[codeword] = edge_number;
+    if (page_pointer % WORDS != 0 || codeword < segment_base + 2)
+      return;
+    earliest = accept_edge[(codeword - 2) * WORDS + WORDS - 2] + SET_FREE_EDGES;
+    if (sense_count < (codeword - segment_base - 2) * WORDS + WORDS - 1)
+      fail_check($sformatf("late writes: set %0d began at edge %0d, before sense beat 254 of codeword %0d",
+                           codeword - segment_base, edge_number, codeword - segment_base - 2));
+    else if (edge_number < earliest)
+      fail_check($sformatf("late writes: set %0d began %0d edges after sense beat 254 of codeword %0d, under %0d",
+                           codeword - segment_base, edge_number - earliest + SET_FREE_EDGES,
+                           codeword - segment_base - 2, SET_FREE_EDGES));
+    if (first_llr_timed[codeword]) begin
+      if (edge_number != earliest)
+        fail_check($sformatf("late writes: set %0d began %0d edges after sense beat 254 of codeword %0d, not %0d",
+                             codeword - segment_base, edge_number - earliest + SET_FREE_EDGES,
+                             codeword - segment_base - 2, SET_FREE_EDGES));
+      if (edge_number - earliest + SET_FREE_EDGES < set_free_least)
+        set_free_least = edge_number - earliest + SET_FREE_EDGES;
+      if (edge_number - earliest + SET_FREE_EDGES > set_free_most)
+        set_free_most = edge_number - earliest + SET_FREE_EDGES;
+    end
+  endfunction
+
+  // Beat 3 is the first that reads every page at any offset, so it bounds the
+  // use of a set in every run. A timed codeword's first LLR beat leaves exactly
+  // one codeword after the one before.
+  function automatic void note_llr_beat(int codeword, int beat, int edge_number);
+    if (beat == 3 && set_last_edge[codeword] >= 0) begin
+      if (edge_number - set_last_edge[codeword] < set_use_least)
+        set_use_least = edge_number - set_last_edge[codeword];
+      if (edge_number < set_last_edge[codeword] + SET_USE_EDGES)
+        fail_check($sformatf("late writes: LLR beat 3 of codeword %0d %0d edges after its set's last beat, under %0d",
+                             codeword - segment_base, edge_number - set_last_edge[codeword], SET_USE_EDGES));
+    end
+    if (beat != 0)
+      return;
+    first_llr_edge[codeword] = edge_number;
+    if (set_last_waited[codeword]) begin
+      $display("late writes: codeword %0d waited for its set, first LLR beat %0d edges after the set's last beat",
+               codeword - segment_base, edge_number - set_last_edge[codeword]);
+      if (edge_number != set_last_edge[codeword] + SET_WAIT_EDGES)
+        fail_check($sformatf("late writes: first LLR beat of codeword %0d %0d edges after its set's last beat, not %0d",
+                             codeword - segment_base, edge_number - set_last_edge[codeword], SET_WAIT_EDGES));
+    end
+    if (!first_llr_timed[codeword])
+      return;
+    if (codeword == 0 || first_llr_edge[codeword - 1] < 0)
+      fail_check($sformatf("late writes: codeword %0d is timed with no codeword before it", codeword));
+    else begin
+      $display("late writes: first LLR beat of codeword %0d %0d cycles after the one before",
+               codeword - segment_base, edge_number - first_llr_edge[codeword - 1]);
+      if (edge_number - first_llr_edge[codeword - 1] != WORDS)
+        fail_check($sformatf("late writes: first LLR beat of codeword %0d came %0d cycles after the one before, not %0d",
+                             codeword - segment_base, edge_number - first_llr_edge[codeword - 1], WORDS));
+    end
+  endfunction
+
+  // codewords at full rate on both ports, each but the first timed
+  function automatic void add_timed_codewords(int number);
+    int codeword;
+    for (int k = 0; k < number; k++) begin
+      codeword = add_random_codeword();
+      rate_counted[codeword] = (k > 0);
+      first_llr_timed[codeword] = (k > 0);
+    end
+  endfunction
+
+  // Page 0 at 0 and page 1 at -1: page 1 writes every set late, page 0 in step.
+  function automatic void add_mixed_sign_segment();
+    begin_segment(3);
+    begin_packet(1'b1);
+    add_fixed_table(6'h2d);
+    add_offsets(0, -1, 0, 0, 0, 0);
+    end_packet();
+    add_timed_codewords(8);
+    end_segment();
+  endfunction
+
+  // All six pages at one offset, where the reads for beats 255 and -1 would
+  // fall outside the page.
+  function automatic void add_equal_offset_segment();
+    int offsets [4] = '{0, -1, 255, -256};
+    begin_segment(2);
+    for (int n = 0; n < 4; n++) begin
+      begin_packet(1'b1);
+      if (n == 0)
+        add_fixed_table(6'h12);
+      add_offsets(offsets[n], offsets[n], offsets[n], offsets[n], offsets[n], offsets[n]);
+      end_packet();
+      add_timed_codewords(3);
+    end
+    end_segment();
+  endfunction
+
+  // Codewords 0 and 1 at (0, -1, 0, 0, 0, 0), so page 1 writes set 2 late from
+  // its first beat. A packet between codewords 1 and 2 sets new offsets, and
+  // rb_page_valid falls for gap_cycles before beat gap_beat of set 2. Page 1's
+  // last writes of set 2 then meet the first reads of codeword 2.
+  function automatic void add_offset_change_segment(int gap_beat, int gap_cycles, int variant);
+    int codeword;
+    begin_segment(2);
+    segment_hold_checked[segments] = 1'b0;
+    begin_packet(1'b1);
+    add_fixed_table((variant == 1) ? 6'h2d : 6'h21);
+    add_offsets(0, -1, 0, 0, 0, 0);
+    end_packet();
+    void'(add_random_codeword());
+    void'(add_random_codeword());
+    begin_packet(1'b0);
+    case (variant)
+      0: add_record(ADDR_PAGE_OFFSET + 16'd1, 32'h0);
+      1: begin
+        add_record(ADDR_PAGE_OFFSET + 16'd0, 32'h1ff);
+        add_record(ADDR_PAGE_OFFSET + 16'd1, 32'h0);
+      end
+      default: add_offsets(-1, 255, 64, -64, -256, 1);
+    endcase
+    end_packet();
+    codeword = add_random_codeword();
+    page_gap_beat[codeword] = gap_beat;
+    page_gap_cycles[codeword] = gap_cycles;
+    set_last_waited[codeword] = (gap_cycles >= 100);
+    void'(add_random_codeword());
+    end_segment();
+  endfunction
+
+  function automatic void report_late_writes();
+    if (set_free_most >= 0)
+      $display("late writes: timed sets began %0d to %0d edges after sense beat 254 of the codeword two before",
+               set_free_least, set_free_most);
+    if (set_use_least < (1 << 30))
+      $display("late writes: LLR beat 3 left at least %0d edges after its set's last beat", set_use_least);
+  endfunction
+
+  task automatic build_late_write_test();
+    add_mixed_sign_segment();
+    add_equal_offset_segment();
+    add_offset_change_segment(100, 200, 0);
+    add_offset_change_segment(255, 40, 1);
+    add_offset_change_segment(-1, 0, 2);
+  endtask
+
   // MIRROR
 
   function automatic void history_write(int entry, int edge_number, int value, int write_epoch);
@@ -1435,9 +1782,10 @@ module llrc_tb;
         sense_since_advance = 1'b0;
         epoch++;
       end
-      if (!mirror_idle(edge_number))
+      if (!mirror_idle(edge_number) && !in_meet_packet(item_pointer))
         fail_check("bench: COUNT write while the update loop is busy");
-      update_counts(entry, int'(value[15:0]), int'(value[31:16]), edge_number, epoch);
+      update_counts(entry, int'(value[15:0]), int'(value[31:16]),
+                    in_meet_packet(item_pointer) ? meet_write_edge(entry, edge_number) : edge_number, epoch);
     end
     if (last)
       packet_open = 1'b0;
@@ -1518,6 +1866,7 @@ module llrc_tb;
       loop_change_accept = accepted;
       loop_change_before = (beat > 0) ? accept_edge[beat_number - 1] : -1;
     end
+    note_llr_beat(codeword, beat, edge_number);
     llr_count++;
     if (beat == WORDS - 1) begin
       done_count++;
@@ -1686,6 +2035,12 @@ module llrc_tb;
       rb_page_valid = 1'b1;
       return;
     end
+    if (page_gap_hold()) begin
+      rb_page_valid = 1'b0;
+      rb_page_data = '0;
+      rb_page_last = 1'b0;
+      return;
+    end
     if (page_pointer < page_end && (segment_page_gap[segment] == 0 || random_below(100) >= segment_page_gap[segment]) &&
         (page_lead[page_pointer / WORDS] < 0 || page_pointer - segment_base * WORDS <= sense_count + page_lead[page_pointer / WORDS] ||
          page_pointer / WORDS - segment_base <= sense_count / WORDS)) begin
@@ -1718,7 +2073,8 @@ module llrc_tb;
       // A packet goes in only while the update loop is idle, and the return of the
       // codeword just ahead of it waits until after the hold. The ports do not fix
       // when a COUNT write or a generation change meets events in flight.
-      if (!dec_active && stray_left == 0 && return_codeword >= pause_limit && mirror_idle(edge_number) && !in_reset) begin
+      if (in_meet_packet(item_pointer) ? meet_ready() :
+          !dec_active && stray_left == 0 && return_codeword >= pause_limit && mirror_idle(edge_number) && !in_reset) begin
         if (item_stray[item_pointer] > 0) begin
           stray_left = item_stray[item_pointer];
           item_stray[item_pointer] = 0;
@@ -2093,6 +2449,7 @@ module llrc_tb;
 
       // bookkeeping of the transfers, in port order
       if (page_transfer) begin
+        note_page_beat(edge_number);
         page_presented = 1'b0;
         page_pointer++;
       end
@@ -2139,7 +2496,9 @@ module llrc_tb;
           decoder_advance(edge_number);
         mirror_return(dec_bit_data, dec_bit_last, dec_bit_fail, edge_number);
       end
+      meet_before_loop(edge_number);
       mirror_loop(edge_number);
+      meet_after_loop(edge_number, llr_transfer && dec_llr_last, bit_transfer);
 
       // end of a segment
       if (!segment_over && item_pointer >= item_end && page_pointer >= page_end &&
@@ -2183,6 +2542,7 @@ module llrc_tb;
     int pairs;
     worst = 0;
     pairs = 0;
+    report_late_writes();
     for (int k = 1; k < codewords; k++)
       if (rate_counted[k]) begin
         if (last_llr_edge[k] < 0 || last_llr_edge[k - 1] < 0)
@@ -2233,6 +2593,7 @@ module llrc_tb;
       else
         fail_check($sformatf("update loop not measured (trigger edge %0d)", loop_trigger_edge));
     end
+    check_meets();
     if (test_name == "decoder_latency" && run_finished)
       for (int n = 0; n < segments; n++)
         check_decoder_rate(n);
