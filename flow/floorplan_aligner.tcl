@@ -49,11 +49,28 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Read-buffer ports on the west edge, index beats and test on the south edge facing the band, and the credits from
-# the hub on the east edge below the banks.
-pins_along_edge left [expr {$y0 + 1}] [expr {$y1 - 1}] {
+# Hard page data on the north edge over the pair channels, each page over the half of the channel that its banks
+# face, so that its input registers stand between the pins and the write ports of both its banks. The banks block
+# M2 and M4, so with these pins on the west edge the write data had to cross the bank columns. The page handshake
+# sits over the middle channel, by the page store's control. Sense beats stay on the west edge beside the south
+# strip, index beats and test on the south edge facing the band, and the credits from the hub on the east edge.
+proc page_bits {page} {
+  set names {}
+  for {set bit [expr {64 * $page}]} {$bit < 64 * ($page + 1)} {incr bit} {
+    lappend names [format {rb_page_data[%d]} $bit]
+  }
+  return $names
+}
+for {set pair 0} {$pair < 3} {incr pair} {
+  set low [expr {$x1 - (3 - $pair) * $pair_width + $bank_width}]
+  set groups [list [page_bits [expr {2 * $pair}]] [page_bits [expr {2 * $pair + 1}]]]
+  if {$pair == 1} {
+    set groups [linsert $groups 1 {rb_page_valid rb_page_ready rb_page_last}]
+  }
+  pins_along_edge top [expr {$low + 1}] [expr {$low + $pair_channel - 1}] $groups
+}
+pins_along_edge left [expr {$y0 + 1}] [expr {$y0 + $sense_pin_span}] {
   {rb_sense_valid rb_sense_ready rb_sense_data rb_sense_cfg rb_sense_last}
-  {rb_page_valid rb_page_ready rb_page_data rb_page_last}
 }
 pins_along_edge bottom [expr {$x0 + 1}] [expr {$x1 - 1}] {
   {rst_n scan_en scan_in scan_out}

@@ -7,7 +7,7 @@ set plans {
   }
   llrc_aligner {
     kind partition layers {M1 M5} chains 4 utilization 0.54 halo macro_halo
-    pins {{rb_* {west}} {ix_* {south east}} {llr_credit {south east}} {ring_free* {south east}}}
+    pins {{rb_page_* {north}} {rb_sense_* {west}} {ix_* {south east}} {llr_credit {south east}} {ring_free* {south east}}}
   }
   llrc {
     kind top layers {M1 M7} chains 4 halo partition_halo band {llrc_slice llrc_aligner}

@@ -5,6 +5,7 @@ set core_margin 2.16
 set macro_halo 2.0
 set pair_channel 23.0                  ;# between the two banks of a pair, pin edges facing
 set set_gap 4.032                      ;# between the two rows of banks, within the halos, on the M4 tracks
+set sense_pin_span 60.0                ;# um of the west edge from the south corner, for the sense beats
 
 # ROUTING
 set min_routing_layer M2
@@ -27,11 +28,19 @@ set balance_quantile 0.95              ;# of the registers' arrivals at SS, whic
 set balance_tolerance 10               ;# ps
 set balance_buffers 6                  ;# at most, in front of an early unit in one pass
 set balance_step 17                    ;# ps, one clock buffer's delay at SS
-set memory_clock_lead 60               ;# ps ahead of the registers' mean at SS
-set memory_buffer_delay 20             ;# ps, the memory clock buffer's own at SS
-set memory_clock_reach 20              ;# um from the clock pin to the feeding net's driver
+set memory_clock_chain 1               ;# a buffer chain up each channel, as the north row's pins lie far from the band
+set memory_clock_lead 100              ;# ps ahead of the registers' mean at SS, within the read data's 196 ps
+set memory_clock_reach 20              ;# um from the chain's mouth to the feeding net's driver
 set hold_margin 10                     ;# ps over the SDC's hold uncertainty
 set slew_margin 25                     ;# percent below the Liberty limit, as extraction gives more than estimates
+
+# HOLD CELLS
+# Every read-buffer input needs about 75 ps of hold delay at SS, since its budget counts from the registers' early
+# mean arrival while its own register is timed late, 5% apart on 450 ps of insertion. Chains of five BUFx2 each
+# crowded the pins and overflowed the global route there, so the HB delay cells, which the *xp* pattern bars, are
+# freed here.
+set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *xp*_ASAP7*]
+lappend dont_use_cells A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
 
 # GLOBAL ROUTE
 set routing_layer_adjustment 0.25
