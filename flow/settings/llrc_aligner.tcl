@@ -39,8 +39,11 @@ set slew_margin 25                     ;# percent below the Liberty limit, as ex
 # mean arrival while its own register is timed late, 5% apart on 450 ps of insertion. Chains of five BUFx2 each
 # crowded the pins and overflowed the global route there, so the HB delay cells, which the *xp* pattern bars, are
 # freed here.
-set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *xp*_ASAP7*]
-lappend dont_use_cells A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+# The floorplan check reads this file without the cell settings.
+if {[info exists dont_use_cells]} {
+  set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *xp*_ASAP7*]
+  lappend dont_use_cells A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+}
 
 # GLOBAL ROUTE
 set routing_layer_adjustment 0.25
