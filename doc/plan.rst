@@ -184,9 +184,11 @@ Across the south arm, 2 + 4 x 80 + 3 x 8 + 2 = 348 um. Up the west side,
   logic between them, and the table sits under the ports.
 - The aligner fills the northwest arm, 6 um from the hub. The twelve banks
   stand in two rows of three mirrored pairs, set 0 above set 1, with the
-  shifters and the index former along the south edge. The ``rb_`` pins are on
-  its west edge and registered next to them, and its index and credit pins
-  are on its south edge, facing the band.
+  shifters and the index former along the south edge. Its ``rb_page`` pins
+  are on its north edge over the channels between the banks, its
+  ``rb_sense`` pins on its west edge, and both are registered next to them.
+  Its index and credit pins are on its south edge, facing the band (Aligner
+  floorplan, below).
 - The hub, at the inner corner, holds the merge and the ``dec_bit``
   handshake next to both decoder edges.
 - The channels are 8 um between slices and 6 um between the aligner and the
@@ -211,6 +213,8 @@ pins                         edge                                       count  l
 clk, rst_n, scan             west, south of the aligner                 35     136          3.9
 llrc_slice, every port       north                                      386    80           0.21
 llrc_aligner, index, credit  south                                      461    183          0.40
+llrc_aligner, ``rb_page``    north, over the three pair channels        387    3 x 21       0.16
+llrc_aligner, ``rb_sense``   west, from the south corner                196    59           0.30
 ===========================  =========================================  =====  ===========  ======================
 
 The densest edge, the top's west edge, uses one M4 track in four (M4 pitch
@@ -232,6 +236,71 @@ and 3 (2 x 115), the LLR quarters of slices 0 and 1 (2 x 98), their bit beats
 156 = 364 tracks. The long east-west buses therefore run over the slices on
 M6 (about 1,900 tracks over 124 um), and the band keeps its lower layers for
 the stages and the short drops to the slice pins.
+
+Aligner floorplan
+~~~~~~~~~~~~~~~~~
+
+The aligner moves four buses. Each beat of hard pages brings 6 x 64 = 384
+write bits, and each page's word goes to both of its banks, one in each row.
+The twelve banks give 768 read bits to the six shifters along the south
+strip, the sense beats bring 192 bits to the index former in the strip, and
+the index beat leaves on the south edge. The clock pin is on the south edge
+too.
+
+The banks block M1 to M4, and M2 and M4 are the only horizontal layers of the
+partition. Above the south strip, a horizontal wire therefore has only the
+gap between the two rows of banks. Per micron of height, M2 gives 7 tracks
+in 0.27 um (25.9, of which one in seven is a rail where rows are placed) and
+M4 one track in 0.048 um (20.8). After the global route's 25% adjustment that
+is about 35 tracks a micron. The gap of 4.032 um gives 104 M2 and 84 M4
+tracks, 141 after adjustment.
+
+With the ``rb_page`` pins on the west edge, every write bit crosses the bank
+columns. West of the first pair's channel the gap would carry all 384 bits,
+plus about 20 clock and control nets, so it would need about 404 / 35 = 11.5
+um instead of 4. That height comes out of the 26.4 um south strip, which
+already holds about 1,700 um2 of cells and its own horizontal traffic (the
+shifted bits spread across the index columns and the sense bits). The input
+registers would also stand 150 um from the banks they feed. The routed
+aligner of flow 33ad4f8 showed the cost: the placer put those registers
+beside their banks, their input wires ran unbuffered across the columns, and
+their clock arrived 77 ps after the mean.
+
+We therefore put each page's 64 pins on the north edge, over the half of the
+pair channel that its two banks face, with the page handshake over the
+middle channel. The input register stands under its pins, and the word runs
+down the channel on M3 and M5 to the write ports of both rows. No write bit
+crosses a bank column. Across the gap a channel carries about 300 vertical
+wires (128 write bits to the south row, 128 read bits from the north row and
+the addresses, enables and clocks), and about 430 past the south row, against
+639 M3 and about 420 M5 tracks (the straps take about one in eight), 790
+after adjustment. The gap stays at 4.032 um and is left to local nets.
+
+The top brings the page buses over the aligner on its own M6, whose 0.064 um
+pitch gives 1,856 tracks over the aligner's 118.8 um for the 387 pins. The
+sense pins stay on the west edge, within 60 um of the south corner, next to
+the strip where their registers and the index former are.
+
+The clock runs along the south strip, which gives 550 M4 tracks, with one
+tap at the mouth of each channel for each branch that has registers up it.
+Nothing above the strip needs a horizontal clock wire. The memories' clock pins lie at the north end of each bank, so the
+north row's pins are 90 um up the channel from the strip, far from any net of
+the free clock. Each pair channel therefore gets a memory clock of its own: a
+buffer at its mouth, fed from a net in the band, drives one buffer for each
+row, placed between the row's two clock pins.
+
+The memory clock leads the registers' mean by 100 ps at SS. The write ports
+need 50 ps of hold, which with 8 ps of uncertainty and about 25 ps of
+clock-to-output and wire at FF wants a lead of at least 35 ps at FF, where
+clock delays are about 0.6 of their SS figure. The read data leaves the bank
+at least 196 ps after its clock (218 ps less the 10% early derate), so a lead
+of more than about 175 ps at SS would break the word registers' hold.
+
+Every read-buffer input needs about 75 ps of hold delay at SS, because its
+budget counts from the registers' early mean arrival while its own register
+is timed late, 5% apart on about 450 ps of insertion delay. Chains of five
+BUFx2 at each of the 576 inputs crowded the pins and overflowed the global
+route there, so the aligner uses the HB delay cells for this repair.
 
 Port budgets
 ------------
@@ -263,7 +332,11 @@ The aligner's ``rb_`` ports face the top's pins rather than a top register.
 They get the top's budget plus the top's buffer and wire, 480 ps in both
 directions (445 + 35, for the port buffer, the reset gating AND on the ready
 outputs and a few microns of wire). The 35 ps is an estimate at SS, to be
-replaced by the top's placed figures.
+replaced by the top's placed figures. With the ``rb_page`` pins on the
+aligner's north edge the top's wire to them grows to 100 to 300 um of M6,
+more than the 35 ps covers, while the aligner's input registers now stand at
+their pins and use little of their 381.8 ps. Flat timing decides whether
+this split moves.
 
 For hold, every partition port has 0 ps of outside minimum delay, as the top's
 ports do. Any hold repair at a port then lies inside the partition, where the

@@ -21,3 +21,6 @@ make_signoff,llrc_aligner,eco stage stopped (STA-1670 on the extracted SPEF); si
 make_signoff,llrc,not built (the aligner's views were missing),not run,not run,not run,not run,not run,not run,49c47f0,2026-12-23
 clock_rework_route,llrc_aligner,detailed route (0 violations); ECO stage failed on DRT-1231 after three attempts,-136.2 (extracted),-1748.1 (extracted),-10.6 (FF; extracted),0,0 (flow),22787 (die),eb161df (ECO stage 07a78da),2026-12-23
 grid_signoff,llrc,full sign-off: FAIL (24 passed; routing on a stale pending row, record; open: ir, slack, electrical, levels),-139.8,not given,-37.8 (FF),2 (global route),0,84725 (L die),fe8bea5,2026-12-23
+floorplan_trial1,llrc_aligner,global route stopped (GRT-0116; page pins north),-6.7 (repair; placement estimate),-7.1 (repair),-1.7 (FF; repair),16,not run,22787 (die),uncommitted: 5ced607 without the memory clock chains and HB cells (sense pins over 40 um),2026-12-23
+floorplan_trial2,llrc_aligner,global route (page pins north; memory clock chains),0.3,0.0,-4.8 (FF),5 (after repair),not run,22787 (die),uncommitted: 5ced607 without the HB cells (sense pins over 40 um),2026-12-23
+floorplan_trial3,llrc_aligner,global route (page pins north; memory clock chains; HB hold cells),-1.7,-3.3,2.3 (FF),0,not run,22787 (die),5ced607 (rebuilt at e4a68dc to the same figures),2026-12-23

@@ -1,0 +1,163 @@
+Aligner floorplan: page pins on the north edge
+==============================================
+
+Cause
+-----
+
+The aligner of flow 33ad4f8 failed sign-off at its read-buffer input
+registers: setup -105.0 ps at SS, hold -51.5 ps at FF and 76.8 ps of port
+skew. The clock rework of flow eb161df took the hold misses away but routed
+to -136.2 ps of setup on the same inputs. Both had the ``rb_page`` pins on the
+west edge, so all 384 write bits had to cross the bank columns, and the banks
+leave no horizontal layer above the south strip but the 4 um gap between the
+two rows. The placer then put each page's input registers beside its banks,
+150 um from the pins, on taps 77 ps late, and their input wires ran
+unbuffered across the columns.
+
+Fix
+---
+
+The floorplan keeps its outline (191.808 x 118.800 um, 54.0% starting
+utilization) and its banks, and moves the hard page pins instead. Each page's
+64 data pins now stand on the north edge over the half of the pair channel
+that its two banks face, with ``rb_page_valid``, ``rb_page_ready`` and
+``rb_page_last`` over the middle channel, and the sense pins stay on the west
+edge within 60 um of the south corner. The page input registers are placed
+under their pins (y 106 to 116 um after placement) and their words run down
+the channel to both rows. No write bit crosses a bank column, and the top
+brings the page buses over the aligner on M6. The track counts behind this
+choice are in the plan (Floorplan, Aligner floorplan).
+
+Two changes followed from the first trial, both in the clock and repair
+settings of the aligner:
+
+- Memory clocks. The north row's clock pins lie at the north end of each
+  channel, where no net of the free clock came within the 20 um reach, so
+  they took nets 49 to 78 um away and the banks' write ports needed hold
+  buffers by the thousand. Each pair channel now has a memory clock of its
+  own, a buffer at its mouth and one per row between the row's two clock
+  pins, and the mouth takes the band's net that puts the memories 100 ps
+  ahead of the registers' mean at SS (chain delay 111 to 113 ps, sources
+  4.7 to 16.8 um away).
+- Hold cells. Every read-buffer input needs about 75 ps of hold delay at SS,
+  which took chains of five BUFx2 each at the pins. The HB delay cells are
+  freed for the aligner.
+
+Trials at global route
+----------------------
+
+Each trial was built from the floorplan in build/llrc_aligner with make, 4
+threads, and judged on the flow's own global route report after repair (SS
+for setup, both corners for hold, registers' spread and the worst port
+register against the mean at SS / FF).
+
+========================  ==================  ==================  ==================  ==================
+global route, end         flow 33ad4f8        trial 1             trial 2             trial 3
+========================  ==================  ==================  ==================  ==================
+page pins                 west                north               north               north
+memory clocks             nearest net         nearest net         channel chains      channel chains
+hold cells                BUFx2               BUFx2               BUFx2               HB and BUFx2
+setup WNS / TNS at SS     -167.4 / -1812 ps   stopped             +0.3 / 0.0 ps       -1.7 / -3.3 ps
+hold WNS, SS / FF         -1.6 / -52.5 ps     stopped             +12.8 / -4.8 ps     +8.0 / +2.3 ps
+registers at SS           373.4 to 519.6 ps   (443.9 to 480.2)    460.5 to 498.2 ps   457.2 to 487.7 ps
+registers at FF           222.8 to 370.6 ps   (267.0 to 294.2)    278.9 to 313.6 ps   275.9 to 301.1 ps
+worst port register       +95.7 / +89.8 ps    (+24.0 / +19.0)     +22.4 / +24.0 ps    +16.9 / +15.0 ps
+memories at SS            241.1 to 412.0 ps   (399.4 to 474.3)    337.3 to 362.1 ps   332.3 to 356.4 ps
+overflow                  0                   16 edges            5 edges             0
+hold cells after repair   not counted         6,912 BUFx2         5,500 BUFx2         2,364 HB, 715 BUFx2
+========================  ==================  ==================  ==================  ==================
+
+Figures in parentheses are the tree stage's, since trial 1 stopped in its
+first global route (GRT-0116). The first column is the build of flow 33ad4f8
+(Aligner route), whose global route report we kept.
+
+Trial 1 put the hard page pins on the north edge and changed nothing else.
+Placement met setup (worst +66.1 ps, ``rb_page_valid`` to
+``rb_page_ready_reg``, against -6.3 ps before), and the tree and repair
+stages were clean, but the global route stopped on 16 overflowed edges at the
+tops of the pair channels. There each channel held about 1,000 BUFx2 in
+19 x 10 um (0.81 to 0.92 of the area), the hold buffers of the write ports
+and of the page inputs::
+
+  box 152,106-171,117: 1705 cells 186.5 um2 density 0.92  {BUFx2 1072} {SDFHx1 181} {BUFx4 128}
+
+The memories' clocks in that trial came from nets up to 78 um away::
+
+  memory clock: u_page_store.g_set\[0\].g_page\[5\].u_bank.u_ram from balance_net_31441_529 (419.5 ps, register mean 456.0 ps), 78.4 um away
+
+Trial 2 added the memory clock chains. The first global route had no
+overflow and the buffers over the write ports were gone (the boxes below the
+channel tops fell from 644 to 141 BUFx2), but the incremental route after
+repair left 5 overflowed edges at the west edge, among the hold buffers of
+the sense inputs (``rb_sense_data[64]``, ``u_packet_rx.pin_data``), and each
+channel top still held about 800 BUFx2 for the page inputs.
+
+Trial 3 freed the HB cells and spread the sense pins over 60 um instead of
+40. Its global route left no overflow, and it was taken to detailed routing.
+
+Clock at global route
+---------------------
+
+The clock keeps the channel taps of flow eb161df: the root and the stretches
+run along the south strip, every branch has one tap at the mouth of each
+channel in which it has registers, and the trees grow up the channels from
+there. The memory clocks now climb each pair channel on their own chain. On
+the global route of trial 3, a count of route guides against each clock
+net's half perimeter found no detour. Of the 931 clock nets with two or three
+pins, the largest excess was 15.3 um, on a net of 83.9 um::
+
+  clock nets 1482, guides 25696.17 um against 9568.153 um of half perimeter
+  EXCESS 15.3 channel_driver_u_page_store_u_page_in_gate_u_icg_reach_1_net 3 83.9 99.2
+  MEMORY 7.4 memory_clock_mouth_2_net 3 90.6 98.0
+  MEMORY 9.3 memory_clock_row_2_116_net 3 23.2 32.5
+
+The record of flow 33ad4f8 had 255 um of excess on one such net. The spread
+at global route is 30.5 ps at SS (457.2 to 487.7 ps) and 25.2 ps at FF, with
+the memories 114 to 138 ps ahead of the registers' mean at SS and 58 to 81 ps
+at FF. The multi-pin tap nets have guides of up to three times their half
+perimeter (117.4 um for 37.4 um on the free clock's tap in the middle
+channel), which a tree of 17 pins spread over a channel can need without a
+detour; we did not separate the two.
+
+Routed
+------
+
+Trial 3 was routed with 4 threads (flow e4a68dc, 4,193 s). The router ended
+with 2 violations, both shorts on M4 where one net (``net6223``) touches the
+west edge of the two page 4 banks at x = 149.89 um, in the south row and in
+the north row::
+
+  violation type: Short
+    srcs: inst:u_page_store.g_set\[1\].g_page\[4\].u_bank.u_ram net:net6223
+    bbox = (149.8930, 61.8240) - (149.9040, 61.8480) on Layer M4
+
+The flow's own timing on the extracted routed database:
+
+==============================  ====================  ====================
+extracted, flow's own timing    flow 33ad4f8 (final)  this floorplan, route
+==============================  ====================  ====================
+setup WNS / TNS at SS           -105.0 ps (sign-off)  -9.1 / -75.0 ps
+hold WNS at SS                  not kept              +10.1 ps
+hold WNS / TNS at FF            -51.5 ps (sign-off)   -1.6 / -2.8 ps
+max slew violations             45 (sign-off)         52
+==============================  ====================  ====================
+
+The ECO stage (with the DRT-1231 fix of commit e18c826) added 85 cells and
+resized 18 in one round, and its detailed route (2,529 s) ended with the same
+two shorts, so the stage stopped with an error and wrote no ECO database.
+There is therefore no finished database, GDS, view or sign-off run of this
+floorplan yet, and the aligner on record stays that of flow 33ad4f8.
+
+Open and not checked
+--------------------
+
+- The two shorts come from the first detailed route. The net's wire runs
+  along the banks' west edge on M4, which the banks block. Their cause (a
+  pin access at the edge or a guide through the blockage) was not examined.
+- Port skew was measured at global route only (16.9 ps at SS against the bar
+  of 44.4 ps), not after routing.
+- The 52 slew pins at the routed database were not read, and one ECO round
+  did not reach sign-off.
+- The page pins on the north edge change the aligner's LEF, so the top must
+  be built again on these views (its page buses then run over the aligner on
+  M6). The top of this round was built on the old views.
