@@ -113,16 +113,20 @@ number='-?[0-9]+\.[0-9]'
 slack="(setup|hold)_(wns|tns) $number"
 arrival="arrival [a-z_0-9]+ [0-9]+ $number $number $number"
 boundary="boundary u_[a-z0-9]+( [a-z_]+ ($number|-) (\\{[^}]*\\}|[^ ]+))+"
+port="port u_[a-z0-9]+ [a-z_0-9]+ ($number|-) ($number|-) ($number|-) ($number|-)"
 for session in "${sessions[@]}"; do
   read -r mode corner <<< "$session"
   file=$OUT/${mode}_$corner/results.txt
-  bad=$(grep -v -E "^(# .*|end|$slack|$arrival|$boundary)\$" "$file" | head -n 1)
+  bad=$(grep -v -E "^(# .*|end|$slack|$arrival|$boundary|$port)\$" "$file" | head -n 1)
   [ -z "$bad" ] || fail "$mode $corner: unparsed line in $file: $bad"
   for key in setup_wns setup_tns hold_wns hold_tns; do
     grep -q "^$key " "$file" || fail "$mode $corner: no $key in $file"
   done
   [ "$(grep -c '^arrival ' "$file")" -eq 6 ] || fail "$mode $corner: clock arrivals missing in $file"
   [ "$(grep -c '^boundary ' "$file")" -eq 5 ] || fail "$mode $corner: partition contexts missing in $file"
+  for context in u_slice0 u_slice1 u_slice2 u_slice3 u_aligner; do
+    grep -q "^port $context " "$file" || fail "$mode $corner: no port slack of $context in $file"
+  done
 done
 
 value() {
@@ -136,6 +140,7 @@ budget_misses=()
 table=()
 contexts=()
 crossings=()
+ports=()
 skews=()
 below_zero() {
   awk -v value="$1" 'BEGIN {exit !(value < 0)}'
@@ -172,6 +177,10 @@ for session in "${sessions[@]}"; do
     done
     unset field
   done < <(grep '^boundary ' "$file")
+  while read -r _ instance base port_setup port_hold budget_setup budget_hold; do
+    ports+=("$(printf '%-6s %-6s %-10s %-18s %9s %9s %9s %9s' "$mode" "$corner" "$instance" "$base" "$port_setup" \
+      "$port_hold" "$budget_setup" "$budget_hold")")
+  done < <(grep '^port ' "$file")
 done
 
 {
@@ -185,9 +194,20 @@ done
   printf '%-6s %-6s %-10s %-26s %-26s\n' mode corner context setup hold
   printf '%s\n' "${crossings[@]}"
   echo
+  echo "worst slack through every port of each context (ps): flat, and the outside's against the budget"
+  printf '%-6s %-6s %-10s %-18s %9s %9s %9s %9s\n' mode corner context port "setup" "hold" "budget su" "budget ho"
+  printf '%s\n' "${ports[@]}"
+  echo
   echo "worst port slack against each partition's budget (ps, port)"
   printf '%-6s %-6s %-10s %-26s %-26s %-26s %-26s\n' mode corner context "setup in" "setup out" "hold in" "hold out"
   printf '%s\n' "${contexts[@]}"
+  echo
+  echo "budget misses (ps, context, check, port, mode and corner)"
+  if [ ${#budget_misses[@]} -gt 0 ]; then
+    printf '%s\n' "${budget_misses[@]}" | sort -g
+  else
+    echo none
+  fi
   echo
   echo "sta: $seconds s for ${#sessions[@]} sessions; paths in <mode>_<corner>/*_paths.rpt"
 } > "$OUT/summary.txt"

@@ -176,6 +176,7 @@ foreach {instance level} $contexts {
   lassign [read_budgets $budget_file] period uncertainty budgets
   set reference [dict get $means $instance]
   set worst [dict create setup_in {} setup_out {} hold_in {} hold_out {} flat_setup {} flat_hold {}]
+  set by_port [dict create]
   foreach hierarchical [get_pins $instance/*] {
     set port [string range [get_full_name $hierarchical] [string length $instance/] end]
     regsub {\[\d+\]$} $port {} base
@@ -234,6 +235,11 @@ foreach {instance level} $contexts {
           if {$current eq "" || $value < [lindex $current 0]} {
             dict set worst $key [list $value $port [get_full_name $pin]]
           }
+          set column [dict get {flat_setup flat_setup flat_hold flat_hold setup_in budget_setup setup_out budget_setup
+            hold_in budget_hold hold_out budget_hold} $key]
+          if {![dict exists $by_port $base $column] || $value < [dict get $by_port $base $column]} {
+            dict set by_port $base $column $value
+          }
         }
       }
     }
@@ -249,6 +255,16 @@ foreach {instance level} $contexts {
     }
   }
   lappend results "boundary $instance $fields"
+
+  # the worst flat slack through each port of the context and the outside's slack against its budget, buses by
+  # their name
+  foreach base [lsort [dict keys $by_port]] {
+    set fields {}
+    foreach key {flat_setup flat_hold budget_setup budget_hold} {
+      lappend fields [expr {[dict exists $by_port $base $key] ? [format %.1f [dict get $by_port $base $key]] : "-"}]
+    }
+    lappend results "port $instance $base [join $fields { }]"
+  }
 
   # the worst flat paths through the partition's ports
   foreach {key delay} {flat_setup max flat_hold min} {
