@@ -1,5 +1,5 @@
 # TOP LEVEL FLOW
-# synth, floorplan, pdn, scan, place, stitch, cts, balance, global_route, detail_route, final and gds of llrc, with the
+# synth, floorplan, pdn, scan, place, stitch, cts, balance, global_route, detail_route, eco, final and gds of llrc, with the
 # partitions as their views (LEF and Liberty at SS and FF) and, for the GDS, their final layouts. SLICE_VIEWS,
 # ALIGNER_VIEWS, SLICE_GDS and ALIGNER_GDS may point at other files of the same kind.
 TOP_DIR := $(BUILD_DIR)/llrc
@@ -15,7 +15,7 @@ TOP_SETTINGS = flow/setup.tcl flow/settings/cells.tcl flow/settings/llrc.tcl
 TOP_BACKEND = $(TOP_SETTINGS) flow/top_backend.tcl $(PARTITION_CORNER_LIBS) constraints/llrc_func.sdc
 
 .PHONY: llrc llrc-synth llrc-floorplan llrc-pdn llrc-scan llrc-place llrc-stitch llrc-cts llrc-balance llrc-global_route \
-  llrc-detail_route llrc-final llrc-gds llrc-bumps llrc-picture clean-llrc
+  llrc-detail_route llrc-eco llrc-final llrc-gds llrc-bumps llrc-picture clean-llrc
 
 # A stage reruns when the content of its inputs changes: its stamp holds their hash and is rewritten only then.
 define top_stamp
@@ -80,14 +80,30 @@ $(TOP_DIR)/stitch.stamp: FORCE $(TOP_DIR)/place.odb
 $(TOP_DIR)/stitch.odb: $(TOP_DIR)/stitch.stamp
 	$(call top_stage,stitch,env $(TOP_ENV) openroad -no_init -exit flow/top_stitch.tcl)
 
-$(TOP_DIR)/cts.stamp: FORCE $(TOP_DIR)/stitch.odb
-	$(call top_stamp,$(TOP_DIR)/stitch.odb flow/top_cts.tcl $(TOP_BACKEND),$(OPENROAD_VERSION))
+# Each partition's insertion delay at SS and FF, measured on its views, for the trunk's balance.
+PARTITION_TIMING_VIEWS = $(foreach corner,ss ff,$(SLICE_VIEWS)/llrc_slice.v $(SLICE_VIEWS)/llrc_slice_$(corner).spef \
+  $(SLICE_VIEWS)/llrc_slice_views_$(corner).sdc $(ALIGNER_VIEWS)/llrc_aligner.v $(ALIGNER_VIEWS)/llrc_aligner_$(corner).spef \
+  $(ALIGNER_VIEWS)/llrc_aligner_views_$(corner).sdc)
+
+$(TOP_DIR)/insertion.stamp: FORCE $(PARTITION_TIMING_VIEWS)
+	$(call top_stamp,$(sort $(PARTITION_TIMING_VIEWS)) flow/top_insertion.tcl $(TOP_SETTINGS),$(OPENROAD_VERSION))
+
+$(TOP_DIR)/insertion.txt: $(TOP_DIR)/insertion.stamp
+	@rm -f $@.new
+	$(call top_stage,insertion,sh -c 'for views in "llrc_slice $(SLICE_VIEWS)" "llrc_aligner $(ALIGNER_VIEWS)"; do \
+	  set -- $$views; for corner in SS FF; do \
+	  env $(TOP_ENV) PARTITION=$$1 VIEWS=$$2 CORNER=$$corner INSERTION_FILE=$@.new \
+	  openroad -no_init -exit flow/top_insertion.tcl || exit 1; done; done')
+	mv $@.new $@
+
+$(TOP_DIR)/cts.stamp: FORCE $(TOP_DIR)/stitch.odb $(TOP_DIR)/insertion.txt
+	$(call top_stamp,$(TOP_DIR)/stitch.odb $(TOP_DIR)/insertion.txt flow/top_cts.tcl $(TOP_BACKEND),$(OPENROAD_VERSION))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call top_stage,cts,env $(TOP_ENV) openroad -no_init -exit flow/top_cts.tcl)
 
-$(TOP_DIR)/balance.stamp: FORCE $(TOP_DIR)/cts.odb
-	$(call top_stamp,$(TOP_DIR)/cts.odb flow/top_balance.tcl $(TOP_BACKEND),$(OPENROAD_VERSION))
+$(TOP_DIR)/balance.stamp: FORCE $(TOP_DIR)/cts.odb $(TOP_DIR)/insertion.txt
+	$(call top_stamp,$(TOP_DIR)/cts.odb $(TOP_DIR)/insertion.txt flow/top_balance.tcl $(TOP_BACKEND),$(OPENROAD_VERSION))
 
 $(TOP_DIR)/balance.odb: $(TOP_DIR)/balance.stamp
 	$(call top_stage,balance,env $(TOP_ENV) openroad -no_init -exit flow/top_balance.tcl)
@@ -104,8 +120,15 @@ $(TOP_DIR)/detail_route.stamp: FORCE $(TOP_DIR)/global_route.odb
 $(TOP_DIR)/route.odb: $(TOP_DIR)/detail_route.stamp
 	$(call top_stage,detail_route,env $(TOP_ENV) openroad -no_init -exit flow/top_detail_route.tcl)
 
-$(TOP_DIR)/final.stamp: FORCE $(TOP_DIR)/route.odb
-	$(call top_stamp,$(TOP_DIR)/route.odb flow/top_final.tcl $(TOP_BACKEND),$(OPENROAD_VERSION))
+# The ECO stage repairs the routed database on its extracted parasitics and routes the changed nets again.
+$(TOP_DIR)/eco.stamp: FORCE $(TOP_DIR)/route.odb
+	$(call top_stamp,$(TOP_DIR)/route.odb flow/top_eco.tcl $(TOP_BACKEND),$(OPENROAD_VERSION))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(call top_stage,eco,env $(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/top_eco.tcl)
+
+$(TOP_DIR)/final.stamp: FORCE $(TOP_DIR)/eco.odb
+	$(call top_stamp,$(TOP_DIR)/eco.odb flow/top_final.tcl $(TOP_BACKEND),$(OPENROAD_VERSION))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
 	$(call top_stage,final,env $(TOP_ENV) openroad -no_init -exit flow/top_final.tcl)
@@ -139,6 +162,7 @@ llrc-cts: $(TOP_DIR)/cts.odb
 llrc-balance: $(TOP_DIR)/balance.odb
 llrc-global_route: $(TOP_DIR)/global_route.odb
 llrc-detail_route: $(TOP_DIR)/route.odb
+llrc-eco: $(TOP_DIR)/eco.odb
 llrc-final: $(TOP_DIR)/final.odb
 llrc-gds: $(TOP_DIR)/final.gds
 llrc-bumps: signoff/llrc.bumps.toml

@@ -47,23 +47,21 @@ proc constrain_built_tree {} {
   set_propagated_clock [all_clocks]
 }
 
-# The partition's own insertion delay at a corner: midway between the rising min_ and max_clock_tree_path of its
-# view, which are its earliest and latest register.
+# The partition's own insertion delay at a corner: the mean clock arrival at its flops, measured from its clock pin
+# on its own netlist and SPEF (flow/top_insertion.tcl). The midpoint of the view's min_ and max_clock_tree_path
+# lies 20 to 44 ps under that mean, because the memories' clock pins set the minimum.
 proc partition_insertion {master corner} {
-  global partition_views
-  set view [dict get $partition_views $master]/${master}_[string tolower $corner].lib
-  set handle [open $view]
-  set text [read $handle]
+  global out_dir
+  set handle [open $out_dir/insertion.txt]
+  set lines [split [read $handle] \n]
   close $handle
-  set delays {}
-  foreach side {min max} {
-    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"} $side]
-    if {![regexp $pattern $text -> delay]} {
-      error "$view: no ${side}_clock_tree_path"
+  foreach line $lines {
+    lassign $line name line_corner mean
+    if {$name eq $master && $line_corner eq $corner} {
+      return $mean
     }
-    lappend delays $delay
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+  error "$out_dir/insertion.txt gives no insertion of $master at $corner"
 }
 
 # Clock arrival at a pin at a corner, midway between early and late, in ps.

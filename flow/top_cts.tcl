@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # SCAN NETS
 # The stitch added the scan_in buffers and the long links at the chain ends.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
 
 # SINKS
 # Every sink leaves the port's net: the partitions' clock pins, the clock gates and the free clock's flops.
@@ -234,7 +234,7 @@ estimate_parasitics -placement
 constrain_built_tree
 write_stage_report cts_tree
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/reports/cts_tree_paths.rpt
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 

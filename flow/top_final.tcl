@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/top_backend.tcl
 
 # FINAL VIEWS
 # The database and the DEF are written before extraction, which drops the router's patches.
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v

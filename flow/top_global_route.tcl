@@ -12,7 +12,7 @@ constrain_built_tree
 write_stage_report global_route_start
 
 # REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -9,18 +9,38 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# MESH PLACEMENT
+# Each partition's current is taken into its M5 straps at their middle, which is farthest from the strap ends,
+# so a VDD and a VSS strap of M8 lie one either side of that line, a pair gap apart, for the slices and the
+# aligner alike. The M8 pitch is the nearest to mesh_pitch that puts a whole number of pitches between the
+# two lines.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set middles [dict create]
+foreach inst [macro_instances] {
+  set box [[$inst findITerm VDD] getBBox]
+  dict set middles [[$inst getMaster] getName] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+set slice_middle [dict get $middles llrc_slice]
+set aligner_middle [dict get $middles llrc_aligner]
+set pitches [expr {max(1, round(($aligner_middle - $slice_middle) / $mesh_pitch))}]
+set mesh_pitch [expr {round(($aligner_middle - $slice_middle) / $pitches * $units) / double($units)}]
+set pair_offset [expr {($mesh_width + $mesh_pair_gap) / 2}]
+set core_low [microns [[$block getCoreArea] yMin]]
+set mesh_offset [expr {fmod($slice_middle - $pair_offset - $core_low, $mesh_pitch)}]
+puts [format "mesh: M8 pitch %.3f um, pairs around y = %.3f (slices) and %.3f (aligner)" $mesh_pitch \
+  $slice_middle $aligner_middle]
+
 # TOP GRID
 # Rails on every row of the band and the hub, M5 straps over them, and the M8 and M9 mesh over the whole
-# outline. Each mesh layer's pitch divides the 50 um bump pitch, so every bump lands on a strap of its rail. M9
-# is the thinner layer and runs at half M8's pitch; the via stacks from M5 land on M8 only, so their count and the
-# M6 tracks that they close stay as they were.
+# outline. M9's pitch divides the 50 um bump pitch, so every bump lands on a strap of its rail.
 lassign $mesh_layers mesh_horizontal mesh_vertical
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins $mesh_vertical
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $band_strap_pitch -offset 0.3
-add_pdn_stripe -grid top -layer $mesh_horizontal -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid top -layer $mesh_horizontal -width $mesh_width -spacing $mesh_pair_gap -pitch $mesh_pitch \
+  -offset $mesh_offset
 add_pdn_stripe -grid top -layer $mesh_vertical -width $mesh_vertical_width \
   -spacing [expr {$mesh_vertical_pitch / 2 - $mesh_vertical_width}] -pitch $mesh_vertical_pitch \
   -offset [expr {$mesh_vertical_pitch / 4}]
@@ -45,7 +65,6 @@ add_pdn_connect -grid partitions -layers [list M5 $mesh_horizontal] -cut_pitch {
 # The top's M5 straps belong to the band, the hub and the channels. Temporary M5 blockages over the
 # partitions, one row high around them as the grid's halo, keep them off the partitions' own M5 straps and pins,
 # and are removed once the grid is built.
-set block [ord::get_db_block]
 set strap_layer [[ord::get_db_tech] findLayer M5]
 set halo [expr {round($row_height * [$block getDbUnitsPerMicron])}]
 set blockages {}
@@ -62,6 +81,66 @@ pdngen
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# MIDDLE STACKS
+# The stacks on the pairs at the partitions' middles take most of each strap's current, so they get every row of
+# cuts that the M8 strap holds. Only these two lines of stacks widen their M6 and M7 landings; elsewhere the
+# stacks keep stack_rows, and with them the M6 tracks that the buses take over the partitions.
+proc stack_clone {via rows} {
+  set block [ord::get_db_block]
+  set name [$via getName]_rows$rows
+  set clone [$block findVia $name]
+  if {$clone ne "NULL"} {
+    return $clone
+  }
+  set params [$via getViaParams]
+  set old_span [expr {[$params getNumCutRows] * [$params getYCutSize] + ([$params getNumCutRows] - 1) * [$params getYCutSpacing]}]
+  set new_span [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+  $params setNumCutRows $rows
+  if {[[$params getTopLayer] getName] eq $::mesh_horizontal} {
+    $params setYTopEnclosure [expr {[$params getYTopEnclosure] - ($new_span - $old_span) / 2}]
+  }
+  set clone [odb::dbVia_create $block $name]
+  $clone setViaParams $params
+  if {[$via getViaGenerateRule] ne "NULL"} {
+    $clone setViaGenerateRule [$via getViaGenerateRule]
+  }
+  return $clone
+}
+
+set lines [dict create VDD {} VSS {}]
+foreach inst [macro_instances] {
+  set middle [expr {round([dict get $middles [[$inst getMaster] getName]] * $units)}]
+  foreach net {VDD VSS} side {-1 1} {
+    dict lappend lines $net [list [$inst getBBox] [expr {$middle + $side * round($pair_offset * $units)}]]
+  }
+}
+set widened 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set via [$box getBlockVia]
+      if {![regexp {^(VIA56|via6_7|via7_8)_} [$via getName]]} continue
+      lassign [$box getViaXY] x y
+      foreach line [dict get $lines $net] {
+        lassign $line inst_box strap_y
+        if {$x < [$inst_box xMin] || $x > [$inst_box xMax] || abs($y - $strap_y) > $units} continue
+        if {$y != $strap_y} {
+          error "$net stack at ([microns $x], [microns $y]) is off its M8 strap at [microns $strap_y]"
+        }
+        odb::dbSBox_create $swire [stack_clone $via $midline_stack_rows] $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr widened
+        break
+      }
+    }
+  }
+}
+if {!$widened} {
+  error "no stack found on the M8 pairs at the partitions' middles"
+}
+puts "mesh: $widened vias widened to $midline_stack_rows rows at the partitions' middles"
 
 # CHECKS
 # The platform gives M8 and M9 no resistance, which stops the grid analysis, so the extraction rules'

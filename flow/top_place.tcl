@@ -41,15 +41,222 @@ if {[llength $untimed_scan]} {
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -net [get_nets scan_en] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer
 
+# DEC_LLR OUTPUT REGISTER
+# dec_llr_ready arrives 310 ps into the cycle and enables the whole output register, so the register stands in
+# the rows under its own pins on the notch's south edge, each flop below its pin, and global placement keeps it
+# there. Four rows give each flop four pins' width.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The flop behind an output port, through its port buffer and the inverter on the flop's QN.
+proc port_flop {bterm} {
+  set inst [driver_of [$bterm getNet]]
+  while {$inst ne "" && [[$inst getMaster] getName] ne $::scan_flop_cell} {
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set inst [driver_of [[lindex $inputs 0] getNet]]
+  }
+  return $inst
+}
+
+set register {}
+foreach bterm [$block getBTerms] {
+  if {![string match {dec_llr_data*} [$bterm getName]] && [$bterm getName] ne "dec_llr_last"} continue
+  set flop [port_flop $bterm]
+  if {$flop eq ""} {
+    error "[$bterm getName] is not driven by a flop through buffers"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend register [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMin] $flop]
+}
+set register [lsort -integer -index 0 $register]
+set pin_y [lindex $register 0 1]
+set register_low [lindex $register 0 0]
+set register_high [lindex $register end 0]
+
+set register_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $pin_y || [$box xMin] > $register_low || [$box xMax] < $register_high} continue
+  lappend register_rows [list [$box yMin] $row]
+}
+set register_rows [lrange [lsort -integer -decreasing -index 0 $register_rows] 0 [expr {$dec_llr_rows - 1}]]
+if {[llength $register_rows] < $dec_llr_rows} {
+  error "[llength $register_rows] rows under the dec_llr pins span them, $dec_llr_rows needed"
+}
+set index 0
+foreach entry $register {
+  lassign $entry pin_x pin_low flop
+  lassign [lindex $register_rows [expr {$index % $dec_llr_rows}]] row_y row
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set x [expr {$origin + round(($pin_x - [[$flop getMaster] getWidth] / 2 - $origin) / double($site)) * $site}]
+  $flop setOrient [$row getOrient]
+  $flop setLocation $x $row_y
+  $flop setPlacementStatus FIRM
+  incr index
+}
+puts "dec_llr register: [llength $register] flops in $dec_llr_rows rows under their pins"
+
 # GLOBAL PLACEMENT
 # The default bins, about half a flop wide, made the spread into the narrow band and channels diverge
 # (GPL-0305). Coarser bins converge.
 global_placement -timing_driven -density $place_density -bin_grid_count $placement_bins -skip_io
+foreach entry $register {
+  [lindex $entry 2] setPlacementStatus PLACED
+}
 write_db $out_dir/global_place.odb
 
-# REPAIR
+# ENABLE TREE
+# Synthesis buffered dec_llr_ready's fan-out into the register by load count alone. Those buffers go, and each
+# net of the fan-out with more than enable_fanout loads gets a tree built from its driver: loads split by x into
+# groups of enable_fanout with a leaf buffer at each group's centre, the leaves grouped by enable_branches under
+# branch buffers, and so on up to one root buffer beside the driver. The driver is an x1 gate, which took 97 ps
+# to drive a root 75 um away. The tree's nets are kept from repair, which would rebuild them by slack; its buffers may still be
+# sized, and the net from the driver to the root may still be buffered.
+proc fanout_cone {net} {
+  set nets [list $net]
+  set cells {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst getName] in $cells} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+      lappend cells [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $nets $cells]
+}
+
+proc enable_net {} {
+  set port_net [[[ord::get_db_block] findBTerm dec_llr_ready] getNet]
+  set buffer [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  return [[$buffer findITerm Y] getNet]
+}
+
+lassign [fanout_cone [enable_net]] cone_nets cone_cells
+set synthesis_buffers [lmap name $cone_cells {expr {[string match BUF* [[[$block findInst $name] getMaster] getName]] ? $name : [continue]}}]
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+
 estimate_parasitics -placement
-repair_design
+set tree_cells {}
+set tree_nets {}
+lassign [fanout_cone [enable_net]] cone_nets cone_cells
+foreach net $cone_nets {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $enable_fanout} continue
+  set driver_box [[driver_of $net] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set tier 0
+  while {[llength $loads] > 1} {
+    set fanout [expr {$tier ? $enable_branches : $enable_fanout}]
+    set groups [expr {int(ceil([llength $loads] / double($fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
+    set buffer_cell [expr {$groups == 1 ? $enable_root_cell : ($tier ? $enable_branch_cell : $enable_leaf_cell)}]
+    set next {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set group [lrange $sorted $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group] / double($::units)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group] / double($::units)}]
+      if {$groups == 1} {
+        set x [expr {$driver_x / double($::units)}]
+        set y [expr {$driver_y / double($::units)}]
+      }
+      set pins [lmap entry $group {set iterm [lindex $entry 0]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set name enable_tree_[llength $tree_cells]
+      insert_buffer -load_pins $pins -buffer_cell $buffer_cell -location [list $x $y] -buffer_name $name \
+        -net_name ${name}_net
+      set buffer [driver_of [[lindex $group 0 0] getNet]]
+      lappend tree_cells $buffer
+      lappend tree_nets [[$buffer findITerm Y] getNet]
+      lappend next [$buffer findITerm A]
+    }
+    set loads $next
+    incr tier
+  }
+}
+foreach net $tree_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "enable tree: [llength $synthesis_buffers] synthesis buffers removed, [llength $tree_cells] tree buffers"
+
+# SCAN LINKS
+# The partitions' chains run between the top's scan ports on the west edge and the partitions' pins, up to 300 um
+# along the band. Each link gets repeaters on the straight line between its ends, at most scan_repeater_spacing
+# apart, and its segments are kept from repair, which left one buffer and 100 ps of wire on the longest.
+set repeaters 0
+foreach inst [macro_instances] {
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match scan_in* $pin_name] && ![string match scan_out* $pin_name]} continue
+    set net [$iterm getNet]
+    set driver ""
+    set load ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } else {
+        set load $other
+      }
+    }
+    if {$driver eq "" || $load eq "" || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/$pin_name is not a link between two pins"
+    }
+    # Global placement ignores the pins, so the port buffer at the other end is put back beside its pin.
+    foreach end [list $driver $load] {
+      set end_inst [$end getInst]
+      if {[$end_inst getMaster] eq [$inst getMaster]} continue
+      foreach other [$end_inst getITerms] {
+        if {[$other getNet] eq "NULL" || [$other getNet] eq $net || ![llength [[$other getNet] getBTerms]]} continue
+        set pin_box [[lindex [[lindex [[$other getNet] getBTerms] 0] getBPins] 0] getBBox]
+        $end_inst setLocation [expr {[$pin_box xMax] + $units}] [$pin_box yMin]
+      }
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found x1 y1
+    set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($units) / $scan_repeater_spacing)) - 1}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set x [expr {($x0 + ($x1 - $x0) * $fraction) / double($units)}]
+      set y [expr {($y0 + ($y1 - $y0) * $fraction) / double($units)}]
+      set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      insert_buffer -load_pins $load_pin -buffer_cell $scan_repeater_cell -location [list $x $y] \
+        -buffer_name scan_repeater_$repeaters -net_name scan_repeater_${repeaters}_net
+      set_dont_touch [get_nets -of_objects $load_pin]
+      set load [[driver_of [$load getNet]] findITerm A]
+      incr repeaters
+    }
+    set_dont_touch [get_nets -of_objects [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+  }
+}
+puts "scan links: $repeaters repeaters"
+
+# REPAIR
+# Long band nets behind the stage flops are buffered by length as well as slew, with a margin on the slew
+# limit, because the routed wire came out up to 150 ps slower than the placement estimate.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT

@@ -22,15 +22,18 @@ set routing_adjustment_m2 0.3       ;# M2 also carries the pin access of the den
 set routing_adjustment_m6 0.0       ;# M6 and M7, the buses' layers over the partitions
 set congestion_iterations 3
 set route_threads 8
+set eco_rounds 1                    ;# repair and reroute rounds on the routed top
 
 # POWER
 set mesh_layers {M8 M9}
-set mesh_pitch 10.0                 ;# M8; divides the 50 um bump pitch
+set mesh_pitch 10.0                 ;# M8, nearest pitch that puts pairs on both partitions' strap middles
 set mesh_width 2.0                  ;# M8 straps, the layer's widest
+set mesh_pair_gap 1.0               ;# between a VDD and a VSS strap of M8, the spacing that wide M8 needs
 set mesh_vertical_pitch 5.0         ;# M9; 1.6 um straps at 10 um left the partitions 3 to 6% below the bumps
 set mesh_vertical_width 1.5         ;# 1 um apart, the spacing that wide M9 needs
 set band_strap_pitch 4.32
 set stack_rows 2                    ;# rows of cuts in a via stack from M5 to the mesh
+set midline_stack_rows 24           ;# on the pairs at the partitions' middles, all that a 2 um strap holds
 set bump_layer M9
 set bump_pitch 50.0                 ;# between bumps of one rail
 set bump_pad 16.0
@@ -43,12 +46,22 @@ set scan_column_width 10.0          ;# columns that each chain walks up and down
 set place_density 0.6
 set placement_bins 128
 set port_buffer_cell BUFx4_ASAP7_75t_L
+set dec_llr_rows 4                  ;# rows of the dec_llr output register under its pins
+set enable_fanout 24                ;# loads of a leaf buffer of the dec_llr enable tree
+set enable_branches 4               ;# buffers that a branch or the root of that tree drives
+set enable_leaf_cell BUFx6f_ASAP7_75t_L
+set enable_branch_cell BUFx12f_ASAP7_75t_L
+set enable_root_cell BUFx16f_ASAP7_75t_L
+set scan_repeater_spacing 70.0      ;# um between repeaters on the partitions' scan links
+set scan_repeater_cell BUFx6f_ASAP7_75t_L
 
 # CLOCK TREE AND REPAIR
 set clock_buffer_cell BUFx12f_ASAP7_75t_L
 set trunk_spacing 40.0              ;# um between the buffers that feed the trunk
 set trunk_levels 3                  ;# eight leaves along the band
 set clock_delay_cell BUFx2_ASAP7_75t_R
-set delay_step 23.0                 ;# ps, one delay cell at SS as the tree measured it
+set delay_step 31.0                 ;# ps, one delay cell at SS on the global route, in front of a tap
 set balance_rounds 4
 set hold_margin 10                  ;# ps over the SDC's hold uncertainty
+set slew_margin 20                  ;# percent under the slew and capacitance limits
+set max_wire_length 160             ;# um, longest unbuffered net after repair; 151 is the buffers' optimum spacing
