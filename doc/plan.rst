@@ -301,6 +301,35 @@ The slice's constraints and sign-off configuration now hold the new
 ``free_count`` budget. The routed slice of the first sign-off record (flow
 d88de73) was built with the first set.
 
+Each budget is confirmed only by flat timing on extracted parasitics, where
+the outside's slack against the budget and the flat slack through the port
+must both be met at every corner. The extracted run on record is flat timing
+of the slice of flow d88de73, the aligner of flow 33ad4f8 and the top of
+commit fe8bea5, all from their sign-off runs, summarized by port at commit
+b11093d (run record Top closure, Flat timing before the rework). The worst
+budget slack of each row, over every context, mode and corner:
+
+=====================================================  =================  =================  ==============
+ports                                                  setup (ps)         hold (ps)          confirmed
+=====================================================  =================  =================  ==============
+llrc_slice, ``free_count``                             +26.1, u_slice0    +47.9              yes
+llrc_slice, ``scan_in``, ``scan_out`` (func)           -227.4, u_slice3   +14.6              no
+llrc_slice, ``scan_in``, ``scan_out`` (shift)          -271.4, u_slice3   +14.6              no
+llrc_slice, every other port                           -16.8, ``bc_in``   -44.6, ``llr_``    no
+llrc_aligner, ``ix_*``, ``llr_credit``, ``ring_free``  +129.4             -37.4, FF          no
+llrc_aligner, ``rb_`` ports                            -251.0             -74.2, FF          no
+llrc, ``rb_`` and ``dec_``                             -139.8, -43.0      -37.8, FF          no
+=====================================================  =================  =================  ==============
+
+The last row is the top's own sign-off run at fe8bea5, which times the top's
+pins against their fixed budgets. The ``free_count`` budget is met in all four
+contexts (flat setup +26.4 to +109.0 ps). The scan misses are the top's long
+chain links from the west edge. The slice's other misses are mostly hold
+budgets of its outputs (``llr_data``, ``bc_``, ``ev_``), with one setup miss
+on ``bc_in_gen`` in slice 3, and the aligner's come from its late clock. None
+of these moves a budget, because each is a layout fault. The run record Top
+closure gives the same summary for the top rebuilt in this round.
+
 Loops and buffers
 -----------------
 
@@ -476,9 +505,28 @@ The clock pin is on the west edge at the band. A trunk runs east along the
 band and feeds the top's registers and one tap per partition, to the aligner's
 clock pin on its south edge and to each slice's on its north edge. A branch
 runs north into the hub. Each partition builds its own tree from its pin. The
-partitions' insertion delays come in through their timing models, and the top
-sets its taps so that top and partition registers see one arrival, within
-30 ps at SS between registers of different levels, as measured by flat timing.
+top sets its taps so that top and partition registers see one arrival, within
+30 ps at SS between the mean arrivals of the levels, as measured by flat
+timing.
+
+A partition's insertion delay is the mean clock arrival at its flops, from its
+clock pin, as flat timing counts it. The top measures it at SS and FF on the
+partition's own netlist and SPEF before its tree is built, and balances its
+taps to it with whole delay cells. The midpoint of the timing model's
+shortest and longest clock path, used before, lies under that mean because
+the memories' clock pins set the shortest path:
+
+============  ==============  ==============  =============================
+partition     mean, SS / FF   midpoint, SS    flops, earliest to latest, SS
+============  ==============  ==============  =============================
+llrc_slice    199.1 / 122.4   179.0           185.2 to 212.7
+llrc_aligner  398.8 / 267.1   355.2           345.1 to 475.6
+============  ==============  ==============  =============================
+
+The figures are for the views of slice flow d88de73 and aligner flow 33ad4f8.
+The aligner's tree is dominated by wire and scales less from SS to FF than the
+top's buffers, so at FF it arrives about 45 ps after the top when the two
+agree at SS. Only SS is balanced.
 
 Clock gates (llrc_clock_gate) sit on the page-bank control and write
 registers, the index and LLR pipeline groups, the table entry groups, the LLR
@@ -528,10 +576,83 @@ and the top's mesh carries most of the current, so the top gets 2.5% and
 each partition 0.5% (15.8 mV and 3.2 mV at 0.63 V). The macros count 1.5 mW
 (fakeram_256x64) and 2.5 mW (fakeram_256x128), which is 18 mW in the aligner
 and 5 mW in each slice. The logic's power comes from the workload run's
-activity. The top is fed at bumps on a 50 um grid per rail, about 29 of each
-rail over the L (35 grid points of the bounding box less 6 in the notch),
-each given to sign-off as points across its pad. A partition is fed through
-its M5 pins.
+activity. The top is fed at bumps on a 50 um grid per rail, in rows 50 um
+apart with VDD and VSS alternating 25 um apart along each row. One row runs
+along the aligner's strap middle (y = 212.76 um) and another 6.4 um from the
+slices' (y = 62.76 um). Where a 16 um pad fits on the straps of its rail,
+which leaves out the notch and the edges, that gives 39 VDD and 33 VSS bumps,
+each given to sign-off as points on the straps under its pad. A partition is
+fed through its M5 pins.
+
+Power grid of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+We size the top's grid from the current of each partition at SS and from the
+resistance of one crossing between the top's M9 and a partition's M5 strap.
+The partitions' sign-off runs give their power at SS on the workload (slice
+flow d88de73, aligner flow 33ad4f8):
+
+============  ==========  ====================  ==================  ================
+partition     power (mW)  current at 0.63 V     M5 straps per rail  current a strap
+============  ==========  ====================  ==================  ================
+llrc_slice    20.0        31.8 mA               32                  0.99 mA
+llrc_aligner  77.7        123.3 mA              70                  1.76 mA
+============  ==========  ====================  ==================  ================
+
+The sheet and cut resistances are the ones that sign-off uses for ASAP7:
+0.463 ohm a square on M5, 0.401 on M8 and M9, 11.8 ohm a cut on V5, 8.2 on V6
+and V7 and 6.3 on V8. One crossing from an M9 strap down to a partition's
+strap adds up as follows, with ``n`` rows of cuts in the stack below M8:
+
+=====================================  ======================  ==============
+part of the crossing                   resistance              value
+=====================================  ======================  ==============
+V8, 17 x 13 cuts under a 1.5 um strap  6.3 / 221               0.03 ohm
+V7, V6 and V5, one column of n cuts    (8.2 + 8.2 + 11.8) / n  14.1 ohm at 2,
+                                                               1.2 ohm at 24
+partition's M5 strap, 0.12 um wide     0.463 / 0.12            3.9 ohm a um
+=====================================  ======================  ==============
+
+The partition's strap, not the mesh, sets the drop. Sign-off's analysis
+takes each partition's current into its M5 pin straps at their middle, the
+point farthest from the strap ends, so a strap's whole current must run
+along the strap to the nearest crossings of its rail. With the mesh of commit
+fe8bea5 (M8 straps of each rail every 10 um, stacks of two rows) the aligner's
+strap middle lay 0.8 um from a VDD crossing and 4.2 um from a VSS one. A model
+of one strap with its crossings then gives 10.8 and 14.9 ohm, or 19 and
+26 mV at 1.76 mA, against the 25.2 and 31.7 mV that sign-off found, which
+leaves 5 to 6 mV between the bumps and the crossings.
+
+The grid is therefore built around the partitions' strap middles:
+
+- M8 straps come in pairs, VDD and VSS 1 um apart. Their pitch of 10.26 um is
+  the one nearest 10 um that fits a whole number of pitches (14) between the
+  slices' strap middle (y = 69.12 um) and the aligner's (y = 212.76 um), so
+  that one pair straddles each middle with both strap edges 0.5 um from it.
+  The flow takes both middles from the partitions' pins and derives the pitch
+  and offset, so new views move the pairs with them.
+- The stacks on those two pairs get 24 rows of cuts, all that a 2 um strap
+  holds (1.2 ohm). The strap model then gives 4.1 ohm for both rails, 7.2 mV
+  for an aligner strap and 4.1 mV for a slice strap, and with the mesh's
+  5 to 6 mV the aligner should stay near 13 mV (2.1%).
+- Every other stack keeps two rows. The wide stacks' M6 landings are 1.9 um
+  tall and close about 30 M6 tracks under each strap of the two pairs, 3% of
+  the 2,000 M6 tracks over the slices, and the M6 tracks elsewhere are as they
+  were.
+- M9 stays at 1.5 um straps on a 5 um pitch, so every bump lands on straps of
+  its rail as before.
+- The bump rows run along the aligner's strap middle (below), which brings
+  the feed points of both rails within 7 um of the aligner's pairs.
+
+On a trial of this grid, sign-off's ir check gave 12.0 mV (1.91%) on VDD and
+11.7 mV (1.86%) on VSS, both at the aligner's strap middle (run record Top
+closure, Static IR drop). The pairs and stacks alone gave 16.7 and 14.9 mV,
+so about a third of the gain came from the bump rows.
+
+The partitions' own straps could carry more. At 0.312 um, a width of the
+layer's table, a strap would have 1.5 ohm a um, less than half of today's,
+and would hold two columns of cuts. That is a change of the partitions' grid,
+not made here.
 
 Scan
 ----

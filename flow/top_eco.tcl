@@ -387,10 +387,9 @@ proc repair_round {round} {
 
   set antennas [route_eco $round]
   set violations [drc_count $out_dir/reports/eco_drc.rpt]
+  # Violations left by the router are reported and judged by sign-off's routing check, so that the final stage
+  # still writes the views that show them.
   report_line "round $round: $violations DRC violations after detailed route, $antennas antenna violations"
-  if {$violations} {
-    error "round $round left $violations DRC violations, see $out_dir/reports/eco_drc.rpt"
-  }
 }
 
 # BEFORE

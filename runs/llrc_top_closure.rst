@@ -1,0 +1,97 @@
+Top closure: grid, own timing and clock between levels
+======================================================
+
+This round reworks the top on the same partition views as the grid rework
+(slice flow d88de73, aligner flow 33ad4f8, copied into a folder of their own
+and named to make by ``SLICE_VIEWS``, ``ALIGNER_VIEWS``, ``SLICE_GDS`` and
+``ALIGNER_GDS``). It takes on the static IR drop, the top's own setup and slew
+misses, the skew between levels and the scan links into the slices. Figures
+before are those of the top of commit fe8bea5 (Top back end on the partitions'
+final views, Grid rework) and of flat timing on it.
+
+Static IR drop
+--------------
+
+Sign-off's analysis draws each partition's current into its M5 pin straps at
+their middle. Its current files for fe8bea5 show it: on the aligner's strap at
+x = 100.54 um, 1.25 mA runs in the 0.8 um of M5 between the injection at
+y = 212.76 um and the VDD stack above it, and that stack of two rows carries
+0.93 mA, against 0.16 mA for an average stack. The fix, derived in the plan
+(Routing and power, Power grid of the top), puts a VDD and a VSS strap of M8
+across each partition's middle with 24 rows of cuts in their stacks, and the
+bump rows along the aligner's middle.
+
+Each step was checked by sign-off's ir check alone (``signoff run --only ir``
+with its own ``--out``) on the routed top of fe8bea5 with its grid replaced by
+the new pdn stage, the signal wires kept, and a copy of the configuration
+pointing at that database. The partitions count with their own runs' power
+(168.1 mW in all). The first attempt ran without the partitions' sign-off
+reports in reach, so the partitions counted nothing and the check passed at
+0.73%; that run is void.
+
+===========================================  ==============  ==============  ==================
+grid                                         VDD             VSS             slices, VDD / VSS
+===========================================  ==============  ==============  ==================
+fe8bea5 (sign-off)                           3.99%, 25.2 mV  5.03%, 31.7 mV  17.6 / 15.5 mV
+M8 pairs at the middles, 24-row stacks       2.66%, 16.7 mV  2.36%, 14.9 mV  7.0 / 10.0 mV
+and bump rows along the aligner's middle     1.91%, 12.0 mV  1.86%, 11.7 mV  8.4 / 7.8 mV
+===========================================  ==============  ==============  ==================
+
+The worst point stays at the aligner's strap middle on both rails. The routed
+top's own sign-off run is below.
+
+The top's own timing
+--------------------
+
+The ``dec_llr`` output register lay scattered from x = 51 to 322 um, up to
+170 um from its pins, and ``dec_llr_ready`` reached it through synthesis's
+buffers and repair's chains. The register now stands in four rows under its
+pins on the notch's south edge, each flop under its own pin, fixed through
+global placement. Synthesis's 92 buffers on the fan-out of
+``dec_llr_ready`` are removed and each net of that fan-out with more than 24
+loads gets a tree: leaves of 24 loads (BUFx6f), branches of four (BUFx12f) and
+a BUFx16f root beside the driving gate, whose nets repair leaves alone. A
+first tree with its root at the leaves' centre left the OAI21x1 driver 97 ps
+of wire. At global route, with the flow's two reports::
+
+  dec_llr_ready ... enable_tree_244873/Y (BUFx16f) ... _13834_/D   14.77 slack (MET)
+
+The slew misses sat on long band nets behind the stage flops, which repair at
+global route left within the limit by its own estimate and which the router
+then lengthened. Repair now runs with 20% of margin on slew and capacitance
+and a longest net of 160 um at placement, after the tree and at global route,
+and the new ECO stage repairs the routed database on its extracted parasitics
+(flow/top_eco.tcl, after flow/eco.tcl of commit e18c826).
+
+Clock between levels and scan links
+-----------------------------------
+
+The balance took each partition's insertion as the midpoint of its view's
+shortest and longest clock path. Measured on the views' netlists and SPEF,
+the mean arrival at their flops is 20 ps (slice) and 44 ps (aligner) later,
+which is the skew that flat timing found (the aligner 45 ps and the slices up
+to 23 ps late). The flow now measures it (plan, Clocking) and balances to it,
+with the delay cell's step taken as measured on the global route (31 ps, not
+23) and a global route between rounds. At global route the levels' mean
+arrivals lie within 6.3 ps at SS, and the aligner is 52 ps late at FF.
+
+The partitions' scan links ran from their port buffers, which global placement
+had drawn next to the slices, over up to 300 um of wire. Each port buffer now
+stands at its pin and each link gets repeaters at most 70 um apart (36 in
+all). ``scan_in[15]`` into slice 3 in the functional mode went from -112.0 ps
+to -41.4 ps at global route; its 445 ps input delay leaves 170 ps for 300 um.
+
+==========================================  ===================  ===================
+figure                                      fe8bea5              this round, global route
+==========================================  ===================  ===================
+setup WNS at SS                             -139.8 ps (sign-off)  -123.0 ps
+``dec_llr_ready`` into its register         -43.0 ps (sign-off)   +14.8 ps
+hold WNS at FF                              -37.8 ps (sign-off)   -31.2 ps
+slew pins over the limit                    158 (sign-off)        0
+levels' mean arrivals at SS                 54.4 ps (flat)        6.3 ps (flat not run)
+==========================================  ===================  ===================
+
+Routed top
+----------
+
+(figures to follow)
