@@ -322,7 +322,7 @@ proc drc_count {file} {
 
 # REPAIR ROUND
 proc repair_round {round} {
-  global block filler_cells slew_margin hold_margin out_dir
+  global block filler_cells slew_margin hold_margin out_dir max_wire_length
   set start [clock seconds]
   remove_fillers
   set masters [dict create]
