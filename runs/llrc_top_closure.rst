@@ -91,7 +91,54 @@ slew pins over the limit                    158 (sign-off)        0
 levels' mean arrivals at SS                 54.4 ps (flat)        6.3 ps (flat not run)
 ==========================================  ===================  ===================
 
+Flat timing at global route
+---------------------------
+
+``scripts/flat_timing.sh`` in the functional mode at SS and FF, with the
+partitions' sign-off netlists and SPEF and the top's global-route netlist and
+estimate (``NETLIST_llrc`` and ``SPEF_DIR_llrc``, written by
+``estimate_parasitics -global_routing -spef_file`` from global_route.odb of
+commit 6056b01), 76 s of sta::
+
+  mode   corner setup WNS  setup TNS  hold WNS   hold TNS   skew ps
+  func   SS        -120.6    -7536.1     -29.6    -1950.0       7.6
+  func   FF          -3.2       -3.2     -39.2    -7079.9      54.6
+
+=========  =================  =================
+level      SS, mean (range)   FF, mean (range)
+=========  =================  =================
+top        723.4 (703 to 752)  414.1 (402 to 430)
+u_aligner  727.9 (674 to 805)  468.7 (410 to 540)
+u_slice0   726.0 (712 to 740)  422.2 (409 to 436)
+u_slice1   720.3 (706 to 734)  419.8 (407 to 433)
+u_slice2   724.7 (711 to 738)  423.3 (410 to 437)
+u_slice3   724.5 (711 to 738)  422.2 (409 to 436)
+=========  =================  =================
+
+The levels now lie within 7.6 ps of each other at SS, against 54.4 ps on the
+top of fe8bea5. The slices' ``llr_data`` hold got worse with it, to -29.6 ps
+at SS (slice 1), because the slices no longer arrive 20 ps after the top's
+merge registers. The top's repair times the slices by their views, which read
+that hold better than flat timing does, so it does not see these misses. The
+``free_count`` outputs have a flat setup slack of -2.9 ps in slice 0 and
++20.3 to +126.8 ps in the others on this estimate.
+
 Routed top
 ----------
 
-(figures to follow)
+The top of commit 6056b01 was routed with 8 threads through the route slot
+(3,837 s, 0 violations). The ECO stage then measured the extracted routed
+database and stopped on a script error before its first repair (a setting
+that its repair procedure did not see), fixed in the next commit::
+
+  route SS: setup WNS -96.3 ps, TNS -546.4 ps, hold WNS -27.9 ps, TNS -135.5 ps
+  route FF: setup WNS -0.7 ps, TNS -0.7 ps, hold WNS -33.8 ps, TNS -3447.2 ps
+  route scan enable free: hold WNS -33.8 ps; max slew violations 8, max capacitance violations 0
+
+Against the top of fe8bea5 (sign-off: -139.8 ps setup, -37.8 ps hold at FF,
+158 slew pins) the routed top has fewer misses on every count, on the same
+partition views. The worst endpoints of this database were not read in this
+round. The ECO stage was started again on it with the fix. It has no
+finished database, GDS or sign-off run of this round yet, and the IR figures
+above come from the trial on the fe8bea5 database with the new grid, not from
+this build.
