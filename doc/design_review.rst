@@ -265,12 +265,14 @@ runs named in runs/ for the layout.
        as false in repair, so its hold is never repaired there.
      - medium
      - The shift mode sets no case analysis on ``scan_en`` (the plan,
-       Scan). The partition flows must repair hold on it as the top's flow
-       does, and the top needs a buffer tree for it.
+       Scan). The partition flows repair its hold as the top's flow does
+       (from commit 07c9ad0, not yet built), and the top needs a buffer
+       tree for it.
      - signoff slack in the shift mode at every level, and the flat timing
        run in the shift mode
      - open: the slice misses hold from ``scan_en`` by 16.8 ps at SS and
-       9.4 ps at FF (flow d88de73); flat timing misses setup by 339.8 ps at
+       9.4 ps at FF (flow d88de73), and by 17.4 and 9.8 ps on the slice of
+       flow fa758a4; flat timing misses setup by 339.8 ps at
        SS into slice 3, behind the top's string of repeaters, which the top's
        own sign-off (+94.4 ps) does not see
 
