@@ -28,23 +28,23 @@ partitions' Liberty abstracts.
 | throughput | 256 cycles a codeword | 256 | bench workload, 559e208 |
 | update-loop latency | 14 cycles | 10 | bench workload, 559e208; gate level on every level's sign-off netlist (own update_loop), f05b685; hand-off netlists of the levels above (make handoff), 133dfa5 |
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
-| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +19.2 ps / +5.3 ps (estimate where a path meets a memory) | slice sign-off, d88de73 |
-| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps | aligner sign-off, 33ad4f8 |
-| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps, both at the aligner's ports; the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts) | top sign-off, fe8bea5 |
+| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +11.9 ps / +4.0 ps (estimate where a path meets a memory); with the shift mode now timing ``scan_en``, its shift hold misses by 17.4 ps at SS and 9.8 ps at FF | slice sign-off, fa758a4; signoff slack with the shift constraints of 07c9ad0 |
+| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps on record; the new floorplan routed to -9.1 ps / -1.6 ps on the flow's own extraction, with 2 router shorts and no sign-off run | aligner sign-off, 33ad4f8; route of e4a68dc (run record Aligner floorplan: page pins on the north edge) |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps on record, both at the aligner's ports, the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts); the top of 6056b01 routed to -96.3 ps / -33.8 ps on the flow's own extraction, no sign-off run | top sign-off, fe8bea5; route of 6056b01 (run record Top closure) |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | -130.1 ps / -44.1 ps (hold -13.2 ps at SS), on every level's extracted parasitics with the top of fe8bea5 | own flat_timing, 440ee38 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; worst port path -139.8 ps at ``rb_page_ready``, from the aligner | top sign-off, fe8bea5 |
-| skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late | own flat_timing, 440ee38 |
-| port skew, llrc_aligner | 44.4 ps | 76.8 ps | aligner sign-off, 33ad4f8 |
-| slew | 320 ps | slice met; aligner 45 pins over; top 158 pins over | sign-off runs above |
-| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03%, inside the aligner (estimates) | sign-off runs above |
-| power at SS, workload | not limited | slice 20.04 mW each, aligner 77.70 mW, block 168.1 mW (estimates) | sign-off runs above |
+| skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late; 7.6 ps at global route of 6056b01 (estimate) | own flat_timing, 440ee38; the same script on the global-route estimate, 6056b01 |
+| port skew, llrc_aligner | 44.4 ps | 76.8 ps; 16.9 ps at global route of the new floorplan | aligner sign-off, 33ad4f8; global route of e4a68dc |
+| slew | 320 ps | slice met; aligner 45 pins over (52 on the new floorplan's route); top 158 pins over (8 on the route of 6056b01) | sign-off runs above; flow reports of the routes named |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03% on record, 1.91% and 1.86% with the grid of 6056b01 (estimates) | sign-off runs above; signoff ir alone on the fe8bea5 database with the new grid |
+| power at SS, workload | not limited | slice 20.10 mW each, aligner 77.70 mW, block 168.1 mW (estimates) | sign-off runs above; aligner breakdown in the run record Aligner power against the slice |
 | DRC and LVS | clean | clean at every level | sign-off runs above |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
 | SLVT share | at most 25% | slice 4.3%, aligner 9.6%, top 3.6% (final) | own check_slvt, f05b685 |
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
 | channels between partitions | at most 12 um | 8.1 um (slices), 6.0 um (aligner to hub); the band, the top's own region, 17.3 um | floorplan check, 49c47f0 |
 | die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,787, 103,693 um2 | sign-off runs above |
-| mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | 29 / 29 / 24 of 30 | signoff mutants, 559e208 |
+| mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | 29 / 29 / 24 of 30; the six aligner survivors are proved unreachable with legal traffic (scripts/page_store_proof.sh) | signoff mutants, 9e5a8a5 and d47786c |
 | coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, 559e208 |
 | cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,087, 22,056, 7,891 | synthesis, 2b72b44 |
 
@@ -52,7 +52,7 @@ The sign-off runs above are the full runs on record:
 
 | level | sign-off, full run on record | flow commit | run record |
 |---|---|---|---|
-| llrc_slice | SIGNOFF PASS, 28 checks | d88de73 | llrc_slice: first route and full sign-off, Second route and sign-off |
+| llrc_slice | SIGNOFF PASS, 28 checks | fa758a4 | Slice port hold margins |
 | llrc_aligner | SIGNOFF FAIL: slack, port skew, slew (22 checks passed) | 33ad4f8, finish 6a49565 | Aligner route: channel taps and the port registers |
 | llrc | SIGNOFF FAIL: slack, slew, IR drop and the aligner's verdict are open; routing failed on a pending row left from the run before, record on figures not yet written (24 checks passed, DRC and LVS among them) | fe8bea5, on the two partitions above | Top back end on the partitions' final views, Grid rework |
 
@@ -68,46 +68,52 @@ stage, whose extraction wrote tree-buffer names that the SPEF reader refused
 checks and the floorplan check failed on the missing files. The fault is
 fixed in the flow at 07a78da; `make signoff` has not yet run end to end.
 
-Closed: the RTL at full size with TABLE_ENTRIES = 64, frozen; the bench with
-its twelve runs, from the interface specification and the reference model;
-coverage at every level, in CI at the top from the freeze; mutants at the top
-and slice levels; the slice signed off; every level routed, streamed to GDS
-and given a full sign-off run, with DRC and LVS clean at every level; flat
-timing on every level's extracted parasitics in all four slice contexts; the
-budgets before and after the one rebudget in the plan, and the new
-``free_count`` budget in the slice's constraints; the scan shift through
-every chain on every level's final netlist; `make handoff`, tested on the
-levels of record.
+Closed: the RTL at full size with TABLE_ENTRIES = 64, frozen except for the
+ring release, which now takes one slice's free count after an assertion held
+the four equal in every run (commit 210ed89); the bench with its
+twelve runs, from the interface specification and the reference model, with
+every case of Requests that meet stated and covered; coverage at every level,
+in CI at the top from the freeze; mutants at the top and slice levels; the
+slice signed off (fa758a4) with port hold margins that keep its ports' flat
+hold positive in all four contexts; the late-write path of the page store
+reviewed on its own (design review, Late-write path); every level routed,
+streamed to GDS and given a full sign-off run, with DRC and LVS clean at every
+level; flat timing on every level's extracted parasitics in all four slice
+contexts; the budgets before and after the one rebudget in the plan; the scan
+shift through every chain on every level's final netlist; the ECO stage's
+DRT-1231 stops (e18c826); `make handoff`, tested on the levels of record.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
-- the aligner's timing. Its read-buffer input registers miss 105 ps of setup
-  and 52 ps of hold, its port skew is 77 ps and 45 pins miss the slew limit,
-  and its views carry those misses to the top and to flat timing. The clock
-  rework of commit e69ef77 (run record Aligner clock: nets above the taps)
-  took the global
-  route stage from -167.4 ps to -104.0 ps of setup and from -52.5 to -0.6 ps
-  of hold, with 36 ps of spread at SS against 147; its routed build and
-  sign-off are not yet on record. The memory clock selection compared its
-  reach in the wrong unit, so every memory took the nearest clock net; the
-  flow is fixed at 9e5a8a5, but no routed aligner has it yet;
-- the top's IR drop: 3.99% on VDD and 5.03% on VSS, inside the aligner,
-  against 2.5%. The grid rework (07a78da, fe8bea5) took VSS from 34.6%, when
-  the band's edge rails had no straps, and VDD from 5.05%; the drop left lies
-  between the mesh and the partitions' M5 straps;
-- the top's own misses: ``dec_llr_ready`` into the ``dec_llr`` output
-  register (-43.0 ps) and 158 slew pins. The top flow has no ECO stage yet;
-- flat timing: the skew between levels is 54 ps against the aim of 30, the
-  slices' ``llr_data`` miss hold by up to 13.2 ps at SS, and the top's scan
-  chain link into slice 3 misses in the functional mode;
-- mutants at the aligner level (24 of 30): five survivors in the page store's
-  late-write path act only under conditions that legal traffic did not
-  produce, and the page store is open for a design review;
-- `make signoff` end to end: the one run stopped in the aligner's ECO stage
-  (above);
-- for chip integration (integration notes, Estimates and what was not
-  checked): the timing of ``scan_en``, which both modes hold by case
-  analysis, and an abstract of ``llrc`` as a whole, which the hand-off does
-  not have.
+- the aligner's timing. The sign-off run on record (33ad4f8) misses 105 ps of
+  setup and 52 ps of hold at the read-buffer input registers, with 77 ps of
+  port skew and 45 slew pins. The new floorplan (run record Aligner floorplan:
+  page pins on the north edge) puts the page pins on the north edge over the
+  bank channels and routed to -9.1 ps of setup and -1.6 ps of hold on the
+  flow's own extraction, with 16.9 ps of port skew at global route. Its router
+  left 2 shorts at the page 4 banks' edge, its ECO round stopped on them, and
+  it has no finished database or sign-off run yet. Its pins change the top;
+- the top: its run on record (fe8bea5) misses setup, hold, slew and IR. The
+  top of 6056b01 (run record Top closure) has the new grid (IR 1.91% and
+  1.86% in sign-off's ir check on the old database with that grid), a built
+  ``dec_llr_ready`` enable tree, buffered scan links, a trunk balanced to the
+  partitions' measured insertion and an ECO stage; it routed with no
+  violation to -96.3 ps / -33.8 ps and 8 slew pins on the old aligner view,
+  and its ECO round and sign-off are still to run;
+- ``scan_en`` is now timed in the shift mode (design review R23). The
+  partitions' repair takes its hold from 07c9ad0, not yet built: the slice of
+  record misses shift hold by 17.4 ps at SS. The top needs a buffer tree for
+  it, since flat timing misses setup by 339.8 ps into slice 3 behind the
+  band's repeaters;
+- flat timing: the aligner's ports (setup -129.2 ps, hold -44.2 ps at FF with
+  the new slice) until the aligner and top are rebuilt;
+- mutants at the aligner level (24 of 30): the six survivors are proved
+  unreachable from the ports with legal traffic, and the logic behind five of
+  them is a review finding for the next RTL change;
+- a generation change drops broadcasts already on their way (design review
+  R22), now stated in the interface specification, open for a decision on
+  the RTL;
+- `make signoff` end to end (below), release 1.0, and an abstract of ``llrc``
+  as a whole for chip integration.
 
 The project's own checks, run one by one on every level's sign-off netlist
 (the slice of d88de73, the aligner of 33ad4f8, the top of 49c47f0) at commit
