@@ -124,7 +124,7 @@ Routed
 
 Trial 3 was routed with 4 threads (flow e4a68dc, 4,193 s). The router ended
 with 2 violations, both shorts on M4 where one net (``net6223``) touches the
-west edge of the two page 4 banks at x = 149.89 um, in the south row and in
+pin edge of the two page 4 banks at x = 149.89 um, in the south row and in
 the north row::
 
   violation type: Short
@@ -151,9 +151,13 @@ floorplan yet, and the aligner on record stays that of flow 33ad4f8.
 Open and not checked
 --------------------
 
-- The two shorts come from the first detailed route. The net's wire runs
-  along the banks' west edge on M4, which the banks block. Their cause (a
-  pin access at the edge or a guide through the blockage) was not examined.
+- The two shorts come from the first detailed route. ``net6223`` is the
+  write data bit ``wd_in[49]`` of both page 4 banks, driven by one BUFx3
+  (``place6224``) by the north edge. The banks are mirrored (MY), so the
+  shorts lie at their pin edge (x = 149.93 um), where the wire meets the
+  bank's M4 obstruction beside the pin. Why the router reached this pin
+  through the blockage, when the other 383 write bits routed clean, was not
+  examined.
 - Port skew was measured at global route only (16.9 ps at SS against the bar
   of 44.4 ps), not after routing.
 - The 52 slew pins at the routed database were not read, and one ECO round
