@@ -89,7 +89,27 @@ Sign-off
 --------
 
 ``signoff run signoff/llrc_slice.toml -j 4 --record`` ran on this build, into
-its own folder. Its figures are below (Sign-off result).
+its own folder, and wrote the slice's rows of runs/signoff.csv. It took 31
+minutes::
+
+  setup_slack_ns=0.011921 hold_slack_ns=0.004048 power_mw=20.098
+  cell_area_um2=3363.4 wire_length_um=1.6708e+05
+  SIGNOFF PASS llrc_slice: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+=====================  =====================  =====================
+figure                 flow d88de73           flow fa758a4
+=====================  =====================  =====================
+setup at SS            +19.2 ps               +11.9 ps
+hold at FF             +5.3 ps                +4.0 ps
+cell area              3,363.1 um2            3,363.4 um2
+power                  20.04 mW               20.10 mW
+=====================  =====================  =====================
+
+The run used the constraints of flow fa758a4, whose shift mode still holds
+``scan_en`` by case analysis. The shift constraints that time ``scan_en``
+came in later, so this sign-off does not cover them, and the slice must be
+signed off again with them.
 
 Flat timing
 -----------
