@@ -21,3 +21,5 @@ make_signoff,llrc_aligner,eco stage stopped (STA-1670 on the extracted SPEF); si
 make_signoff,llrc,not built (the aligner's views were missing),not run,not run,not run,not run,not run,not run,49c47f0,2026-12-23
 clock_rework_route,llrc_aligner,detailed route (0 violations); ECO stage failed on DRT-1231 after three attempts,-136.2 (extracted),-1748.1 (extracted),-10.6 (FF; extracted),0,0 (flow),22787 (die),eb161df (ECO stage 07a78da),2026-12-23
 grid_signoff,llrc,full sign-off: FAIL (24 passed; routing on a stale pending row, record; open: ir, slack, electrical, levels),-139.8,not given,-37.8 (FF),2 (global route),0,84725 (L die),fe8bea5,2026-12-23
+port_hold_route,llrc_slice,final (routed),11.9,0.0,4.0 (FF),0,0 (flow) / 0 judged (sign-off),11694 (die),fa758a4,2026-12-23
+port_hold_signoff,llrc_slice,full sign-off: PASS (28 checks; port hold margins; shift mode with scan_en held),11.9,0.0,4.0 (FF),0,0 judged,11694 (die),fa758a4,2026-12-23
