@@ -161,3 +161,39 @@ Open and not checked
 - The page pins on the north edge change the aligner's LEF, so the top must
   be built again on these views (its page buses then run over the aligner on
   M6). The top of this round was built on the old views.
+
+Routed result
+-------------
+
+Trial 3 went through detailed routing in a route slot (4 threads, 4,193 s).
+The router ended at 2 violations and kept them for its last iterations, both
+shorts on M4 at the pin edge of the page 4 banks (net6223, x 149.893 um, at
+y 61.8 and 107.9 um). The ECO stage, merged from the branch of its DRT-1231
+fix, extracted the routed database and measured:
+
+==========================  ====================  ====================  ====================
+routed, extracted           flow 33ad4f8          flow eb161df          trial 3 (e4a68dc)
+==========================  ====================  ====================  ====================
+setup WNS / TNS at SS       -105.0 / -1723 ps     -136.2 / -1748 ps     -9.1 / -75.0 ps
+setup WNS at FF             +64.1 ps              -39.3 ps              +193.7 ps
+hold WNS at SS / FF         0.0 / -51.5 ps        +9.0 / -10.6 ps       +10.1 / -1.6 ps
+slew violations             45                    90                    52
+==========================  ====================  ====================  ====================
+
+Its repair round added 85 cells and resized 18, and its detailed route
+(2,529 s, no DRT-1231 stop) again left the same 2 shorts, so the stage
+stopped on them and wrote no eco.odb.
+
+What failed or went unchecked
+-----------------------------
+
+- The 2 router shorts at the page 4 banks are not fixed, and the ECO stage
+  fails on them. Their cause was not examined.
+- The finish, GDS and views were started from the routed database copied in
+  place of eco.odb, at the end of the time available; no figure from them is
+  on record, and no sign-off run of this floorplan was made. Port skew, clock
+  slew and the 52 slew pins were therefore not judged after routing.
+- The top was not rebuilt on the new pins. Its ``rb_page`` wires now cross
+  the aligner on M6 to its north edge, which the 480 ps budget of the
+  ``rb_`` ports does not cover (Port budgets).
+- Trials 1 and 2 were working states and are not committed as such.

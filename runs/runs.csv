@@ -24,3 +24,4 @@ grid_signoff,llrc,full sign-off: FAIL (24 passed; routing on a stale pending row
 floorplan_trial1,llrc_aligner,global route stopped (GRT-0116; page pins north),-6.7 (repair; placement estimate),-7.1 (repair),-1.7 (FF; repair),16,not run,22787 (die),uncommitted: 5ced607 without the memory clock chains and HB cells (sense pins over 40 um),2026-12-23
 floorplan_trial2,llrc_aligner,global route (page pins north; memory clock chains),0.3,0.0,-4.8 (FF),5 (after repair),not run,22787 (die),uncommitted: 5ced607 without the HB cells (sense pins over 40 um),2026-12-23
 floorplan_trial3,llrc_aligner,global route (page pins north; memory clock chains; HB hold cells),-1.7,-3.3,2.3 (FF),0,not run,22787 (die),5ced607 (rebuilt at e4a68dc to the same figures),2026-12-23
+floorplan_route,llrc_aligner,detailed route (2 shorts left); ECO stage stopped on them,-9.1 (extracted),-75.0 (extracted),-1.6 (FF; extracted),0,2 (router),22787 (die),e4a68dc with h/eco merged,2026-12-23
