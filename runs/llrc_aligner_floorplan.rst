@@ -119,49 +119,43 @@ perimeter (117.4 um for 37.4 um on the free clock's tap in the middle
 channel), which a tree of 17 pins spread over a channel can need without a
 detour; we did not separate the two.
 
-Routed
-------
+Routed result
+-------------
 
-Trial 3 was routed with 4 threads (flow e4a68dc, 4,193 s). The router ended
-with 2 violations, both shorts on M4 where one net (``net6223``) touches the
-pin edge of the two page 4 banks at x = 149.89 um, in the south row and in
-the north row::
+Trial 3 went through detailed routing in a route slot (4 threads, 4,193 s).
+The router ended at 2 violations and kept them for its last iterations, both
+shorts on M4 at the pin edge of the page 4 banks (net6223, x 149.893 um, at
+y 61.8 and 107.9 um). The ECO stage, merged from the branch of its DRT-1231
+fix, extracted the routed database and measured:
 
-  violation type: Short
-    srcs: inst:u_page_store.g_set\[1\].g_page\[4\].u_bank.u_ram net:net6223
-    bbox = (149.8930, 61.8240) - (149.9040, 61.8480) on Layer M4
+==========================  ====================  ====================  ====================
+routed, extracted           flow 33ad4f8          flow eb161df          trial 3 (e4a68dc)
+==========================  ====================  ====================  ====================
+setup WNS / TNS at SS       -105.0 / -1723 ps     -136.2 / -1748 ps     -9.1 / -75.0 ps
+setup WNS at FF             +64.1 ps              -39.3 ps              +193.7 ps
+hold WNS at SS / FF         0.0 / -51.5 ps        +9.0 / -10.6 ps       +10.1 / -1.6 ps
+slew violations             45                    90                    52
+==========================  ====================  ====================  ====================
 
-The flow's own timing on the extracted routed database:
+Its repair round added 85 cells and resized 18, and its detailed route
+(2,529 s, no DRT-1231 stop) again left the same 2 shorts, so the stage
+stopped on them and wrote no eco.odb.
 
-==============================  ====================  ====================
-extracted, flow's own timing    flow 33ad4f8 (final)  this floorplan, route
-==============================  ====================  ====================
-setup WNS / TNS at SS           -105.0 ps (sign-off)  -9.1 / -75.0 ps
-hold WNS at SS                  not kept              +10.1 ps
-hold WNS / TNS at FF            -51.5 ps (sign-off)   -1.6 / -2.8 ps
-max slew violations             45 (sign-off)         52
-==============================  ====================  ====================
+What failed or went unchecked
+-----------------------------
 
-The ECO stage (with the DRT-1231 fix of commit e18c826) added 85 cells and
-resized 18 in one round, and its detailed route (2,529 s) ended with the same
-two shorts, so the stage stopped with an error and wrote no ECO database.
-There is therefore no finished database, GDS, view or sign-off run of this
-floorplan yet, and the aligner on record stays that of flow 33ad4f8.
-
-Open and not checked
---------------------
-
-- The two shorts come from the first detailed route. ``net6223`` is the
-  write data bit ``wd_in[49]`` of both page 4 banks, driven by one BUFx3
-  (``place6224``) by the north edge. The banks are mirrored (MY), so the
-  shorts lie at their pin edge (x = 149.93 um), where the wire meets the
-  bank's M4 obstruction beside the pin. Why the router reached this pin
-  through the blockage, when the other 383 write bits routed clean, was not
-  examined.
-- Port skew was measured at global route only (16.9 ps at SS against the bar
-  of 44.4 ps), not after routing.
-- The 52 slew pins at the routed database were not read, and one ECO round
-  did not reach sign-off.
-- The page pins on the north edge change the aligner's LEF, so the top must
-  be built again on these views (its page buses then run over the aligner on
-  M6). The top of this round was built on the old views.
+- The 2 router shorts at the page 4 banks are not fixed, and the ECO stage
+  fails on them. ``net6223`` is the write data bit ``wd_in[49]`` of both
+  page 4 banks, driven by one BUFx3 (``place6224``) by the north edge. The
+  banks are mirrored (MY), so the shorts lie at their pin edge, where the
+  wire meets the bank's M4 obstruction beside the pin. Why the router
+  reached this pin through the blockage, when the other write bits routed
+  clean, was not examined.
+- The finish, GDS and views were started by hand from the routed database
+  copied in place of eco.odb, at the end of the time available; no figure
+  from them is on record, and no sign-off run of this floorplan was made. Port skew, clock
+  slew and the 52 slew pins were therefore not judged after routing.
+- The top was not rebuilt on the new pins. Its ``rb_page`` wires now cross
+  the aligner on M6 to its north edge, which the 480 ps budget of the
+  ``rb_`` ports does not cover (Port budgets).
+- Trials 1 and 2 were working states and are not committed as such.

@@ -26,3 +26,4 @@ floorplan_trial2,llrc_aligner,global route (page pins north; memory clock chains
 floorplan_trial3,llrc_aligner,global route (page pins north; memory clock chains; HB hold cells),-1.7,-3.3,2.3 (FF),0,not run,22787 (die),5ced607 (rebuilt at e4a68dc to the same figures),2026-12-23
 port_hold_route,llrc_slice,final (routed),11.9,0.0,4.0 (FF),0,0 (flow) / 0 judged (sign-off),11694 (die),fa758a4,2026-12-23
 port_hold_signoff,llrc_slice,full sign-off: PASS (28 checks; port hold margins; shift mode with scan_en held),11.9,0.0,4.0 (FF),0,0 judged,11694 (die),fa758a4,2026-12-23
+floorplan_route,llrc_aligner,detailed route (2 shorts left); ECO stage stopped on them,-9.1 (extracted),-75.0 (extracted),-1.6 (FF; extracted),0,2 (router),22787 (die),e4a68dc with h/eco merged,2026-12-23
