@@ -91,7 +91,78 @@ slew pins over the limit                    158 (sign-off)        0
 levels' mean arrivals at SS                 54.4 ps (flat)        6.3 ps (flat not run)
 ==========================================  ===================  ===================
 
+Flat timing at global route
+---------------------------
+
+``scripts/flat_timing.sh`` in the functional mode at SS and FF, with the
+partitions' sign-off netlists and SPEF and the top's global-route netlist and
+estimate (``NETLIST_llrc`` and ``SPEF_DIR_llrc``, written by
+``estimate_parasitics -global_routing -spef_file`` from global_route.odb of
+commit 6056b01), 76 s of sta::
+
+  mode   corner setup WNS  setup TNS  hold WNS   hold TNS   skew ps
+  func   SS        -120.6    -7536.1     -29.6    -1950.0       7.6
+  func   FF          -3.2       -3.2     -39.2    -7079.9      54.6
+
+=========  =================  =================
+level      SS, mean (range)   FF, mean (range)
+=========  =================  =================
+top        723.4 (703 to 752)  414.1 (402 to 430)
+u_aligner  727.9 (674 to 805)  468.7 (410 to 540)
+u_slice0   726.0 (712 to 740)  422.2 (409 to 436)
+u_slice1   720.3 (706 to 734)  419.8 (407 to 433)
+u_slice2   724.7 (711 to 738)  423.3 (410 to 437)
+u_slice3   724.5 (711 to 738)  422.2 (409 to 436)
+=========  =================  =================
+
+The levels now lie within 7.6 ps of each other at SS, against 54.4 ps on the
+top of fe8bea5. The slices' ``llr_data`` hold got worse with it, to -29.6 ps
+at SS (slice 1), because the slices no longer arrive 20 ps after the top's
+merge registers. The top's repair times the slices by their views, which read
+that hold better than flat timing does, so it does not see these misses. The
+``free_count`` outputs have a flat setup slack of -2.9 ps in slice 0 and
++20.3 to +126.8 ps in the others on this estimate.
+
 Routed top
 ----------
 
-(figures to follow)
+Detailed routing of the global route of commit 6056b01 waited for a routing
+slot from 09:36 to 10:53 and then took about an hour with 8 threads, ending
+with no violation::
+
+  5541, 1540, 1302, 233, 44, 13, 13, 0, 0
+
+The ECO stage measured the routed database on its extraction and then
+stopped on a fault of its own (the repair round did not declare
+``max_wire_length``, fixed at 688b04e), so no repair round ran, no final
+database, GDS or bump file was written, and the top has no sign-off run in
+this round. The ECO stage's measurement of route.odb::
+
+  route SS: setup WNS -96.3 ps, TNS -546.4 ps, hold WNS -27.9 ps, TNS -135.5 ps
+  route FF: setup WNS -0.7 ps, TNS -0.7 ps, hold WNS -33.8 ps, TNS -3447.2 ps
+  route scan enable free: hold WNS -33.8 ps; max slew violations 8
+
+Flat timing on the routed top (netlist and one extracted SPEF of route.odb,
+written in a scratch session, for both corners; partitions as above)::
+
+  mode   corner setup WNS  setup TNS  hold WNS   hold TNS   skew ps
+  func   SS        -115.9    -7666.1     -28.1     -865.6      15.1
+  func   FF          19.0        0.0     -39.6    -6439.1      54.0
+
+==========================================  ===================  ===================
+figure                                      fe8bea5              routed, this round
+==========================================  ===================  ===================
+setup WNS at SS, top's flow                 -137.4 ps (final)    -96.3 ps (route.odb)
+hold WNS at FF / SS                         -38.8 / -1.8 ps      -33.8 / -27.9 ps
+slew pins over the limit                    158                  8
+router violations                           0                    0
+flat setup / hold / skew at SS              -130.1 / -13.2 /     -115.9 / -28.1 /
+                                            54.4 ps              15.1 ps
+==========================================  ===================  ===================
+
+Not done or not checked in this round: the ECO repair round and its detailed
+route, the final stage, the GDS, the bump file from the routed pdn stage,
+the full sign-off run (so IR on the routed top, DRC of the 24-row stacks and
+LVS are unchecked), and the shift-mode and FF figures beyond the table above.
+The slices' ``llr_data`` hold at SS (-28.1 ps flat) is not seen by the top's
+repair, and the aligner stays about 54 ps late at FF.
