@@ -126,19 +126,46 @@ that hold better than flat timing does, so it does not see these misses. The
 Routed top
 ----------
 
-The top of commit 6056b01 was routed with 8 threads through the route slot
-(3,837 s, 0 violations). The ECO stage then measured the extracted routed
-database and stopped on a script error before its first repair (a setting
-that its repair procedure did not see), fixed in the next commit::
+Detailed routing of the global route of commit 6056b01 waited for a routing
+slot from 09:36 to 10:53 and then took about an hour with 8 threads, ending
+with no violation::
+
+  5541, 1540, 1302, 233, 44, 13, 13, 0, 0
+
+The ECO stage measured the routed database on its extraction and then
+stopped on a fault of its own (the repair round did not declare
+``max_wire_length``, fixed at 688b04e), so no repair round ran, no final
+database, GDS or bump file was written, and the top has no sign-off run in
+this round. The ECO stage's measurement of route.odb::
 
   route SS: setup WNS -96.3 ps, TNS -546.4 ps, hold WNS -27.9 ps, TNS -135.5 ps
   route FF: setup WNS -0.7 ps, TNS -0.7 ps, hold WNS -33.8 ps, TNS -3447.2 ps
-  route scan enable free: hold WNS -33.8 ps; max slew violations 8, max capacitance violations 0
+  route scan enable free: hold WNS -33.8 ps; max slew violations 8
 
-Against the top of fe8bea5 (sign-off: -139.8 ps setup, -37.8 ps hold at FF,
-158 slew pins) the routed top has fewer misses on every count, on the same
-partition views. The worst endpoints of this database were not read in this
-round. The ECO stage was started again on it with the fix. It has no
-finished database, GDS or sign-off run of this round yet, and the IR figures
-above come from the trial on the fe8bea5 database with the new grid, not from
-this build.
+Flat timing on the routed top (netlist and one extracted SPEF of route.odb,
+written in a scratch session, for both corners; partitions as above)::
+
+  mode   corner setup WNS  setup TNS  hold WNS   hold TNS   skew ps
+  func   SS        -115.9    -7666.1     -28.1     -865.6      15.1
+  func   FF          19.0        0.0     -39.6    -6439.1      54.0
+
+==========================================  ===================  ===================
+figure                                      fe8bea5              routed, this round
+==========================================  ===================  ===================
+setup WNS at SS, top's flow                 -137.4 ps (final)    -96.3 ps (route.odb)
+hold WNS at FF / SS                         -38.8 / -1.8 ps      -33.8 / -27.9 ps
+slew pins over the limit                    158                  8
+router violations                           0                    0
+flat setup / hold / skew at SS              -130.1 / -13.2 /     -115.9 / -28.1 /
+                                            54.4 ps              15.1 ps
+==========================================  ===================  ===================
+
+Not done or not checked in this round: the ECO repair round and its detailed
+route, the final stage, the GDS, the bump file from the routed pdn stage,
+the full sign-off run (so IR on the routed top, DRC of the 24-row stacks and
+LVS are unchecked), and the shift-mode and FF figures beyond the table above.
+The slices' ``llr_data`` hold at SS (-28.1 ps flat) is not seen by the top's
+repair, and the aligner stays about 54 ps late at FF.
+
+The ECO stage was started again on this routed database with the fix; its
+result is not part of this record.
