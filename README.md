@@ -33,7 +33,7 @@ partitions' Liberty abstracts.
 | routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps on record, both at the aligner's ports, the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts); the top of 6056b01 routed to -96.3 ps / -33.8 ps on the flow's own extraction, no sign-off run | top sign-off, fe8bea5; route of 6056b01 (run record Top closure) |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | -130.1 ps / -44.1 ps (hold -13.2 ps at SS), on every level's extracted parasitics with the top of fe8bea5 | own flat_timing, 440ee38 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; worst port path -139.8 ps at ``rb_page_ready``, from the aligner | top sign-off, fe8bea5 |
-| skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late; 7.6 ps at global route of 6056b01 (estimate) | own flat_timing, 440ee38; the same script on the global-route estimate, 6056b01 |
+| skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late; 15.1 ps with the routed top of 6056b01 (before its ECO round) | own flat_timing, 440ee38; the same script on the routed top's extraction, 6056b01 (run record Top closure) |
 | port skew, llrc_aligner | 44.4 ps | 76.8 ps; 16.9 ps at global route of the new floorplan | aligner sign-off, 33ad4f8; global route of e4a68dc |
 | slew | 320 ps | slice met; aligner 45 pins over (52 on the new floorplan's route); top 158 pins over (8 on the route of 6056b01) | sign-off runs above; flow reports of the routes named |
 | static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03% on record, 1.91% and 1.86% with the grid of 6056b01 (estimates) | sign-off runs above; signoff ir alone on the fe8bea5 database with the new grid |
