@@ -83,7 +83,17 @@ max slew violations             90                    54
 detailed route                  stopped 3 times       0 violations
 ==============================  ====================  ====================
 
-Hold is met. Setup at SS still misses by 124 ps on the read-buffer input
+Sign-off's own timing on the finished database (``signoff run
+signoff/llrc_aligner.toml --only parasitics,slack,electrical -j 4``, its own
+``--out``) agrees on hold and setup::
+
+  figures: period_ns=0.8888 setup_slack_ns=-0.13521 hold_slack_ns=0.007474
+  fail setup/func/SS: -0.13521 ns, rb_page_data[301] to u_page_store.page_in_data[301]_reg/D; 33 of 9428 endpoints miss
+  fail slew/func/SS: 54 pins over; worst _32128_/A2 0.5095 ns (at most 0.32)
+
+Setup slack is 11 ps below the flow's figure, hold slack the same. The pending
+rows for hold and output setup now have nothing under them, and sign-off
+asks for them to go. Hold is met. Setup at SS still misses by 124 ps on the read-buffer input
 paths (Aligner clock: nets above the taps), and 54 slew violations remain,
 which one round of repair does not clear.
 

@@ -21,3 +21,4 @@ make_signoff,llrc_aligner,eco stage stopped (STA-1670 on the extracted SPEF); si
 make_signoff,llrc,not built (the aligner's views were missing),not run,not run,not run,not run,not run,not run,49c47f0,2026-12-23
 clock_rework_route,llrc_aligner,detailed route (0 violations); ECO stage failed on DRT-1231 after three attempts,-136.2 (extracted),-1748.1 (extracted),-10.6 (FF; extracted),0,0 (flow),22787 (die),eb161df (ECO stage 07a78da),2026-12-23
 grid_signoff,llrc,full sign-off: FAIL (24 passed; routing on a stale pending row, record; open: ir, slack, electrical, levels),-139.8,not given,-37.8 (FF),2 (global route),0,84725 (L die),fe8bea5,2026-12-23
+eco_drt1231_fix,llrc_aligner,ECO stage clean (0 router violations); finish; sign-off timing only: setup -135.2 ps SS; hold +7.5 ps; 54 slew pins,-124.2 (extracted),-767.2 (extracted),+7.5 (FF; extracted),0,0 (flow),22787 (die),eb161df (ECO stage e18c826),2026-12-23
