@@ -83,14 +83,19 @@ max slew violations             90                    54
 detailed route                  stopped 3 times       0 violations
 ==============================  ====================  ====================
 
-Hold is met. Setup at SS still misses by 124 ps on the read-buffer input
+Sign-off's own timing on the finished database (``signoff run
+signoff/llrc_aligner.toml --only parasitics,slack,electrical -j 4``, its own
+``--out``) agrees on hold and setup::
+
+  figures: period_ns=0.8888 setup_slack_ns=-0.13521 hold_slack_ns=0.007474
+  fail setup/func/SS: -0.13521 ns, rb_page_data[301] to u_page_store.page_in_data[301]_reg/D; 33 of 9428 endpoints miss
+  fail slew/func/SS: 54 pins over; worst _32128_/A2 0.5095 ns (at most 0.32)
+
+Setup slack is 11 ps below the flow's figure, hold slack the same. On this
+database hold and the output setup pass; it is not the aligner on record, so
+the pending rows of that run stay. Hold is met. Setup at SS still misses by 124 ps on the read-buffer input
 paths (Aligner clock: nets above the taps), and 54 slew violations remain,
 which one round of repair does not clear.
-
-Sign-off's slack check on the finished database of this round
-(``signoff run signoff/llrc_aligner.toml --only slack``, own folder) gave
-setup -135.2 ps at SS and hold +7.5 ps, with the electrical check left open.
-The hold misses of the routed clock rework are gone at sign-off too.
 
 The same stage then ran on the aligner of the new floorplan (Aligner
 floorplan: page pins on the north edge). Its single detailed route took
