@@ -60,13 +60,19 @@ The RTL is frozen at commit 559e208 (run record RTL freeze). Every level is
 routed, streamed to GDS and has had a full sign-off run, whose misses stand in
 signoff/pending with their figures.
 
-`make signoff` ran once from a clean checkout of commit 49c47f0. The slice,
-rebuilt with the new ``free_count`` budget, got SIGNOFF PASS (27 checks;
-setup +16.8 ps at SS, hold +1.4 ps at FF). The aligner stopped in its ECO
-stage, whose extraction wrote tree-buffer names that the SPEF reader refused
-(STA-1670), so the top was not built, and the sign-off runs of both, the own
-checks and the floorplan check failed on the missing files. The fault is
-fixed in the flow at 07a78da; `make signoff` has not yet run end to end.
+`make signoff` ran from a clean checkout of commit 49c47f0 and stopped in the
+aligner's ECO stage on a SPEF syntax error (fixed at 07a78da). It was started
+again from a clean checkout of commit 1ce9345 with an empty build folder, with
+ROUTE_THREADS = 4, beside other runs on the machine. The kernel killed the
+aligner's detailed route for memory after 19 minutes, so the run was
+restarted in the same build folder, where the content stamps kept every
+finished stage. The slice was built to GDS and views and got SIGNOFF PASS
+(28 checks; setup +16.8 ps at SS, hold +1.4 ps at FF), from the flow of that
+commit, before the port hold margins and the scan_en timing. The aligner's ECO stage, as
+it stood at 1ce9345, stopped once on DRT-1231 and then left 402 router
+violations (the fault fixed at e18c826), so the aligner's sign-off failed
+on missing files and the top was not built. `make signoff` has therefore not
+yet run end to end (run record table, runs/runs.csv).
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64, frozen except for the
 ring release, which now takes one slice's free count after an assertion held
@@ -153,6 +159,7 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level and the floorplan check. On a
-clean clone of commit 6509633 with an empty HOME it passed its 12 steps in
-755 s. Build results go to build/, which should be a link to
+clean clone of commit c75b3ef with an empty HOME it passed its 12 steps in
+1364 s, on a machine busy with routing and sign-off runs (755 s at 6509633 on
+a quiet one). Build results go to build/, which should be a link to
 a scratch folder.
