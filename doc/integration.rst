@@ -202,11 +202,16 @@ slice ``k``       2       ``scan_in[9+2k:8+2k]``          1,918, 1,919
 chain (1,919 flops) takes 9.6 us to load at 5.0 ns a bit. Shift runs with
 ``scan_en`` high, and every clock gate is open while ``scan_en`` is high.
 
-**Open: timing of scan_en.** At present both modes hold ``scan_en`` by case
-analysis, 0 in func and 1 in shift, so sign-off times no path from
-``scan_en``, and its change between shift and capture is not timed at any
-level. How the chip must time it is still being decided, and this paragraph
-will change with that decision.
+The functional mode holds ``scan_en`` low by case analysis. The shift mode
+times it as an input at 5.0 ns, with the shift budget of 2,000 ps at each
+partition port, so its tree to every scan flop and every clock gate's test
+enable is timed there. This is open at every level: the partitions' repair
+takes the hold of these paths only from commit 07c9ad0, which no routed
+level has yet (the slice of record misses shift hold on ``scan_en`` by
+17.4 ps at SS), and the top's ``scan_en`` runs through a string of repeaters
+along the band that arrives too late for slice 3 in flat timing (setup
+-339.8 ps at SS in the shift mode). The chip must drive ``scan_en`` with the
+shift mode's input budget and keep it stable around every capture edge.
 
 Timing and port budgets
 -----------------------
@@ -323,7 +328,7 @@ rebuilt, and this table is where their figures change.
 ==============================================  ============================================  ==============================================
 figure                                          value                                         run, commit
 ==============================================  ============================================  ==============================================
-sign-off verdict, llrc_slice                    SIGNOFF PASS, 28 checks                       slice sign-off, flow d88de73
+sign-off verdict, llrc_slice                    SIGNOFF PASS, 28 checks                       slice sign-off, flow fa758a4
 sign-off verdict, llrc_aligner                  SIGNOFF FAIL: slack, port skew, slew          aligner sign-off, flow 33ad4f8 (finish
                                                                                               6a49565)
 sign-off verdict, llrc                          SIGNOFF FAIL: routing, record; open: IR       top sign-off, fe8bea5 (run record Top back
@@ -338,7 +343,7 @@ skew between levels (aim 30 ps)                 54.4 ps at SS, 73.9 ps at FF, th
                                                 late                                          flat_timing at 440ee38
 flat setup at SS / hold at FF                   -130.1 ps / -44.1 ps (hold -13.2 ps at SS)    flat timing, as above
 top setup at SS / hold at FF (abstracts)        -139.8 ps / -37.8 ps                          top sign-off, fe8bea5
-power at SS, llrc_slice (each of four)          20.04 mW (estimate)                           slice sign-off, d88de73
+power at SS, llrc_slice (each of four)          20.10 mW (estimate)                           slice sign-off, fa758a4
 power at SS, llrc_aligner                       77.70 mW (estimate)                           aligner sign-off, 33ad4f8
 power at SS, llrc own cells                     10.25 mW (estimate), 168.1 mW for the block   top sign-off, fe8bea5
 IR drop, llrc_slice (share 0.5%)                0.227% VDD, 0.189% VSS (estimate)             slice sign-off, d88de73
