@@ -125,8 +125,8 @@ Routed result
 Trial 3 went through detailed routing in a route slot (4 threads, 4,193 s).
 The router ended at 2 violations and kept them for its last iterations, both
 shorts on M4 at the pin edge of the page 4 banks (net6223, x 149.893 um, at
-y 61.8 and 107.9 um). The ECO stage, merged from the branch of its DRT-1231
-fix, extracted the routed database and measured:
+y 61.8 and 107.9 um). The ECO stage, with its DRT-1231 fix of commit
+e18c826, extracted the routed database and measured:
 
 ==========================  ====================  ====================  ====================
 routed, extracted           flow 33ad4f8          flow eb161df          trial 3 (e4a68dc)

@@ -26,7 +26,7 @@ floorplan_trial2,llrc_aligner,global route (page pins north; memory clock chains
 floorplan_trial3,llrc_aligner,global route (page pins north; memory clock chains; HB hold cells),-1.7,-3.3,2.3 (FF),0,not run,22787 (die),5ced607 (rebuilt at e4a68dc to the same figures),2026-12-23
 port_hold_route,llrc_slice,final (routed),11.9,0.0,4.0 (FF),0,0 (flow) / 0 judged (sign-off),11694 (die),fa758a4,2026-12-23
 port_hold_signoff,llrc_slice,full sign-off: PASS (28 checks; port hold margins; shift mode with scan_en held),11.9,0.0,4.0 (FF),0,0 judged,11694 (die),fa758a4,2026-12-23
-floorplan_route,llrc_aligner,detailed route (2 shorts left); ECO stage stopped on them,-9.1 (extracted),-75.0 (extracted),-1.6 (FF; extracted),0,2 (router),22787 (die),e4a68dc with h/eco merged,2026-12-23
+floorplan_route,llrc_aligner,detailed route (2 shorts left); ECO stage stopped on them,-9.1 (extracted),-75.0 (extracted),-1.6 (FF; extracted),0,2 (router),22787 (die),e4a68dc with the ECO stage of e18c826,2026-12-23
 eco_drt1231_fix,llrc_aligner,ECO stage clean (0 router violations); finish; sign-off timing only: setup -135.2 ps SS; hold +7.5 ps; 54 slew pins,-124.2 (extracted),-767.2 (extracted),+7.5 (FF; extracted),0,0 (flow),22787 (die),eb161df (ECO stage e18c826),2026-12-23
 make_signoff,llrc_slice,full sign-off: PASS (28 checks; make signoff from a clean checkout; run restarted in its build folder after the aligner's route was killed for memory),16.8,0.0,1.4 (FF),0,0 judged,11694 (die),1ce9345,2026-12-23
 make_signoff,llrc_aligner,eco stage: one stop on DRT-1231 then 402 router violations (before the fix of e18c826); sign-off failed on missing files,not final,not final,not final,0,402 (eco route),22787 (die),1ce9345,2026-12-23
