@@ -167,5 +167,20 @@ LVS are unchecked), and the shift-mode and FF figures beyond the table above.
 The slices' ``llr_data`` hold at SS (-28.1 ps flat) is not seen by the top's
 repair, and the aligner stays about 54 ps late at FF.
 
-The ECO stage was started again on this routed database with the fix; its
-result is not part of this record.
+ECO round
+---------
+
+The ECO stage ran again on this routed database with the fix (commit
+688b04e, 8 threads through the route slot, 2,037 s). It added 158 cells and
+resized 23, destroyed the wires of 191 changed nets and of 39 nets that end on
+pins at the gcell grid, and its detailed route ended clean::
+
+  round 1: 0 DRC violations after detailed route, 0 antenna violations
+  round 1 SS: setup WNS -93.4 ps, TNS -336.0 ps, hold WNS 6.0 ps, TNS 0.0 ps
+  round 1 FF: setup WNS 2.4 ps, TNS 0.0 ps, hold WNS -29.5 ps, TNS -2657.3 ps
+  round 1 scan enable free: hold WNS -29.5 ps; max slew violations 0, max capacitance violations 0
+
+Slew is met, hold at SS is met, and the misses left are at the aligner's
+ports on its view of flow 33ad4f8 (setup at ``rb_page_ready`` and hold at
+``rb_page_data``), which this round cannot repair from the top. The worst
+endpoints were read from the flow's report lines only.
