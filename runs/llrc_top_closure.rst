@@ -180,7 +180,8 @@ pins at the gcell grid, and its detailed route ended clean::
   round 1 FF: setup WNS 2.4 ps, TNS 0.0 ps, hold WNS -29.5 ps, TNS -2657.3 ps
   round 1 scan enable free: hold WNS -29.5 ps; max slew violations 0, max capacitance violations 0
 
-Slew is met, hold at SS is met, and the misses left are at the aligner's
-ports on its view of flow 33ad4f8 (setup at ``rb_page_ready`` and hold at
-``rb_page_data``), which this round cannot repair from the top. The worst
-endpoints were read from the flow's report lines only.
+Slew is met and hold at SS is met. The stage writes no path report, so the
+endpoints of the misses left were not read on this database. At global route
+and in flat timing on the routed top they were the aligner's ports on its
+view of flow 33ad4f8 (setup at ``rb_page_ready``, hold at ``rb_page_data``),
+which a repair at the top cannot mend.
