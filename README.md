@@ -30,12 +30,12 @@ partitions' Liberty abstracts.
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
 | routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +11.9 ps / +4.0 ps (estimate where a path meets a memory); with the shift mode now timing ``scan_en``, its shift hold misses by 17.4 ps at SS and 9.8 ps at FF | slice sign-off, fa758a4; signoff slack with the shift constraints of 07c9ad0 |
 | routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps on record; the new floorplan routed to -9.1 ps / -1.6 ps on the flow's own extraction, with 2 router shorts and no sign-off run | aligner sign-off, 33ad4f8; route of e4a68dc (run record Aligner floorplan: page pins on the north edge) |
-| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps on record, both at the aligner's ports, the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts); the top of 6056b01 routed to -96.3 ps / -33.8 ps on the flow's own extraction, no sign-off run | top sign-off, fe8bea5; route of 6056b01 (run record Top closure) |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps on record, both at the aligner's ports, the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts); the top of 6056b01 routed and through one ECO round to -93.4 ps / -29.5 ps on the flow's own extraction, no sign-off run | top sign-off, fe8bea5; route of 6056b01 (run record Top closure) |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | -130.1 ps / -44.1 ps (hold -13.2 ps at SS), on every level's extracted parasitics with the top of fe8bea5 | own flat_timing, 440ee38 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; worst port path -139.8 ps at ``rb_page_ready``, from the aligner | top sign-off, fe8bea5 |
 | skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late; 15.1 ps with the routed top of 6056b01 (before its ECO round) | own flat_timing, 440ee38; the same script on the routed top's extraction, 6056b01 (run record Top closure) |
 | port skew, llrc_aligner | 44.4 ps | 76.8 ps; 16.9 ps at global route of the new floorplan | aligner sign-off, 33ad4f8; global route of e4a68dc |
-| slew | 320 ps | slice met; aligner 45 pins over (52 on the new floorplan's route); top 158 pins over (8 on the route of 6056b01) | sign-off runs above; flow reports of the routes named |
+| slew | 320 ps | slice met; aligner 45 pins over (52 on the new floorplan's route); top 158 pins over (none after the ECO round of 6056b01) | sign-off runs above; flow reports of the routes named |
 | static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03% on record, 1.91% and 1.86% with the grid of 6056b01 (estimates) | sign-off runs above; signoff ir alone on the fe8bea5 database with the new grid |
 | power at SS, workload | not limited | slice 20.10 mW each, aligner 77.70 mW, block 168.1 mW (estimates) | sign-off runs above; aligner breakdown in the run record Aligner power against the slice |
 | DRC and LVS | clean | clean at every level | sign-off runs above |
@@ -103,8 +103,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   1.86% in sign-off's ir check on the old database with that grid), a built
   ``dec_llr_ready`` enable tree, buffered scan links, a trunk balanced to the
   partitions' measured insertion and an ECO stage; it routed with no
-  violation to -96.3 ps / -33.8 ps and 8 slew pins on the old aligner view,
-  and its ECO round and sign-off are still to run;
+  violation and, after one clean ECO round, has -93.4 ps of setup at SS,
+  -29.5 ps of hold at FF and no slew miss on the old aligner view; its GDS
+  and sign-off run are still to come;
 - ``scan_en`` is now timed in the shift mode (design review R23). The
   partitions' repair takes its hold from 07c9ad0, not yet built: the slice of
   record misses shift hold by 17.4 ps at SS. The top needs a buffer tree for
