@@ -307,27 +307,6 @@ the loop cycle at which the table is written.
 Requests that meet
 ------------------
 
-case                                outcome
-==================================  =====================================================
-page set write and read             Each page is read only after its own last write. A
-                                    word whose bank is being read is written one cycle late
-                                    through the page's one-word register, and so are the
-                                    page's later words until a gap on ``rb_page``. A bank
-                                    never has a read and a write in one cycle.
-index ring write and return read    The read goes first; the write waits one cycle in a
-                                    one-entry buffer. Beat 0 of every codeword is held in
-                                    registers and never meets a read.
-table lookup and broadcast write    The lookup in the cycle after the write sees the new
-                                    value; the lookup at the write edge sees the old one.
-broadcasts to one table             Up to four a cycle, one an owner; their entries differ.
-event and COUNT write at one owner  The write is picked first; events wait in their queues.
-two events to one entry             Picked in successive cycles; both count.
-generation change and old events    Events and broadcasts of the old generation are
-                                    dropped wherever they are.
-return beat and reset               The return is abandoned; the decoder is reset too.
-configuration and sense beats       In arrival order, with the hold after each packet.
-==================================  =====================================================
-=======
 Where two requests meet on one entry, register or resource, the outcome is as
 below. Where the order is free, the ports do not fix which of the outcomes
 given happens.
