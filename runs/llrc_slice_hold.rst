@@ -130,14 +130,14 @@ the shared build::
 Worst flat hold through each slice's ports, before (slice of flow d88de73)
 and after (flow fa758a4), with the same top and aligner:
 
-=========  ============================  ============================  ===================  ===================
-context    before, SS                    before, FF                    after, SS            after, FF
-=========  ============================  ============================  ===================  ===================
+=========  ============================  ============================  ====================  =======================
+context    before, SS                    before, FF                    after, SS             after, FF
+=========  ============================  ============================  ====================  =======================
 u_slice0   -13.2 (``llr_data[8]``)       -5.2 (``llr_data[8]``)        +21.2 (``bc_entry``)  +20.6 (``bc_entry``)
 u_slice1   -3.8 (``llr_data[81]``)       +2.4 (``llr_data[84]``)       +31.2 (``bc_entry``)  +14.1 (``ev_in_valid``)
 u_slice2   -10.1 (``llr_data[43]``)      -0.2 (``llr_data[35]``)       +34.0 (``llr_last``)  +14.2 (``ev_in_valid``)
 u_slice3   -2.3 (``llr_data[43]``)       +2.3 (``llr_data[45]``)       +37.8 (``bc_llr``)    +18.7 (``ev_in_valid``)
-=========  ============================  ============================  ===================  ===================
+=========  ============================  ============================  ====================  =======================
 
 ``llr_data`` alone now has +45.0, +55.5, +50.2 and +57.4 ps at SS and
 +20.9, +28.3, +26.8 and +29.5 ps at FF in u_slice0 to u_slice3. The flat

@@ -81,15 +81,15 @@ stands at its pin and each link gets repeaters at most 70 um apart (36 in
 all). ``scan_in[15]`` into slice 3 in the functional mode went from -112.0 ps
 to -41.4 ps at global route; its 445 ps input delay leaves 170 ps for 300 um.
 
-==========================================  ===================  ===================
-figure                                      fe8bea5              this round, global route
-==========================================  ===================  ===================
+==========================================  ====================  ========================
+figure                                      fe8bea5               this round, global route
+==========================================  ====================  ========================
 setup WNS at SS                             -139.8 ps (sign-off)  -123.0 ps
 ``dec_llr_ready`` into its register         -43.0 ps (sign-off)   +14.8 ps
 hold WNS at FF                              -37.8 ps (sign-off)   -31.2 ps
 slew pins over the limit                    158 (sign-off)        0
 levels' mean arrivals at SS                 54.4 ps (flat)        6.3 ps (flat not run)
-==========================================  ===================  ===================
+==========================================  ====================  ========================
 
 Flat timing at global route
 ---------------------------
@@ -104,16 +104,16 @@ commit 6056b01), 76 s of sta::
   func   SS        -120.6    -7536.1     -29.6    -1950.0       7.6
   func   FF          -3.2       -3.2     -39.2    -7079.9      54.6
 
-=========  =================  =================
-level      SS, mean (range)   FF, mean (range)
-=========  =================  =================
+=========  ==================  ==================
+level      SS, mean (range)    FF, mean (range)
+=========  ==================  ==================
 top        723.4 (703 to 752)  414.1 (402 to 430)
 u_aligner  727.9 (674 to 805)  468.7 (410 to 540)
 u_slice0   726.0 (712 to 740)  422.2 (409 to 436)
 u_slice1   720.3 (706 to 734)  419.8 (407 to 433)
 u_slice2   724.7 (711 to 738)  423.3 (410 to 437)
 u_slice3   724.5 (711 to 738)  422.2 (409 to 436)
-=========  =================  =================
+=========  ==================  ==================
 
 The levels now lie within 7.6 ps of each other at SS, against 54.4 ps on the
 top of fe8bea5. The slices' ``llr_data`` hold got worse with it, to -29.6 ps

@@ -177,19 +177,19 @@ Its full sign-off run (``-j 6``, 37 minutes)::
 the notch no longer matched anything, and ``record`` because the run's
 figures were not yet in the record; the row is gone and the record written.
 
-==================================  ===================  ===================
-top sign-off                        49c47f0              fe8bea5
-==================================  ===================  ===================
-IR drop VDD / VSS                   5.05% / 34.6%        3.99% / 5.03%
-worst VSS drop, band / slices       217.8 / 20.7 mV      6.2 / 15.5 mV
-worst drop, aligner VDD / VSS       31.8 / 38.7 mV       25.2 / 31.7 mV
-setup WNS at SS                     -155.2 ps            -139.8 ps
-``dec_llr_ready`` into its register -29.7 ps             -43.0 ps
-hold WNS at FF / SS                 -47.0 / -10.7 ps     -37.8 ps / met
-slew pins over at SS                151                  158
-router violations                   1                    0
-DRC, LVS                            clean                clean
-==================================  ===================  ===================
+===================================  ===================  ===================
+top sign-off                         49c47f0              fe8bea5
+===================================  ===================  ===================
+IR drop VDD / VSS                    5.05% / 34.6%        3.99% / 5.03%
+worst VSS drop, band / slices        217.8 / 20.7 mV      6.2 / 15.5 mV
+worst drop, aligner VDD / VSS        31.8 / 38.7 mV       25.2 / 31.7 mV
+setup WNS at SS                      -155.2 ps            -139.8 ps
+``dec_llr_ready`` into its register  -29.7 ps             -43.0 ps
+hold WNS at FF / SS                  -47.0 / -10.7 ps     -37.8 ps / met
+slew pins over at SS                 151                  158
+router violations                    1                    0
+DRC, LVS                             clean                clean
+===================================  ===================  ===================
 
 The drop left lies inside the partitions' outlines, at 2.5 to 5% against
 0.2 to 0.3% for each partition fed at its own pins, so it sits between the

@@ -27,13 +27,13 @@ sizing`), so 64 entries, nearest the planned 20,000, stay.
 Placement
 ---------
 
-==============  =====================  ===========  ========  ========  ===========
-level           die (um)               utilization  WNS (ps)  TNS (ps)  SLVT share
-==============  =====================  ===========  ========  ========  ===========
-llrc_slice      87.318 x 133.920       54.0 / 57.2  0         0         3.9%
-llrc_aligner    191.808 x 118.800      54.0 / 56.2  -8.9      -11.2     10.4%
-llrc            L in 376.272 x 267.840 not judged   +14.4     0         3.4%
-==============  =====================  ===========  ========  ========  ===========
+==============  ======================  ===========  ========  ========  ===========
+level           die (um)                utilization  WNS (ps)  TNS (ps)  SLVT share
+==============  ======================  ===========  ========  ========  ===========
+llrc_slice      87.318 x 133.920        54.0 / 57.2  0         0         3.9%
+llrc_aligner    191.808 x 118.800       54.0 / 56.2  -8.9      -11.2     10.4%
+llrc            L in 376.272 x 267.840  not judged   +14.4     0         3.4%
+==============  ======================  ===========  ========  ========  ===========
 
 Utilization is given at the floorplan and after placement. Every level is
 within the target of -44 ps (5% of the period).
