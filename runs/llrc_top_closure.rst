@@ -185,3 +185,35 @@ endpoints of the misses left were not read on this database. At global route
 and in flat timing on the routed top they were the aligner's ports on its
 view of flow 33ad4f8 (setup at ``rb_page_ready``, hold at ``rb_page_data``),
 which a repair at the top cannot mend.
+
+Sign-off timing
+---------------
+
+The finish stage then wrote the final database (29 s), and sign-off timed it
+on the same partition views (``signoff run signoff/llrc.toml --only
+parasitics,slack,electrical,clocks`` with the views' folder given by ``-D``,
+its own ``--out``; no GDS, IR, DRC or LVS in this run)::
+
+  PASS  parasitics   3 of 3 items passed
+  FAIL  electrical   13 of 14 items passed
+          fail pending/slew/*: nothing fails under the pending row llrc:electrical:slew/*: remove the row
+  OPEN  slack        25 of 30 items passed
+          fail output_setup/func/SS: -0.093425 ns, u_aligner/rb_page_ready to rb_page_ready; 3 of 405 endpoints miss
+          fail setup/func/SS: -0.082473 ns, rb_page_valid to u_aligner/rb_page_valid; 6 of 9025 endpoints miss
+          fail hold/func/FF: -0.029339 ns, rb_page_data[132] to u_aligner/rb_page_data[132]; 158 of 9025 endpoints miss
+  PASS  clocks       10 of 10 items passed
+
+Every slack miss left lies at the aligner's ports on its view of flow
+33ad4f8, and no slew or capacitance pin misses (the electrical check fails
+only because the pending row of the run on record has nothing under it here).
+``dec_llr_ready`` and the top's own paths meet setup at SS.
+
+==========================================  ====================  ====================
+sign-off timing                             fe8bea5 (full run)    6056b01, ECO round
+==========================================  ====================  ====================
+setup WNS at SS                             -139.8 ps             -93.4 ps
+``dec_llr_ready`` into its register         -43.0 ps              met
+hold WNS at FF                              -37.8 ps              -29.3 ps
+slew pins over the limit                    158                   0
+clocks                                      passed                passed
+==========================================  ====================  ====================

@@ -30,7 +30,7 @@ partitions' Liberty abstracts.
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
 | routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +11.9 ps / +4.0 ps (estimate where a path meets a memory); with the shift mode now timing ``scan_en``, its shift hold misses by 17.4 ps at SS and 9.8 ps at FF | slice sign-off, fa758a4; signoff slack with the shift constraints of 07c9ad0 |
 | routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps on record; the new floorplan routed to -9.1 ps / -1.6 ps on the flow's own extraction, with 2 router shorts and no sign-off run | aligner sign-off, 33ad4f8; route of e4a68dc (run record Aligner floorplan: page pins on the north edge) |
-| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps on record, both at the aligner's ports, the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts); the top of 6056b01 routed and through one ECO round to -93.4 ps / -29.5 ps on the flow's own extraction, no sign-off run | top sign-off, fe8bea5; route of 6056b01 (run record Top closure) |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps on record, both at the aligner's ports, the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts); the top of 6056b01 after one ECO round: -93.4 ps / -29.3 ps in sign-off's slack check, every miss at the aligner's ports, the top's own paths met; no full sign-off run | top sign-off, fe8bea5; route of 6056b01 (run record Top closure) |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | -130.1 ps / -44.1 ps (hold -13.2 ps at SS), on every level's extracted parasitics with the top of fe8bea5 | own flat_timing, 440ee38 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; worst port path -139.8 ps at ``rb_page_ready``, from the aligner | top sign-off, fe8bea5 |
 | skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late; 15.1 ps with the routed top of 6056b01 (before its ECO round) | own flat_timing, 440ee38; the same script on the routed top's extraction, 6056b01 (run record Top closure) |
@@ -104,8 +104,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   ``dec_llr_ready`` enable tree, buffered scan links, a trunk balanced to the
   partitions' measured insertion and an ECO stage; it routed with no
   violation and, after one clean ECO round, has -93.4 ps of setup at SS,
-  -29.5 ps of hold at FF and no slew miss on the old aligner view; its GDS
-  and sign-off run are still to come;
+  -29.3 ps of hold at FF and no slew miss in sign-off's timing and
+  electrical checks, every miss at the old aligner view's ports; its GDS and
+  full sign-off run are still to come;
 - ``scan_en`` is now timed in the shift mode (design review R23). The
   partitions' repair takes its hold from 07c9ad0, not yet built: the slice of
   record misses shift hold by 17.4 ps at SS. The top needs a buffer tree for
