@@ -31,3 +31,5 @@ eco_drt1231_fix,llrc_aligner,ECO stage clean (0 router violations); finish; sign
 make_signoff,llrc_slice,full sign-off: PASS (28 checks; make signoff from a clean checkout; run restarted in its build folder after the aligner's route was killed for memory),16.8,0.0,1.4 (FF),0,0 judged,11694 (die),1ce9345,2026-12-23
 make_signoff,llrc_aligner,eco stage: one stop on DRT-1231 then 402 router violations (before the fix of e18c826); sign-off failed on missing files,not final,not final,not final,0,402 (eco route),22787 (die),1ce9345,2026-12-23
 make_signoff,llrc,not built by the end of the round (the aligner's ECO stage ran again for its views),not run,not run,not run,not run,not run,not run,1ce9345,2026-12-23
+closure_route,llrc,detailed route (0 violations) on the partition views of d88de73 and 33ad4f8,-96.3 (extracted),-546.4 (extracted),-33.8 (FF; extracted),0,0 (router),103693 (L die),6056b01,2026-12-23
+closure_eco,llrc,ECO round (0 router violations) and finish; sign-off parasitics/slack/electrical/clocks: slack open at the aligner's ports,-93.4 (sign-off),not given,-29.3 (FF; sign-off),0,0 (router),103693 (L die),6056b01 (ECO stage 688b04e),2026-12-23
