@@ -217,3 +217,22 @@ hold WNS at FF                              -37.8 ps              -29.3 ps
 slew pins over the limit                    158                   0
 clocks                                      passed                passed
 ==========================================  ====================  ====================
+
+Static IR drop on the routed top
+--------------------------------
+
+``make llrc`` then wrote the GDS and the bump file of this grid, and
+sign-off's grid, power and ir checks ran on the final database (own
+``--out``, the partitions' views and sign-off reports of flow d88de73 and
+33ad4f8)::
+
+  PASS  grid         7 of 7 items passed
+  PASS  power        3 of 3 items passed
+  drop/VDD  1.9057 % (at most 2.5), 12 mV at u_aligner (100.536, 212.76)
+  drop/VSS  1.8544 % (at most 2.5), 11.7 mV at u_aligner (100.344, 212.755)
+
+The ir check failed only on the pending row of the run on record, under which
+nothing fails here. The drop is met on both rails, within 0.01% of the trial
+on the fe8bea5 database. DRC and LVS of this GDS, with its 24-row stacks, were
+not run.
+

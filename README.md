@@ -36,7 +36,7 @@ partitions' Liberty abstracts.
 | skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late; 15.1 ps with the routed top of 6056b01 (before its ECO round) | own flat_timing, 440ee38; the same script on the routed top's extraction, 6056b01 (run record Top closure) |
 | port skew, llrc_aligner | 44.4 ps | 76.8 ps; 16.9 ps at global route of the new floorplan | aligner sign-off, 33ad4f8; global route of e4a68dc |
 | slew | 320 ps | slice met; aligner 45 pins over (52 on the new floorplan's route); top 158 pins over (none after the ECO round of 6056b01) | sign-off runs above; flow reports of the routes named |
-| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03% on record, 1.91% and 1.86% with the grid of 6056b01 (estimates) | sign-off runs above; signoff ir alone on the fe8bea5 database with the new grid |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03% on record; 1.91% and 1.85% on the routed top of 6056b01 (estimates) | sign-off runs above; signoff grid, power and ir on the top of 6056b01 after its ECO round |
 | power at SS, workload | not limited | slice 20.10 mW each, aligner 77.70 mW, block 168.1 mW (estimates) | sign-off runs above; aligner breakdown in the run record Aligner power against the slice |
 | DRC and LVS | clean | clean at every level | sign-off runs above |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
@@ -100,7 +100,7 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   it has no finished database or sign-off run yet. Its pins change the top;
 - the top: its run on record (fe8bea5) misses setup, hold, slew and IR. The
   top of 6056b01 (run record Top closure) has the new grid (IR 1.91% and
-  1.86% in sign-off's ir check on the old database with that grid), a built
+  1.85% in sign-off's ir check on its routed database), a built
   ``dec_llr_ready`` enable tree, buffered scan links, a trunk balanced to the
   partitions' measured insertion and an ECO stage; it routed with no
   violation and, after one clean ECO round, has -93.4 ps of setup at SS,
