@@ -233,6 +233,23 @@ sign-off's grid, power and ir checks ran on the final database (own
 
 The ir check failed only on the pending row of the run on record, under which
 nothing fails here. The drop is met on both rails, within 0.01% of the trial
-on the fe8bea5 database. DRC and LVS of this GDS, with its 24-row stacks, were
-not run.
+on the fe8bea5 database.
+
+DRC and LVS
+-----------
+
+Sign-off's drc, lvs, routing and antenna checks on this GDS (own ``--out``)::
+
+  PASS  routing      5 of 5 items passed
+  PASS  lvs          7 of 7 items passed
+  FAIL  drc          3 of 5 items passed
+          fail rule/M6.AUX.3: 306 of 'M6 may not bend' at (8.71, 210.32) in llrc, ...
+          fail rule/M6.W.2: 77 of 'Max. vertical width of M6 : 640nm' at (8.74, 211.26) in llrc, (340.73, 67.62) in llrc, ...
+
+The markers lie on the two lines of 24-row stacks (y about 212 um across the
+aligner and 68 um across the slices): the M6 landing of each stack is wider
+than the 640 nm that the deck allows for vertical M6 and has corners. The
+stacks must be built from M6 pieces within that width (several narrow stacks
+side by side) before the grid can stand. The deck ran on 213 of the die's
+1,064 windows.
 

@@ -105,8 +105,10 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   partitions' measured insertion and an ECO stage; it routed with no
   violation and, after one clean ECO round, has -93.4 ps of setup at SS,
   -29.3 ps of hold at FF and no slew miss in sign-off's timing and
-  electrical checks, every miss at the old aligner view's ports; its GDS and
-  full sign-off run are still to come;
+  electrical checks, every miss at the old aligner view's ports. Its GDS
+  passes LVS and routing but fails DRC on the M6 landings of the 24-row
+  stacks (383 markers of M6 width and bends), so the stacks must be rebuilt
+  from narrow pieces; no full sign-off run yet;
 - ``scan_en`` is now timed in the shift mode (design review R23). The
   partitions' repair takes its hold from 07c9ad0, not yet built: the slice of
   record misses shift hold by 17.4 ps at SS. The top needs a buffer tree for
