@@ -17,6 +17,17 @@ if {[llength $unrouted]} {
   error "[llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
 }
 
+# ROUTING OBSTRUCTIONS
+# The M5 strips over the memories' pin columns served the router only; they stay out of the final database.
+set obstructions 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+    odb::dbObstruction_destroy $obstruction
+    incr obstructions
+  }
+}
+puts "M5 routing obstructions removed: $obstructions"
+
 # NAMES
 # Tree buffers named after an escaped instance name keep its backslashes before plain characters (g_set\_1\_),
 # which the SPEF reader refuses. Those backslashes go.

@@ -42,6 +42,7 @@ for {set pair 0} {$pair < 3} {incr pair} {
   }
 }
 check_macros
+block_pin_vias
 set logic_top [expr {$y1 - 2 * $bank_height - $set_gap - $macro_halo}]
 
 # ROWS AND TAPS

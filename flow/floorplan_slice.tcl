@@ -20,6 +20,7 @@ lassign $macros west east
 place_block $west $x0 $y0 MY
 place_block $east [expr {$x1 - [macro_width $east]}] $y0 R0
 check_macros
+block_pin_vias
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

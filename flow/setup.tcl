@@ -182,6 +182,42 @@ proc check_pins {} {
 }
 
 # Macros fixed inside the core, with their pins on the M4 tracks and apart from each other.
+# M5 obstructions over each memory's pin column. The memories' M4 obstruction covers their pins, and a via from M5
+# dropped onto a pin whose centre lies on an M5 track has an M4 enclosure that reaches into it: the router took
+# such a via between two banks' shared write-data pin and left two shorts (run record Aligner floorplan: page pins
+# on the north edge). The strip reaches 36 nm past the pins into the memory, so no M5 track inside the memory can
+# land on them, and ends at the memory's edge, so the channel keeps every track. Removed again in the finish stage.
+proc block_pin_vias {} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set count 0
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      lappend xs [$pin xMin] [$pin xMax]
+      lappend ys [$pin yMin] [$pin yMax]
+    }
+    if {![llength $xs]} {
+      error "[$inst getName] has no signal pins"
+    }
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set x_high [tcl::mathfunc::max {*}$xs]
+    if {$x_high == [$box xMax]} {
+      set x_low [expr {$x_low - 36}]
+    } elseif {$x_low == [$box xMin]} {
+      set x_high [expr {$x_high + 36}]
+    } else {
+      error "[$inst getName] has pins away from its east and west edges"
+    }
+    odb::dbObstruction_create $block $m5 $x_low [tcl::mathfunc::min {*}$ys] $x_high [tcl::mathfunc::max {*}$ys]
+    incr count
+  }
+  puts "M5 obstructions over memory pin columns: $count"
+}
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
