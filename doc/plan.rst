@@ -765,7 +765,7 @@ part of the crossing                   resistance              value
 =====================================  ======================  ==============
 V8, 17 x 13 cuts under a 1.5 um strap  6.3 / 221               0.03 ohm
 V7, V6 and V5, one column of n cuts    (8.2 + 8.2 + 11.8) / n  14.1 ohm at 2,
-                                                               1.2 ohm at 24
+                                                               1.3 ohm at 21
 partition's M5 strap, 0.12 um wide     0.463 / 0.12            3.9 ohm a um
 =====================================  ======================  ==============
 
@@ -787,14 +787,20 @@ The grid is therefore built around the partitions' strap middles:
   that one pair straddles each middle with both strap edges 0.5 um from it.
   The flow takes both middles from the partitions' pins and derives the pitch
   and offset, so new views move the pairs with them.
-- The stacks on those two pairs get 24 rows of cuts, all that a 2 um strap
-  holds (1.2 ohm). The strap model then gives 4.1 ohm for both rails, 7.2 mV
-  for an aligner strap and 4.1 mV for a slice strap, and with the mesh's
-  5 to 6 mV the aligner should stay near 13 mV (2.1%).
-- Every other stack keeps two rows. The wide stacks' M6 landings are 1.9 um
-  tall and close about 30 M6 tracks under each strap of the two pairs, 3% of
-  the 2,000 M6 tracks over the slices, and the M6 tracks elsewhere are as they
-  were.
+- The stacks on those two pairs get 21 rows of cuts in three stacks of seven
+  (1.3 ohm). One stack of 24 rows, all that a 2 um strap holds, had an M6
+  landing 1.9 um tall, against the 640 nm that M6 may be across its
+  direction, and its M5-M6 and M6-M7 enclosures differed, so the landing
+  bent (sign-off's drc: 306 and 77 markers, run record Top closure, DRC and
+  LVS). Seven rows give a rectangular landing of 54 by 534 nm, and the three
+  stacks stand 640 nm apart, 106 nm between landings. With 24 rows the
+  strap model gave 4.1 ohm for both rails, 7.2 mV for an aligner strap and
+  4.1 mV for a slice strap; the 0.17 ohm more of 21 rows adds at most that
+  much in series, about 0.3 mV for an aligner strap.
+- Every other stack keeps two rows. The three stacks on a strap of the two
+  pairs lie inside the footprint of the one they replace and close at most
+  the same 30 M6 tracks under it, 3% of the 2,000 M6 tracks over the slices;
+  the M6 tracks elsewhere are as they were.
 - M9 stays at 1.5 um straps on a 5 um pitch, so every bump lands on straps of
   its rail as before.
 - The bump rows run along the aligner's strap middle (below), which brings

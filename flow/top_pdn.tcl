@@ -83,22 +83,35 @@ foreach blockage $blockages {
 }
 
 # MIDDLE STACKS
-# The stacks on the pairs at the partitions' middles take most of each strap's current, so they get every row of
-# cuts that the M8 strap holds. Only these two lines of stacks widen their M6 and M7 landings; elsewhere the
-# stacks keep stack_rows, and with them the M6 tracks that the buses take over the partitions.
-proc stack_clone {via rows} {
+# The stacks on the pairs at the partitions' middles take most of each strap's current, so they get most of the
+# rows of cuts that the M8 strap holds. One stack that tall lands on M6 as a strip taller than M6's 640 nm width
+# limit, and its M5-M6 and M6-M7 cuts' enclosures differ, so the landing bends. Each such stack is therefore
+# replaced by midline_groups stacks of midline_group_rows rows, one group pitch apart, whose M6 landings are
+# rectangles: the M5-M6 via's M6 enclosure is made as wide as the M6-M7 via's, and the M6-M7 via's as tall as
+# the M5-M6 via's. Only these two lines of stacks widen their M6 and M7 landings, and the groups lie inside
+# the footprint of the single stack that they replace; elsewhere the stacks keep stack_rows, and with them the
+# M6 tracks that the buses take over the partitions.
+proc group_via {via rows m6_width m6_y_enclosure} {
   set block [ord::get_db_block]
-  set name [$via getName]_rows$rows
+  set name [$via getName]_group$rows
   set clone [$block findVia $name]
   if {$clone ne "NULL"} {
     return $clone
   }
   set params [$via getViaParams]
-  set old_span [expr {[$params getNumCutRows] * [$params getYCutSize] + ([$params getNumCutRows] - 1) * [$params getYCutSpacing]}]
-  set new_span [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
   $params setNumCutRows $rows
-  if {[[$params getTopLayer] getName] eq $::mesh_horizontal} {
-    $params setYTopEnclosure [expr {[$params getYTopEnclosure] - ($new_span - $old_span) / 2}]
+  switch [[$params getBottomLayer] getName] {
+    M5 {
+      $params setXTopEnclosure [expr {($m6_width - [$params getXCutSize]) / 2}]
+      $params setYTopEnclosure $m6_y_enclosure
+    }
+    M6 {
+      $params setXBottomEnclosure [expr {($m6_width - [$params getXCutSize]) / 2}]
+      $params setYBottomEnclosure $m6_y_enclosure
+    }
+    M7 {
+      $params setYTopEnclosure $m6_y_enclosure
+    }
   }
   set clone [odb::dbVia_create $block $name]
   $clone setViaParams $params
@@ -108,6 +121,27 @@ proc stack_clone {via rows} {
   return $clone
 }
 
+# The M6 landing of a group: as wide as the widest of the two vias' M6 enclosures, and as tall as its cuts and
+# the larger of their enclosures.
+proc m6_landing {vias} {
+  set width 0
+  set y_enclosure 0
+  foreach via $vias {
+    set params [$via getViaParams]
+    switch [[$params getBottomLayer] getName] {
+      M5 {
+        set width [expr {max($width, [$params getXCutSize] + 2 * [$params getXTopEnclosure])}]
+        set y_enclosure [expr {max($y_enclosure, [$params getYTopEnclosure])}]
+      }
+      M6 {
+        set width [expr {max($width, [$params getXCutSize] + 2 * [$params getXBottomEnclosure])}]
+        set y_enclosure [expr {max($y_enclosure, [$params getYBottomEnclosure])}]
+      }
+    }
+  }
+  return [list $width $y_enclosure]
+}
+
 set lines [dict create VDD {} VSS {}]
 foreach inst [macro_instances] {
   set middle [expr {round([dict get $middles [[$inst getMaster] getName]] * $units)}]
@@ -115,7 +149,7 @@ foreach inst [macro_instances] {
     dict lappend lines $net [list [$inst getBBox] [expr {$middle + $side * round($pair_offset * $units)}]]
   }
 }
-set widened 0
+set stacks [dict create]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -129,18 +163,41 @@ foreach net {VDD VSS} {
         if {$y != $strap_y} {
           error "$net stack at ([microns $x], [microns $y]) is off its M8 strap at [microns $strap_y]"
         }
-        odb::dbSBox_create $swire [stack_clone $via $midline_stack_rows] $x $y [$box getWireShapeType]
-        odb::dbSBox_destroy $box
-        incr widened
+        dict lappend stacks [list $net $x $y] [list $swire $box]
         break
       }
     }
   }
 }
-if {!$widened} {
+if {![dict size $stacks]} {
   error "no stack found on the M8 pairs at the partitions' middles"
 }
-puts "mesh: $widened vias widened to $midline_stack_rows rows at the partitions' middles"
+set grouped 0
+dict for {key pieces} $stacks {
+  lassign $key net x y
+  if {[llength $pieces] != 3} {
+    error "$net stack at ([microns $x], [microns $y]) has [llength $pieces] vias, not 3"
+  }
+  set vias {}
+  foreach piece $pieces {
+    lappend vias [[lindex $piece 1] getBlockVia]
+  }
+  lassign [m6_landing $vias] m6_width m6_y_enclosure
+  set params [[lindex $vias 0] getViaParams]
+  set group_pitch [expr {($midline_group_rows + 1) * ([$params getYCutSize] + [$params getYCutSpacing])}]
+  foreach piece $pieces via $vias {
+    lassign $piece swire box
+    set shape [$box getWireShapeType]
+    set group [group_via $via $midline_group_rows $m6_width $m6_y_enclosure]
+    for {set k 0} {$k < $midline_groups} {incr k} {
+      set offset [expr {round(($k - ($midline_groups - 1) / 2.0) * $group_pitch)}]
+      odb::dbSBox_create $swire $group $x [expr {$y + $offset}] $shape
+    }
+    odb::dbSBox_destroy $box
+  }
+  incr grouped
+}
+puts "mesh: $grouped stacks at the partitions' middles split into $midline_groups groups of $midline_group_rows rows"
 
 # CHECKS
 # The platform gives M8 and M9 no resistance, which stops the grid analysis, so the extraction rules'

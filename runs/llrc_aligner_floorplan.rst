@@ -144,13 +144,8 @@ stopped on them and wrote no eco.odb.
 What failed or went unchecked
 -----------------------------
 
-- The 2 router shorts at the page 4 banks are not fixed, and the ECO stage
-  fails on them. ``net6223`` is the write data bit ``wd_in[49]`` of both
-  page 4 banks, driven by one BUFx3 (``place6224``) by the north edge. The
-  banks are mirrored (MY), so the shorts lie at their pin edge, where the
-  wire meets the bank's M4 obstruction beside the pin. Why the router
-  reached this pin through the blockage, when the other write bits routed
-  clean, was not examined.
+- The 2 router shorts at the page 4 banks stopped the ECO stage (their
+  cause and fix follow in Shorts at the page 4 banks).
 - The finish, GDS and views were started by hand from the routed database
   copied in place of eco.odb, at the end of the time available; no figure
   from them is on record, and no sign-off run of this floorplan was made. Port skew, clock
@@ -159,3 +154,53 @@ What failed or went unchecked
   the aligner on M6 to its north edge, which the 480 ps budget of the
   ``rb_`` ports does not cover (Port budgets).
 - Trials 1 and 2 were working states and are not committed as such.
+
+Shorts at the page 4 banks
+--------------------------
+
+The routed database of trial 3 was read back and the wire of ``net6223``
+listed. The router joined the two banks' ``wd_in[49]`` pins with one M5 wire
+straight down the banks' pin edge at x = 149.916 um, and dropped a VIA45 onto
+each pin::
+
+  NEW M5 ( 149916 61836 ) ( * 107868 )
+  NEW M4 ( 149916 61836 ) VIA45
+  NEW M4 ( 149916 107868 ) VIA45
+
+The pin is 24 nm wide (x 149.904 to 149.928) and the via's M4 enclosure
+reaches 23 nm west of its centre, to x 149.893, into the memory's M4
+obstruction, which covers the whole memory pins included: the two markers
+are exactly that 11 nm overlap. The M5 tracks lie at 0.012 um plus a
+multiple of 0.048 um. Only at the page 1 and page 4 banks does a pin's
+centre fall on such a track (60.060 and 149.916 um); at page 1 a partition
+M5 strap (x 60.000 to 60.120 um) already covers the pin column, so only
+page 4 offered the router a via on the pin.
+
+Fix (commit cce6853): both partition floorplans put an M5 routing
+obstruction over each memory's pin column, from the pins 36 nm into the
+memory to its edge, over the pins' height; the finish stage removes them
+before the final database, GDS and views are written. No M5 track inside a
+memory can then land on a pin, while the first track outside keeps its
+24 nm spacing to the strip, so the channels keep every track. The floorplan
+stage with the change gave 12 strips in the aligner and 2 in the slice, and
+the finish stage's removal was run on that floorplan (12 removed). The
+rebuild is the aligner of the make signoff run started at cce6853.
+
+Port registers against the top's wire
+-------------------------------------
+
+Timing on trial 3's routed database (the flow's SS extraction, the
+aligner's own constraints) was read at the ``rb_page`` inputs: the worst
+setup from ``rb_page_data`` is -0.7 ps at the 480 ps budget. Its path
+carries two HB4xp67 hold cells, 243 ps at SS, between the pin and
+``u_page_store.page_in_data[373]_reg``. That register is clocked behind the
+page-in clock gate, 78 ps after the mean arrival at SS and 45 ps at FF, so
+a 0 ps minimum input delay needs hold delay there; but the same path keeps
+143 ps of hold slack at SS and 58.6 ps at FF, and the worst over all
+``rb_page_data`` inputs is +50.2 ps at SS and +12.4 ps at FF. The hold cells
+are larger steps than the repair needed. With the top's wire across the
+aligner on M6 to the north pins (about 75 ps for 200 um at the platform's
+M6 figures, 11.9 ohm and 0.176 fF a micron, with its driver), the 480 ps
+budget leaves the top about 60 ps short. Not yet changed: the aligner's
+``rb_page`` budget and its hold cells need a rebuild of the aligner, and
+the page-in registers could move to an early clock branch instead.

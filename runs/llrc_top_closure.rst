@@ -253,3 +253,29 @@ stacks must be built from M6 pieces within that width (several narrow stacks
 side by side) before the grid can stand. The deck ran on 213 of the die's
 1,064 windows.
 
+
+Stacks in groups of seven rows
+------------------------------
+
+The M6 landings of the 24-row stacks were read in the GDS (klayout, M6 merged
+around x = 8.7 um, y = 210 to 213 um): one polygon of 12 points, 54 nm wide
+and 1.894 um tall, where the two-row stacks beside it are rectangles of 54 by
+134 nm. The stack's M5-M6 via has an M6 enclosure 46 nm wide and 11 nm beyond
+its cuts, its M6-M7 via one 54 nm wide and flush with its cuts, so the two
+cross; pdngen's own two-row stacks come out as one rectangle, while the
+flow's clone of 24 rows kept both enclosures as they were.
+
+The pdn stage now replaces each such stack by three stacks of seven rows,
+640 nm apart, whose M5-M6 and M6-M7 vias share one M6 landing of 54 by
+534 nm (flow/top_pdn.tcl, Middle stacks). The stage ran on the floorplan of
+this round: 386 stacks split, no grid check failed. The same replacement
+was then applied by script to this round's final database (the new shapes
+lie inside the old ones, so the routing stands), the GDS written as the flow
+writes it, and sign-off's drc run on it with its own ``--out``::
+
+  PASS  drc          3 of 3 items passed, 1281 s
+          note: the deck ran on 213 of the die's 1064 windows; --seed draws others
+
+These are the windows that held the 383 markers before. The patched
+database is a check of the stacks only; the top of record is rebuilt by
+make signoff with the new stage.

@@ -33,7 +33,8 @@ set mesh_vertical_pitch 5.0         ;# M9; 1.6 um straps at 10 um left the parti
 set mesh_vertical_width 1.5         ;# 1 um apart, the spacing that wide M9 needs
 set band_strap_pitch 4.32
 set stack_rows 2                    ;# rows of cuts in a via stack from M5 to the mesh
-set midline_stack_rows 24           ;# on the pairs at the partitions' middles, all that a 2 um strap holds
+set midline_groups 3                ;# stacks on the pairs at the partitions' middles, one above the other
+set midline_group_rows 7            ;# rows each: a 534 nm M6 landing, under the 640 nm limit; 21 rows in the 2 um strap
 set bump_layer M9
 set bump_pitch 50.0                 ;# between bumps of one rail
 set bump_pad 16.0
