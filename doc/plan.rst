@@ -796,7 +796,10 @@ The grid is therefore built around the partitions' strap middles:
   stacks stand 640 nm apart, 106 nm between landings. With 24 rows the
   strap model gave 4.1 ohm for both rails, 7.2 mV for an aligner strap and
   4.1 mV for a slice strap; the 0.17 ohm more of 21 rows adds at most that
-  much in series, about 0.3 mV for an aligner strap.
+  much in series, about 0.3 mV for an aligner strap. Sign-off's ir check on
+  the routed top of 6056b01 with its stacks so replaced gave 12.6 mV (2.00%)
+  on VDD and 12.3 mV (1.95%) on VSS, against 1.91% and 1.85% with 24 rows
+  (run record Top closure, Stacks in groups of seven rows).
 - Every other stack keeps two rows. The three stacks on a strap of the two
   pairs lie inside the footprint of the one they replace and close at most
   the same 30 M6 tracks under it, 3% of the 2,000 M6 tracks over the slices;

@@ -276,6 +276,15 @@ writes it, and sign-off's drc run on it with its own ``--out``::
   PASS  drc          3 of 3 items passed, 1281 s
           note: the deck ran on 213 of the die's 1064 windows; --seed draws others
 
-These are the windows that held the 383 markers before. The patched
+These are the windows that held the 383 markers before. Sign-off's grid,
+power and ir checks on the same patched database, with the partitions'
+views and sign-off power of the run above (77.7 and 20.04 mW)::
+
+  PASS  grid         7 of 7 items passed
+  PASS  power        3 of 3 items passed
+  drop/VDD  1.9957 % (at most 2.5), 12.6 mV at u_aligner (100.536, 212.76)
+  drop/VSS  1.9454 % (at most 2.5), 12.3 mV at u_aligner (100.344, 212.755)
+
+21 rows in place of 24 cost 0.09% on both rails. The patched
 database is a check of the stacks only; the top of record is rebuilt by
 make signoff with the new stage.
