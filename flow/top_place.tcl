@@ -109,12 +109,58 @@ foreach entry $register {
 }
 puts "dec_llr register: [llength $register] flops in $dec_llr_rows rows under their pins"
 
+# READ-BUFFER NETS OVER THE ALIGNER
+# The aligner's page pins lie on its north edge, and the top's read-buffer pins on the west edge, so each of
+# these nets crosses the aligner on M6 with no row under it. Repair's repeaters on the way, and port buffers
+# that global placement pulls towards the far pin, found no legal site within reach (DPL-0036, run record Top
+# closure). So each input's port buffer is the strongest buffer, stands in the column of rows beside its pin
+# and drives the whole wire, and each output leaves the aligner's own output buffer for the top's reset gate;
+# the nets are kept whole.
+set aligner_inst [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "llrc_aligner" ? $inst : [continue]}}] 0]
+set aligner_west [[$aligner_inst getBBox] xMin]
+set core_west [[$block getCoreArea] xMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_low [[[lindex [$block getRows] 0] getBBox] yMin]
+set crossing 0
+set crossing_buffers {}
+foreach iterm [$aligner_inst getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![string match rb_* [[$iterm getMTerm] getName]]} continue
+  if {[[$iterm getBBox] xMin] - $aligner_west < $units} continue
+  if {[$iterm isInputSignal]} {
+    set driver [driver_of $net]
+    set port [lindex [[lindex [$driver getITerms] 0] getNet] 0]
+    set bterms {}
+    foreach driver_iterm [$driver getITerms] {
+      if {[$driver_iterm isInputSignal]} {
+        set bterms [[$driver_iterm getNet] getBTerms]
+      }
+    }
+    if {![string match BUF* [[$driver getMaster] getName]] || [llength $bterms] != 1} {
+      error "[[$iterm getMTerm] getName] of the aligner is not driven by a port buffer"
+    }
+    replace_cell [$driver getName] $crossing_buffer
+    set pin_box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set y [expr {$row_low + int(($pin_y - $row_low) / $row_height) * $row_height}]
+    $driver setLocation $core_west $y
+    $driver setPlacementStatus FIRM
+    lappend crossing_buffers $driver
+  }
+  $net setDoNotTouch 1
+  incr crossing
+}
+puts "read-buffer nets across the aligner: $crossing kept whole, [llength $crossing_buffers] port buffers by their pins"
+
 # GLOBAL PLACEMENT
 # The default bins, about half a flop wide, made the spread into the narrow band and channels diverge
 # (GPL-0305). Coarser bins converge.
 global_placement -timing_driven -density $place_density -bin_grid_count $placement_bins -skip_io
 foreach entry $register {
   [lindex $entry 2] setPlacementStatus PLACED
+}
+foreach buffer $crossing_buffers {
+  $buffer setPlacementStatus PLACED
 }
 write_db $out_dir/global_place.odb
 
@@ -197,7 +243,7 @@ foreach net $cone_nets {
   }
 }
 foreach net $tree_nets {
-  set_dont_touch [get_nets [$net getName]]
+  $net setDoNotTouch 1
 }
 puts "enable tree: [llength $synthesis_buffers] synthesis buffers removed, [llength $tree_cells] tree buffers"
 

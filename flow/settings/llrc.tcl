@@ -65,4 +65,5 @@ set delay_step 31.0                 ;# ps, one delay cell at SS on the global ro
 set balance_rounds 4
 set hold_margin 10                  ;# ps over the SDC's hold uncertainty
 set slew_margin 20                  ;# percent under the slew and capacitance limits
+set crossing_buffer BUFx12f_ASAP7_75t_L ;# drives a read-buffer net across the aligner, about 200 um of M6
 set max_wire_length 160             ;# um, longest unbuffered net after repair; 151 is the buffers' optimum spacing
