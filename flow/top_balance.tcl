@@ -12,13 +12,13 @@ estimate_parasitics -global_routing
 constrain_built_tree
 write_stage_report balance_start
 balance_tree {0} $balance_rounds {
-  detailed_placement
+  detailed_placement -max_displacement $::legalize_displacement
   route_globally congestion_balance
   estimate_parasitics -global_routing
 }
 
 # DETAILED PLACEMENT
-detailed_placement
+detailed_placement -max_displacement $::legalize_displacement
 check_placement -verbose
 
 write_db $out_dir/balance.odb

@@ -239,7 +239,7 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
-detailed_placement
+detailed_placement -max_displacement $::legalize_displacement
 optimize_mirroring
 check_placement -verbose
 

@@ -357,7 +357,7 @@ proc repair_round {round} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement $::legalize_displacement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -15,7 +15,7 @@ write_stage_report global_route_start
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement $::legalize_displacement
 check_placement -verbose
 route_globally congestion_repair
 

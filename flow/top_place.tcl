@@ -306,7 +306,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_lengt
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
-detailed_placement
+detailed_placement -max_displacement $::legalize_displacement
 optimize_mirroring
 check_placement -verbose
 

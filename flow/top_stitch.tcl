@@ -211,7 +211,7 @@ foreach inst [macro_instances] {
   }
 }
 
-detailed_placement
+detailed_placement -max_displacement $::legalize_displacement
 check_placement -verbose
 
 # REPORT

@@ -66,4 +66,5 @@ set balance_rounds 4
 set hold_margin 10                  ;# ps over the SDC's hold uncertainty
 set slew_margin 20                  ;# percent under the slew and capacitance limits
 set crossing_buffer BUFx12f_ASAP7_75t_L ;# drives a read-buffer net across the aligner, about 200 um of M6
+set legalize_displacement {2000 250} ;# sites and rows: a buffer that repair puts over a partition reaches the nearest rows
 set max_wire_length 160             ;# um, longest unbuffered net after repair; 151 is the buffers' optimum spacing
