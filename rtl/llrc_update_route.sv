@@ -92,7 +92,16 @@ module llrc_update_route
     end
   end
 
-  free_counts_equal: assert property (@(posedge clk) disable iff (!rst_n)
+  // Until the first reset the counts hold what their flops powered up with, which gate-level runs randomize, so
+  // the assertion waits for it.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  free_counts_equal: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     free_count[1] == free_count[0] && free_count[2] == free_count[0] && free_count[3] == free_count[0]);
 
 endmodule
