@@ -288,3 +288,51 @@ views and sign-off power of the run above (77.7 and 20.04 mW)::
 21 rows in place of 24 cost 0.09% on both rails. The patched
 database is a check of the stacks only; the top of record is rebuilt by
 make signoff with the new stage.
+
+Read-buffer nets across the aligner
+-----------------------------------
+
+The top built by make signoff at commit 07264c3 (build/llrc, 8 threads) ended
+global route at -141.5 ps of setup at SS (TNS -7.70 ns), hold +5.2 ps at SS
+and +1.0 ps at FF, the same figures as the global-route stage on the previous
+build machine. Every setup miss is a ``rb_page`` input into the aligner. The
+worst path, ``rb_page_data[361]``, reads::
+
+  445.0  input external delay (the top's read-buffer budget)
+   21.2  port buffer, BUFx12f
+  156.5  wire to u_aligner/rb_page_data[361] (north edge, x 173 um)
+  147.9  the aligner view's setup arc, negative: the pin may be late by that
+
+The aligner's arc carries its input path: port buffer, two HB4xp67 hold
+cells (243 ps at SS) and the register's setup, against its internal clock.
+The top's route guides of that net were read (global_route.odb, guide lengths
+summed per layer): 134 um of M6 and 161 um of M7, with 48 um of M2 near the
+port buffer. Other nets of the bus ran along the 2 um margin north of the
+aligner on M2 to M4: ``rb_page_data[10]`` has 43 um of M2 and no M6.
+
+Two trials on the same partition views were judged at global route
+(build folder of their own, stage reports of flow/top_global_route.tcl). Both
+were dropped and are not in the flow:
+
+- Port order. The spare read-buffer ports (387, whose aligner pins are not on
+  its west edge) were placed down the west edge in order of their aligner
+  pin's x, farthest east nearest the north corner, so that the longest
+  crossing has the shortest run down the edge. End of global route: setup
+  -132.2 ps at SS, TNS -13.48 ns, hold +10.7 ps at SS and -1.8 ps at FF.
+  The worst wire fell from 156.5 to 127 ps, but the guides of
+  ``rb_page_data[160]`` hold 154 um of M7 for 44 um of height, and the bits
+  of page 0, now lowest on the edge, gained 86 um of M7 each, so the total
+  miss grew.
+- Closed margin. The original order, with M2 to M5 closed to the global
+  router (region adjustment 1.0) in the margin north of the aligner. Start of
+  global route, before repair: setup -126.2 ps against -139.6 ps, TNS
+  -6.23 against -8.10 ns, overflow 95 against 33. Repair then stopped on
+  ODB-0372 (an UnbufferMove on an iterm of the dont_touch ``dec_llr_ready``
+  enable tree), so the trial has no end figure.
+
+Neither trial changes the cause: the M6 capacity over the aligner is what
+the global router leaves of it (halved over partitions) and the pins stand
+0.17 um apart on the north edge, so the bus detours. The larger term is
+inside the aligner, where the hold cells take 243 ps at SS; the aligner's
+repair now sizes them (run record Aligner floorplan, Sized hold delay at the
+page inputs).

@@ -45,6 +45,17 @@ if {[info exists dont_use_cells]} {
   lappend dont_use_cells A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
 }
 
+# SIZED HOLD DELAY
+# The page inputs take their hold delay from this ladder in the repair stage, each cell with its delay in ps
+# at each corner on a short net (early, on the low side of the Liberty tables), smallest first.
+set port_hold_ports {rb_page_*}
+set port_hold_cells {
+  {HB1xp67_ASAP7_75t_R {SS 40 FF 14}}
+  {HB2xp67_ASAP7_75t_R {SS 60 FF 21}}
+  {HB3xp67_ASAP7_75t_R {SS 82 FF 28}}
+  {HB4xp67_ASAP7_75t_R {SS 105 FF 36}}
+}
+
 # GLOBAL ROUTE
 set routing_layer_adjustment 0.25
 
