@@ -296,11 +296,22 @@ clock delays are about 0.6 of their SS figure. The read data leaves the bank
 at least 196 ps after its clock (218 ps less the 10% early derate), so a lead
 of more than about 175 ps at SS would break the word registers' hold.
 
-Every read-buffer input needs about 75 ps of hold delay at SS, because its
-budget counts from the registers' early mean arrival while its own register
-is timed late, 5% apart on about 450 ps of insertion delay. Chains of five
-BUFx2 at each of the 576 inputs crowded the pins and overflowed the global
-route there, so the aligner uses the HB delay cells for this repair.
+Every read-buffer input needs hold delay, because its budget counts from the
+registers' mean arrival taken early while its own register is timed late, 5%
+each way on about 270 ps of insertion at FF and 450 ps at SS, and the page
+input registers' clock arrives 10 to 21 ps after the mean at FF once routed.
+On the repair database of make signoff at commit 07264c3, before any delay
+cell, the page data inputs fell short of the 10 ps hold margin by 51 to 60 ps
+at FF and by 66 to 81 ps at SS, where the placement estimate of their clock
+is about 30 ps later than the routed one. Chains of five BUFx2 at each of the
+576 inputs crowded the pins and overflowed the global route there, so the
+aligner uses the HB delay cells for this repair. repair_timing -hold chains
+HB4xp67 until the margin is met, which left two on every page input (82 ps
+at FF, 243 ps at SS), and the surplus is setup margin that the top's wire
+across the aligner needs. So the repair stage first gives each endpoint of
+the page inputs the smallest HB cell that covers its shortfall at both
+corners (HB1xp67 to HB4xp67, 14 to 36 ps at FF and 40 to 105 ps at SS on a
+short net), or HB4xp67 while none does, a cell a round.
 
 Port budgets
 ------------

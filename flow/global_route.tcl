@@ -17,6 +17,7 @@ write_stage_report global_route_start
 # Each repair leaves cells to legalize and nets to route again.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -repair_tns 100
+size_port_hold global_route -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -204,3 +204,71 @@ M6 figures, 11.9 ohm and 0.176 fF a micron, with its driver), the 480 ps
 budget leaves the top about 60 ps short. Not yet changed: the aligner's
 ``rb_page`` budget and its hold cells need a rebuild of the aligner, and
 the page-in registers could move to an early clock branch instead.
+
+Sized hold delay at the page inputs
+-----------------------------------
+
+The aligner built by make signoff at commit 07264c3 (this floorplan, with
+the M5 obstructions over the memories' pin columns) routed with no
+violation, and its ECO round routed clean. Its sign-off run passed hold,
+port skew (19.5 ps against 44.4), slew, output setup, IR (0.242%), DRC and
+LVS, and missed setup by 20.2 ps at SS on 23 endpoints behind
+``rb_page_valid`` (two HB4xp67 cells on the path, 222 ps at SS). The top
+built on its views missed setup by 141.5 ps at global route on the page
+inputs (run record Top closure, Read-buffer nets across the aligner).
+
+Every ``rb_page_data`` input of that build carries HB4xp67, its port buffer
+and another HB4xp67 in front of its register: 82 ps at FF and 243 ps at SS.
+On its repair database (placement parasitics) with the HB cells taken out,
+the page data inputs fell short of the 10 ps hold margin by 51 to 60 ps at
+FF and 66 to 81 ps at SS; one HB4xp67 gives about 40 ps at FF, so
+repair_timing -hold, which chains that one cell until the margin is met,
+put two on every input. The routed clock of the page input registers at SS
+is about 30 ps earlier than its placement estimate, so the SS shortfall is
+the estimate's; FF binds once routed.
+
+The repair stage now sizes that delay first (flow/repair.tcl at commit
+4f4c529): each endpoint of the ``rb_page`` inputs gets, a round at a time,
+the smallest of HB1xp67 to HB4xp67 that covers its shortfall at both
+corners, or HB4xp67 while none does. On the same repair database it put 905
+cells at 407 endpoints (384 HB4, 179 HB2, 342 HB1): hold at FF +10.0 ps at
+the least, median +15.9 ps; setup through ``rb_page_data`` at SS +96.4 ps at
+the least.
+
+The aligner was then built with it from the floorplan (own build folder, 4
+route threads) and read after detailed routing on the flow's extraction
+(route.odb and the ECO stage's SPEF, the aligner's functional constraints
+with the scan enable free), against the same reading of the build of
+07264c3:
+
+=================================  ===============  ===============
+routed, before the ECO round       07264c3          4f4c529
+=================================  ===============  ===============
+router violations                  0                0
+setup at SS, whole block           -13.8 ps         -2.0 ps
+setup at SS, page inputs, worst    +2.0 ps          +23.9 ps
+setup at SS, page inputs, median   +40.9 ps         +105.2 ps
+hold at FF, page inputs, worst     -11.4 ps         -17.8 ps
+hold at FF, page inputs, median    +35.9 ps         +17.0 ps
+=================================  ===============  ===============
+
+The worst hold in both is at ``rb_page_valid`` into ``accept_count``, which
+the ECO round repairs. The worst setup of the new build,
+``rb_page_data[79]``, carries a third cell: an HB4xp67 between the pin and
+the port buffer, put there by repair_timing -hold in the global-route stage,
+where that input fell a few ps short of the margin on the global-route
+estimate; eleven inputs of page 1 have one (setup +23.9 to +31.1 ps, against
++42.9 ps for the next). The global-route stage now runs the same sizing ahead
+of its hold repair (flow/backend.tcl, size_port_hold), so that such a
+shortfall costs a small cell. Built again from synthesis with it, the global
+route put 18 HB1xp67 there and no HB4xp67 reached a page input's pin: every
+page data input carries its port buffer, one HB4xp67 and one HB2xp67 (178)
+or one or two HB1xp67 (206). End of global route: setup -9.4 ps at SS, hold
++3.0 ps at FF. That build had not finished routing when this was written.
+
+After its ECO round the build of 4f4c529 ended at -18.6 ps of setup at SS
+(final database, the flow's extraction): the ECO's hold repair put an
+HB4xp67 on the logic from ``rb_page_valid`` into ``page_ready[8]``, and
+``rb_page_data[125]`` keeps its extra HB4xp67 from global route (-13.0 ps).
+The ECO stage's hold repair is still repair_timing -hold; sizing there too is
+the next step and has not been tried.
