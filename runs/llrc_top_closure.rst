@@ -336,3 +336,36 @@ the global router leaves of it (halved over partitions) and the pins stand
 inside the aligner, where the hold cells take 243 ps at SS; the aligner's
 repair now sizes them (run record Aligner floorplan, Sized hold delay at the
 page inputs).
+
+On the aligner with sized hold delay
+------------------------------------
+
+The top was taken to global route (same flow as make signoff at 07264c3, its
+own build folder) on the views of the aligner built with the sized hold
+delay of 4f4c529 (run record Aligner floorplan, Sized hold delay at the page
+inputs; that aligner's final database has -18.6 ps of setup at SS) and the
+slice of make signoff at 07264c3. End of global route, against the same
+stage on the aligner of 07264c3:
+
+=========================  ==================  ==================
+global route, end          aligner 07264c3     aligner 4f4c529
+=========================  ==================  ==================
+setup WNS / TNS at SS      -141.5 / -7697 ps   -115.3 / -2314 ps
+hold WNS at SS / FF        +5.2 / +1.0 ps      +24.5 / -2.1 ps
+overflow (max H)           33 (4)              53 (4)
+worst ``rb_page`` input    -141.5 ps           -81.9 ps
+=========================  ==================  ==================
+
+The aligner's setup arc at ``rb_page_data[370]`` is now -191.2 ps (the pin
+may be that late) against -147.9 ps at ``rb_page_data[361]`` before, and the
+wire to it takes 137.8 ps. The worst path is now ``dec_bit_ready``
+(-115.3 ps), with ``rb_sense_ready`` next (-88.8 ps): the register of the
+reset stage that opens the ports (x 187, y 143 um, under the hub's corner)
+reaches ``dec_bit_ready`` (x 221, y 158 um) through a buffer at the hub's
+north end (x 198, y 262 um), an output buffer on the west edge beside
+``rb_page_ready``'s pin (x 2.8, y 262 um) and back east across the die: 194 ps
+in the segment along the aligner's north edge and 130 ps in the one back to
+the notch (instance locations read from the global-route database; the
+netlist's reason for that shared route was not read). The ready outputs need their gates and their share of
+that net placed by their own pins, which the flow does not do yet; not
+tried.

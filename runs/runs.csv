@@ -33,3 +33,7 @@ make_signoff,llrc_aligner,eco stage: one stop on DRT-1231 then 402 router violat
 make_signoff,llrc,not built by the end of the round (the aligner's ECO stage ran again for its views),not run,not run,not run,not run,not run,not run,1ce9345,2026-12-23
 closure_route,llrc,detailed route (0 violations) on the partition views of d88de73 and 33ad4f8,-96.3 (extracted),-546.4 (extracted),-33.8 (FF; extracted),0,0 (router),103693 (L die),6056b01,2026-12-23
 closure_eco,llrc,ECO round (0 router violations) and finish; sign-off parasitics/slack/electrical/clocks: slack open at the aligner's ports,-93.4 (sign-off),not given,-29.3 (FF; sign-off),0,0 (router),103693 (L die),6056b01 (ECO stage 688b04e),2026-12-23
+make_signoff,llrc_slice,full sign-off: FAIL on gatesim (assertion before the first reset; fixed at 8ff012b) and record (figures moved); every timing check passed (make signoff from a clean checkout; empty build folder),16.2,0.0,9.3 (FF),0,0 judged,11694 (die),07264c3,2026-12-23
+make_signoff,llrc_aligner,full sign-off: FAIL on slack (rb_page_valid through two HB4xp67) gatesim and record; hold port skew (19.5 ps) slew IR (0.242%) DRC and LVS passed,-20.2,-138.6,9.1 (FF),0,0 judged,22787 (die),07264c3,2026-12-23
+make_signoff,llrc,global route on those partitions' views (detailed route 8229 s to 0 violations; ECO round and sign-off still running when recorded),-141.5 (global route),-7697 (global route),1.0 (FF; global route),33,0 (router),103693 (L die),07264c3,2026-12-23
+sized_hold,llrc_aligner,detailed route with the page inputs' hold delay sized in repair (flow's extraction; after its ECO round -18.6 ps),-2.0 (extracted),-2.0 (extracted),-8.8 (FF; before ECO),0,0 (router),22787 (die),4f4c529,2026-12-23

@@ -28,16 +28,16 @@ partitions' Liberty abstracts.
 | throughput | 256 cycles a codeword | 256 | bench workload, 559e208 |
 | update-loop latency | 14 cycles | 10 | bench workload, 559e208; gate level on every level's sign-off netlist (own update_loop), f05b685; hand-off netlists of the levels above (make handoff), 133dfa5 |
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
-| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +11.9 ps / +4.0 ps (estimate where a path meets a memory); with the shift mode now timing ``scan_en``, its shift hold misses by 17.4 ps at SS and 9.8 ps at FF | slice sign-off, fa758a4; signoff slack with the shift constraints of 07c9ad0 |
-| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -105.0 ps / -51.5 ps on record; the new floorplan routed to -9.1 ps / -1.6 ps on the flow's own extraction, with 2 router shorts and no sign-off run | aligner sign-off, 33ad4f8; route of e4a68dc (run record Aligner floorplan: page pins on the north edge) |
+| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +16.2 ps / +9.3 ps (estimate where a path meets a memory), shift mode included; every timing check passed | slice sign-off in make signoff at 07264c3 |
+| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -20.2 ps / +9.1 ps: 23 endpoints behind ``rb_page_valid``, whose path carries two HB4xp67 hold cells (222 ps at SS); hold, shift mode and output paths met | aligner sign-off in make signoff at 07264c3 |
 | routed setup at SS / hold at FF, llrc | 0 ps or better | -139.8 ps / -37.8 ps on record, both at the aligner's ports, the top's own paths -43.0 ps / met (estimate, on the partitions' abstracts); the top of 6056b01 after one ECO round: -93.4 ps / -29.3 ps in sign-off's slack check, every miss at the aligner's ports, the top's own paths met; no full sign-off run | top sign-off, fe8bea5; route of 6056b01 (run record Top closure) |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | -130.1 ps / -44.1 ps (hold -13.2 ps at SS), on every level's extracted parasitics with the top of fe8bea5 | own flat_timing, 440ee38 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; worst port path -139.8 ps at ``rb_page_ready``, from the aligner | top sign-off, fe8bea5 |
 | skew between levels at SS | 30 ps (aim) | 54.4 ps, the aligner late; 15.1 ps with the routed top of 6056b01 (before its ECO round) | own flat_timing, 440ee38; the same script on the routed top's extraction, 6056b01 (run record Top closure) |
-| port skew, llrc_aligner | 44.4 ps | 76.8 ps; 16.9 ps at global route of the new floorplan | aligner sign-off, 33ad4f8; global route of e4a68dc |
-| slew | 320 ps | slice met; aligner 45 pins over (52 on the new floorplan's route); top 158 pins over (none after the ECO round of 6056b01) | sign-off runs above; flow reports of the routes named |
-| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.227%, aligner 0.339%; top VDD 3.99%, VSS 5.03% on record; 1.91% and 1.85% on the routed top of 6056b01 (estimates) | sign-off runs above; signoff grid, power and ir on the top of 6056b01 after its ECO round |
-| power at SS, workload | not limited | slice 20.10 mW each, aligner 77.70 mW, block 168.1 mW (estimates) | sign-off runs above; aligner breakdown in the run record Aligner power against the slice |
+| port skew, llrc_aligner | 44.4 ps | 19.5 ps (76.8 ps on the floorplan before) | aligner sign-off in make signoff at 07264c3 |
+| slew | 320 ps | slice and aligner met; top 158 pins over on record (none after the ECO round of 6056b01) | sign-off runs in make signoff at 07264c3; top sign-off, fe8bea5 |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.231%, aligner 0.242%; top VDD 3.99%, VSS 5.03% on record; 2.00% and 1.95% with the grouped middle stacks on the routed top of 6056b01 (estimates) | partition sign-off in make signoff at 07264c3; top sign-off, fe8bea5; signoff grid, power and ir on the patched top of 6056b01 (run record Top closure) |
+| power at SS, workload | not limited | slice 20.11 mW each, aligner 76.08 mW (estimates) | partition sign-off in make signoff at 07264c3; aligner breakdown in the run record Aligner power against the slice |
 | DRC and LVS | clean | clean at every level | sign-off runs above |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
 | SLVT share | at most 25% | slice 4.3%, aligner 9.6%, top 3.6% (final) | own check_slvt, f05b685 |
@@ -52,27 +52,29 @@ The sign-off runs above are the full runs on record:
 
 | level | sign-off, full run on record | flow commit | run record |
 |---|---|---|---|
-| llrc_slice | SIGNOFF PASS, 28 checks | fa758a4 | Slice port hold margins |
-| llrc_aligner | SIGNOFF FAIL: slack, port skew, slew (22 checks passed) | 33ad4f8, finish 6a49565 | Aligner route: channel taps and the port registers |
-| llrc | SIGNOFF FAIL: slack, slew, IR drop and the aligner's verdict are open; routing failed on a pending row left from the run before, record on figures not yet written (24 checks passed, DRC and LVS among them) | fe8bea5, on the two partitions above | Top back end on the partitions' final views, Grid rework |
+| llrc_slice | SIGNOFF FAIL: gatesim (a bench assertion fired at time 0, before the first reset, in every gate-level run; fixed at 8ff012b) and record (figures moved with the rebuild: timed endpoints 20,022 with the shift mode's ``scan_en``, recorded 16,142); 26 checks passed, every timing check among them. The run before, at fa758a4, was SIGNOFF PASS (28 checks) | 07264c3 (make signoff) | Slice port hold margins; this README, make signoff |
+| llrc_aligner | SIGNOFF FAIL: slack (setup -20.2 ps at SS), gatesim (as the slice), record (figures moved), and clocks and electrical only on pending rows that nothing fails under any more (removed at 8ff012b); mutants open (24 of 30); 22 checks passed | 07264c3 (make signoff) | Aligner floorplan: page pins on the north edge, Sized hold delay at the page inputs |
+| llrc | SIGNOFF FAIL: slack, slew, IR drop and the aligner's verdict are open; routing failed on a pending row left from the run before, record on figures not yet written (24 checks passed, DRC and LVS among them) | fe8bea5, on the partitions of d88de73 and 33ad4f8 | Top back end on the partitions' final views, Grid rework |
 
-The RTL is frozen at commit 559e208 (run record RTL freeze). Every level is
-routed, streamed to GDS and has had a full sign-off run, whose misses stand in
-signoff/pending with their figures.
+The RTL is frozen at commit 559e208 (run record RTL freeze); since then only
+the ring release (210ed89) and the simulation-only guard of its assertion
+(8ff012b) changed. Every level has been routed, streamed to GDS and given a
+full sign-off run, whose misses stand in signoff/pending with their figures.
 
-`make signoff` ran from a clean checkout of commit 49c47f0 and stopped in the
-aligner's ECO stage on a SPEF syntax error (fixed at 07a78da). It was started
-again from a clean checkout of commit 1ce9345 with an empty build folder, with
-ROUTE_THREADS = 4, beside other runs on the machine. The kernel killed the
-aligner's detailed route for memory after 19 minutes, so the run was
-restarted in the same build folder, where the content stamps kept every
-finished stage. The slice was built to GDS and views and got SIGNOFF PASS
-(28 checks; setup +16.8 ps at SS, hold +1.4 ps at FF), from the flow of that
-commit, before the port hold margins and the scan_en timing. The aligner's ECO stage, as
-it stood at 1ce9345, stopped once on DRT-1231 and then left 402 router
-violations (the fault fixed at e18c826), so the aligner's sign-off failed
-on missing files and the top was not built. `make signoff` has therefore not
-yet run end to end (run record table, runs/runs.csv).
+`make signoff` ran from a clean checkout of commit 07264c3 with an empty
+build folder and an empty HOME, on a machine of 15 cores with nothing else
+routing until the partitions were done (log of the run kept outside the
+repository). Slice and aligner were built side by side to GDS and views (stage
+times 86 and 75 minutes) (detailed routes of 0 violations, ECO rounds clean) and
+signed off side by side while the top was built: the verdicts are in the
+table above. The top was built on their views: global route ended at
+-141.5 ps of setup at SS (every miss a ``rb_page`` input into the aligner),
+hold +1.0 ps at FF, overflow 33; detailed route took 8,229 s to 0
+violations and read -117.2 ps of setup and -18.9 ps of hold (SS) on the
+flow's extraction. Its ECO round, finish, GDS and sign-off, the own scripts
+and the floorplan check were still running when these figures were
+committed, so `make signoff` has still not been seen to end, and the top's
+verdict in the table above is the run of fe8bea5.
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64, frozen except for the
 ring release, which now takes one slice's free count after an assertion held
@@ -87,43 +89,52 @@ streamed to GDS and given a full sign-off run, with DRC and LVS clean at every
 level; flat timing on every level's extracted parasitics in all four slice
 contexts; the budgets before and after the one rebudget in the plan; the scan
 shift through every chain on every level's final netlist; the ECO stage's
-DRT-1231 stops (e18c826); `make handoff`, tested on the levels of record.
+DRT-1231 stops (e18c826); `make handoff`, tested on the levels of record;
+in make signoff at 07264c3, the aligner's router shorts at its page 4 banks
+(M5 obstructions over the memories' pin columns, cce6853: 0 violations), its
+hold, port skew (19.5 ps) and slew, and the slice's shift hold on ``scan_en``;
+the top grid's M6 landings (groups of seven rows, 1e40947), whose DRC passed
+on a patched routed top.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
-- the aligner's timing. The sign-off run on record (33ad4f8) misses 105 ps of
-  setup and 52 ps of hold at the read-buffer input registers, with 77 ps of
-  port skew and 45 slew pins. The new floorplan (run record Aligner floorplan:
-  page pins on the north edge) puts the page pins on the north edge over the
-  bank channels and routed to -9.1 ps of setup and -1.6 ps of hold on the
-  flow's own extraction, with 16.9 ps of port skew at global route. Its router
-  left 2 shorts at the page 4 banks' edge, its ECO round stopped on them, and
-  it has no finished database or sign-off run yet. Its pins change the top;
-- the top: its run on record (fe8bea5) misses setup, hold, slew and IR. The
-  top of 6056b01 (run record Top closure) has the new grid (IR 1.91% and
-  1.85% in sign-off's ir check on its routed database), a built
-  ``dec_llr_ready`` enable tree, buffered scan links, a trunk balanced to the
-  partitions' measured insertion and an ECO stage; it routed with no
-  violation and, after one clean ECO round, has -93.4 ps of setup at SS,
-  -29.3 ps of hold at FF and no slew miss in sign-off's timing and
-  electrical checks, every miss at the old aligner view's ports. Its GDS
-  passes LVS and routing but fails DRC on the M6 landings of the 24-row
-  stacks (383 markers of M6 width and bends), so the stacks must be rebuilt
-  from narrow pieces; no full sign-off run yet;
-- ``scan_en`` is now timed in the shift mode (design review R23). The
-  partitions' repair takes its hold from 07c9ad0, not yet built: the slice of
-  record misses shift hold by 17.4 ps at SS. The top needs a buffer tree for
-  it, since flat timing misses setup by 339.8 ps into slice 3 behind the
-  band's repeaters;
-- flat timing: the aligner's ports (setup -129.2 ps, hold -44.2 ps at FF with
-  the new slice) until the aligner and top are rebuilt;
+- the aligner's setup: -20.2 ps at SS behind ``rb_page_valid`` in make
+  signoff at 07264c3, where repair_timing -hold put two HB4xp67 cells on the
+  page inputs. The repair and global-route stages now size that hold delay
+  from HB1xp67 to HB4xp67 (4f4c529, 6b6044b; run record Aligner floorplan,
+  Sized hold delay at the page inputs): routed, the page inputs' setup at SS
+  rose from +2.0 to +23.9 ps at the worst and from +40.9 to +105.2 ps at the
+  median, but the ECO round's own hold repair put HB4xp67 back on the
+  ``rb_page_valid`` logic and the block ended at -18.6 ps. Sizing in the ECO
+  stage is next; no sign-off run with the new stages yet;
+- gatesim at every level: the ring-release assertion fired at time 0 in
+  gate-level runs; fixed at 8ff012b (the slice netlist's reset run passes),
+  not yet rerun in sign-off;
+- record: runs/signoff.csv still holds the figures of earlier runs, and
+  make signoff runs the levels without --record (two levels side by side
+  would write one file), so the record check fails whenever figures move;
+- the top: its run on record (fe8bea5) misses setup, hold, slew and IR. On
+  the partitions of 07264c3 it misses setup by 141.5 ps at global route at
+  the aligner's page inputs; on an aligner with sized hold delay by 115.3 ps
+  (TNS -2.31 ns against -7.70), where ``dec_bit_ready`` and
+  ``rb_sense_ready`` now lead behind a reset-stage net that the flow routes
+  by the west edge (run record Top closure, On the aligner with sized hold
+  delay). The top's own paths, the grid (IR 2.00% and 1.95% with the grouped
+  stacks, estimates on a patched top) and DRC of the new stacks await a full
+  sign-off run;
+- ``scan_en`` in the shift mode: the partitions now meet shift hold (every
+  timing check of both passed in make signoff at 07264c3); the top needs a
+  buffer tree for it, since flat timing missed setup by 339.8 ps into slice 3
+  behind the band's repeaters (not rerun);
+- flat timing: not run on the levels of make signoff at 07264c3; the run on
+  record is setup -129.2 ps, hold -44.2 ps at FF at the aligner's ports;
 - mutants at the aligner level (24 of 30): the six survivors are proved
   unreachable from the ports with legal traffic, and the logic behind five of
   them is a review finding for the next RTL change;
 - a generation change drops broadcasts already on their way (design review
   R22), now stated in the interface specification, open for a decision on
   the RTL;
-- `make signoff` end to end (below), release 1.0, and an abstract of ``llrc``
-  as a whole for chip integration.
+- `make signoff` seen to end, release 1.0, and an abstract of ``llrc`` as a
+  whole for chip integration.
 
 The project's own checks, run one by one on every level's sign-off netlist
 (the slice of d88de73, the aligner of 33ad4f8, the top of 49c47f0) at commit
@@ -163,7 +174,6 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level and the floorplan check. On a
-clean clone of commit c75b3ef with an empty HOME it passed its 12 steps in
-1364 s, on a machine busy with routing and sign-off runs (755 s at 6509633 on
-a quiet one). Build results go to build/, which should be a link to
+clean clone of commit 4f4c529 (code as c6095ab, which it amended with a run record) with an empty HOME it passed its 12 steps in
+1274 s, beside routing runs on the machine. Build results go to build/, which should be a link to
 a scratch folder.
