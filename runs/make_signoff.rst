@@ -9,7 +9,7 @@ and an empty HOME, on a machine of 15 cores (route threads 8). Slice and
 aligner were built side by side to GDS and views (stage times 86 and 75
 minutes), then signed off side by side (`signoff run ... -j 4`) while the top
 was built on their views. The excerpts below are the verdict lines of the two
-partitions' sign-off logs; the top's ECO round, sign-off, the own scripts and
+partitions' sign-off logs, long lines cut or wrapped; the top's ECO round, sign-off, the own scripts and
 the floorplan check had not ended when they were committed.
 
 .. image:: llrc_aligner.png

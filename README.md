@@ -71,9 +71,12 @@ table above. The top was built on their views: global route ended at
 -141.5 ps of setup at SS (every miss a ``rb_page`` input into the aligner),
 hold +1.0 ps at FF, overflow 33; detailed route took 8,229 s to 0
 violations and read -117.2 ps of setup and -18.9 ps of hold (SS) on the
-flow's extraction. Its ECO round, finish, GDS and sign-off, the own scripts
-and the floorplan check were still running when these figures were
-committed, so `make signoff` has still not been seen to end, and the top's
+flow's extraction. Its ECO round (2,582 s, 198 cells added, 0 router
+violations) left -117.5 ps of setup at SS (TNS -12.41 ns), hold +9.8 ps at SS
+and +8.5 ps at FF and no slew miss on the same extraction, so the top's
+pending rows for hold and slew were taken out. Its GDS was written; its
+sign-off, the own scripts and the floorplan check were still running when
+these figures were committed, so `make signoff` has still not been seen to end, and the top's
 verdict in the table above is the run of fe8bea5.
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64, frozen except for the
