@@ -177,6 +177,7 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level and the floorplan check. On a
-clean clone of commit 4f4c529 (code as c6095ab, which it amended with a run record) with an empty HOME it passed its 12 steps in
-1274 s, beside routing runs on the machine. Build results go to build/, which should be a link to
+clean clone of commit 1387ad3 with an empty HOME it passed its 12 steps in
+1189 s, beside routing and sign-off runs on the machine; the commits after it
+change only the README, runs/ and signoff/pending. Build results go to build/, which should be a link to
 a scratch folder.
