@@ -38,3 +38,4 @@ make_signoff,llrc_aligner,full sign-off: FAIL on slack (rb_page_valid through tw
 make_signoff,llrc,global route on those partitions' views (detailed route 8229 s to 0 violations; ECO round and sign-off still running when recorded),-141.5 (global route),-7697 (global route),1.0 (FF; global route),33,0 (router),103693 (L die),07264c3,2026-12-23
 sized_hold,llrc_aligner,detailed route with the page inputs' hold delay sized in repair (flow's extraction; after its ECO round -18.6 ps),-2.0 (extracted),-2.0 (extracted),-8.8 (FF; before ECO),0,0 (router),22787 (die),4f4c529,2026-12-23
 make_signoff,llrc,ECO round (0 router violations) finish and GDS; sign-off still running when recorded,-117.5 (extracted),-12410 (extracted),8.5 (FF; extracted),0,0 (router),103693 (L die),07264c3,2026-12-23
+make_signoff,llrc,sign-off partial at the stop: setup -115.7 (rb_page_data[344]; 318 endpoints) and output setup -34.3 (rb_sense_ready); hold and slew met; LVS equiv routing passed,-115.7 (sign-off),-11770 (sign-off),met (sign-off),0,not yet (drc running),103693 (L die),07264c3,2026-12-23

@@ -74,9 +74,15 @@ violations and read -117.2 ps of setup and -18.9 ps of hold (SS) on the
 flow's extraction. Its ECO round (2,582 s, 198 cells added, 0 router
 violations) left -117.5 ps of setup at SS (TNS -12.41 ns), hold +9.8 ps at SS
 and +8.5 ps at FF and no slew miss on the same extraction, so the top's
-pending rows for hold and slew were taken out. Its GDS was written; its
-sign-off, the own scripts and the floorplan check were still running when
-these figures were committed, so `make signoff` has still not been seen to end, and the top's
+pending rows for hold and slew were taken out. Its GDS was written. Its
+sign-off had, at the time of this commit, passed placement, grid, design,
+crossings, equiv, LVS, routing, macros, parasitics, corners, power, coverage
+and bench; slack failed on setup (-115.7 ps at SS at ``rb_page_data[344]``
+into the aligner, 318 endpoints; output setup -34.3 ps at ``rb_sense_ready``
+behind the reset stage) and on the stale hold row, electrical only on the
+stale slew row (both rows were already taken out). The rest of that run, the
+own scripts and the floorplan check were still running when these figures
+were committed, so `make signoff` has still not been seen to end, and the top's
 verdict in the table above is the run of fe8bea5.
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64, frozen except for the
