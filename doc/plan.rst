@@ -729,7 +729,10 @@ output has its own register (``ports_open_page``, ``ports_open_sense``,
 what the AND of the three stages holds, so the outputs' behaviour is the same
 (bench assertion ``port_gates_equal``). The top's placement puts each register,
 its gate and the port buffer in the rows nearest the output's pin, so the
-output path has no wire from the reset stages in it.
+output path has no wire from the reset stages in it. Those registers stand up
+to 130 um from the band, so the top's tree gives each a clock tap of its own
+beside it, fed from the nearest leaf of the top's trunk, and the balance moves
+these taps as it moves the others.
 
 Routing and power
 -----------------
@@ -890,9 +893,13 @@ its pin, which leaves 94 ps of setup at SS.
 
 The top's sign-off ends the path at the partition pins. The flat timing run
 in the shift mode, on the netlists and parasitics of the same three runs,
-times it through: ``scan_en`` reaches slice 3's LLR queue registers 339.8 ps
-late at SS, and it arrives at every partition pin after the partition's
-2,000 ps budget, at slice 3 by 2,705 ps. Two changes are needed before the
-shift mode signs off. The top's ``scan_en`` needs a buffer tree in place of the
-string along the band, and the partition flows must repair hold on
-``scan_en`` as the top's flow does.
+times it through: ``scan_en`` reached slice 3's LLR queue registers 339.8 ps
+late at SS, and it arrived at every partition pin after the partition's
+2,000 ps budget, at slice 3 by 2,705 ps. The partition flows now repair hold
+on ``scan_en`` (the slice signs off with it), and the top's placement builds
+``scan_en`` a tree in place of the string: the loads are split in halves
+across the wider side of their spread until each group has at most 24, with a
+BUFx6f at each group's centre, then groups of 8 under BUFx12f branches, and a
+BUFx16f root beside the port buffer. For 3,791 loads that is 182 buffers in
+four tiers, and at global route the last load sees ``scan_en`` 390 ps after
+its pin, with 2,184 ps of shift setup to spare at SS.

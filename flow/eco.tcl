@@ -308,6 +308,93 @@ proc drc_count {file} {
   return $count
 }
 
+# SURPLUS HOLD DELAY
+# The sized cells are chosen on the estimates of the repair and global-route stages, and on the routed block some
+# page inputs keep far more hold slack than the margin (rb_page_data[363] of make signoff at e616e0a: 144.5 ps at
+# SS and 57.9 ps at FF behind an HB4xp67 and two HB1xp67). The top pays that surplus as setup on its wire to
+# the north pins. So each delay cell on the shortest paths from a page input whose pin lies at least
+# port_hold_trim_reach from the block's west edge steps down the ladder, and then goes, while every path through
+# it keeps hold_margin at every corner. The top's read-buffer ports are on its west edge, and its wire to these
+# pins covered the top's clock offset to the block at FF at global route (run record Top closure, Surplus hold
+# delay at the page inputs). Nearer pins keep their cells.
+set port_hold_trim_reach 140   ;# um from the block's west edge
+
+proc worst_hold_through {pin} {
+  set worst ""
+  foreach corner $::corner_names {
+    set paths [find_timing_paths -through $pin -path_delay min -scenes $corner]
+    if {![llength $paths]} {
+      error "no hold path through [get_full_name $pin] at $corner"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    dict set worst $corner $slack
+  }
+  return $worst
+}
+
+proc trim_port_hold {round} {
+  global port_hold_ports port_hold_cells hold_margin block
+  if {![info exists port_hold_ports]} return
+  set ladder [lmap entry $port_hold_cells {lindex $entry 0}]
+  set dbu [$block getDbUnitsPerMicron]
+  set west [[$block getDieArea] xMin]
+  set names {}
+  foreach port [get_ports $port_hold_ports] {
+    if {[get_property $port direction] ne "input"} continue
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box xMin] - $west < $::port_hold_trim_reach * $dbu} continue
+    foreach load [sta::get_fanout -from $port -endpoints_only -flat] {
+      set paths [find_timing_paths -through $port -to $load -path_delay min]
+      foreach point [get_property [lindex $paths 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} continue
+        set cell [$pin instance]
+        if {[lsearch -exact $ladder [get_property $cell ref_name]] >= 0 && [lsearch -exact $names [get_full_name $cell]] < 0} {
+          lappend names [get_full_name $cell]
+        }
+      }
+    }
+  }
+  set downsized 0
+  set removed 0
+  foreach name $names {
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set index [lsearch -exact $ladder [get_property [get_cells $name] ref_name]]
+    while {$index > 0} {
+      set master [lindex $ladder $index]
+      replace_cell $name [lindex $ladder [expr {$index - 1}]]
+      if {[tcl::mathfunc::min {*}[dict values [worst_hold_through $output]]] < $hold_margin} {
+        replace_cell $name $master
+        break
+      }
+      incr index -1
+      incr downsized
+    }
+    if {$index != 0} continue
+    # The cell's delay at each corner, from its arcs on the shortest path through it.
+    set fits 1
+    dict for {corner slack} [worst_hold_through $output] {
+      set points [get_property [lindex [find_timing_paths -through $output -path_delay min -scenes $corner] 0] points]
+      set arrivals [dict create]
+      foreach point $points {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      set input [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == input"]]
+      set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals $input]}]
+      if {$slack - $delay < $hold_margin + 1.0} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  report_line "round $round: surplus hold delay at [llength $names] cells of the far page inputs,\
+    $downsized steps down the ladder, $removed cells removed"
+}
+
 # REPAIR ROUND
 set port_hold_setup_guard 10   ;# ps of setup slack that an endpoint keeps with its sized hold cell
 
@@ -330,6 +417,7 @@ proc repair_round {round} {
   repair_timing -setup -repair_tns 100
   # The page inputs take their hold delay from the sized ladder, as in the repair and global-route stages, before
   # the general hold repair, whose delay steps are too coarse there.
+  trim_port_hold $round
   size_port_hold eco_$round ""
   # A page input may reach an endpoint both by a short path, which needs the hold delay, and by a deep one, which
   # can't take it: rb_page_valid to rb_page_ready_reg lost 8.8 ps of setup at SS to an HB1xp67 at its D pin.

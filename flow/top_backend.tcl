@@ -45,6 +45,72 @@ proc constrain_built_tree {} {
   read_constraints $::env(SDC_DIR)/${level}_func.sdc
   free_scan_enable
   set_propagated_clock [all_clocks]
+  aligner_output_hold_margin
+}
+
+# Flat timing read hold from the aligner's index outputs into the band's registers up to 5.8 ps short at SS while
+# the top, timing the aligner by its view, met it with its margin (run record Flat timing across the levels, make
+# signoff at commit e616e0a). So those registers take aligner_output_hold_margin more hold uncertainty in the
+# top's stages. Sign-off times the SDC as written.
+proc aligner_output_hold_margin {} {
+  global aligner_output_hold_margin
+  set clock_pins {}
+  foreach pin [get_pins -quiet u_aligner/ix_*] {
+    foreach endpoint [sta::get_fanout -from $pin -endpoints_only -flat] {
+      lappend clock_pins [get_full_name [$endpoint instance]]/CLK
+    }
+  }
+  if {![llength $clock_pins]} {
+    error "no register behind the aligner's index outputs"
+  }
+  # 8 ps is the SDC's own hold uncertainty.
+  set_clock_uncertainty -hold [expr {8 + $aligner_output_hold_margin}] [get_pins [lsort -unique $clock_pins]]
+}
+
+# Hold buffers that the tree stage's repair put on placement estimates can keep far more hold slack than the
+# margin once the nets are routed: rb_page_data[15] kept 34.9 ps at FF behind three BUFx2 at global route and
+# missed setup by 8.2 ps. Each repair buffer named hold* whose paths keep hold_margin at every corner without its
+# delay goes, before the setup repair of the global-route and ECO stages.
+proc trim_hold_buffers {} {
+  global hold_margin
+  set block [ord::get_db_block]
+  set removed 0
+  set names [lmap cell [get_cells -quiet hold*] {get_full_name $cell}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set kept 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        set kept 1
+      }
+    }
+    if {$kept} continue
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    set fits 1
+    foreach scene [get_scenes] {
+      set paths [find_timing_paths -through $output -path_delay min -scenes $scene]
+      if {![llength $paths]} {
+        set fits 0
+        break
+      }
+      set arrivals [dict create]
+      foreach point [get_property [lindex $paths 0] points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+      if {[get_property [lindex $paths 0] slack] - $delay < $hold_margin + 1.0} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "hold buffers with surplus slack removed: $removed of [llength $names]"
 }
 
 # The partition's own insertion delay at a corner: the mean clock arrival at its flops, measured from its clock pin

@@ -168,8 +168,24 @@ foreach iterm $gate_pins {
   $iterm connect [output_net $gate_tap]
 }
 
+# The port gate registers stand by their output pins on the die's edges (flow/top_place.tcl, Port gates), up to
+# 130 um from the band, where a tap's tree reached them with 96.6 ps of clock slew at TT. Each has a tap of its own
+# beside it, fed from the nearest leaf of the top's trunk.
+set band_flop_pins {}
+foreach iterm $flop_pins {
+  set inst [$iterm getInst]
+  if {![string match ports_open_*_reg [$inst getName]]} {
+    lappend band_flop_pins $iterm
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set tap [add_buffer $clock_buffer_cell clock_tap_flops_[$inst getName] $x $y [nearest_leaf $top_leaves $x]]
+  $iterm connect [output_net $tap]
+  lappend taps $tap
+}
+
 set tree_nets {}
-dict for {index pins} [by_leaf $flop_pins $top_leaves] {
+dict for {index pins} [by_leaf $band_flop_pins $top_leaves] {
   lassign [centroid $pins] x y
   set tap [add_buffer $clock_buffer_cell clock_tap_flops$index $x $trunk_y [lindex $top_leaves $index 1]]
   foreach iterm $pins {

@@ -337,6 +337,7 @@ proc repair_round {round} {
   free_scan_enable
   set cells_before [llength [$block getInsts]]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
+  trim_hold_buffers
   # Pin swaps, gate clones and buffer removal disconnect a load from its net, and on the dont_touch nets of the
   # dec_llr enable tree and the read-buffer crossings that stops the repair with ODB-0372 (make signoff at
   # e616e0a, on _07938_/A of enable_tree_14_net4866). Sizing, Vt swaps and buffering remain.

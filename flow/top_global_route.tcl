@@ -13,6 +13,7 @@ write_stage_report global_route_start
 
 # REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
+trim_hold_buffers
 # Without pin swaps, gate clones and buffer removal, which stop on ODB-0372 at the dont_touch nets of the dec_llr
 # enable tree, as in the ECO stage.
 repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -321,6 +321,64 @@ foreach net $tree_nets {
 }
 puts "enable tree: [llength $synthesis_buffers] synthesis buffers removed, [llength $tree_cells] tree buffers"
 
+# SCAN ENABLE TREE
+# Repair buffered scan_en by slew alone, as one chain of 28 buffers along its 3,700 loads, and the shift mode
+# missed setup at the far scan enables by 54 ps of its 5 ns. The net gets a tree from the port buffer: the loads
+# are split in halves across the wider side of their spread until each group has scan_enable_fanout or fewer,
+# with a leaf buffer at each group's centre, and the leaves are grouped the same way under branch buffers up to
+# one root beside the port buffer.
+proc split_by_place {entries size} {
+  if {[llength $entries] <= $size} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $entries]
+  set groups [expr {int(ceil([llength $entries] / double($size)))}]
+  set cut [expr {int(round([llength $entries] * double($groups / 2) / $groups))}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_by_place [lrange $sorted $cut end] $size]]
+}
+
+set port_net [[$block findBTerm scan_en] getNet]
+set scan_enable_buffer [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+set scan_enable_net [[$scan_enable_buffer findITerm Y] getNet]
+lassign [fanout_cone $scan_enable_net] cone_nets cone_cells
+set synthesis_buffers [lmap name $cone_cells {expr {[string match BUF* [[[$block findInst $name] getMaster] getName]] ? $name : [continue]}}]
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+set buffer_box [$scan_enable_buffer getBBox]
+set loads [lmap iterm [$scan_enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set load_count [llength $loads]
+set scan_enable_cells 0
+set tier 0
+while {[llength $loads] > 1} {
+  set fanout [expr {$tier ? $scan_enable_branches : $scan_enable_fanout}]
+  set groups [split_by_place [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}] $fanout]
+  set buffer_cell [expr {[llength $groups] == 1 ? $scan_enable_root_cell : ($tier ? $scan_enable_branch_cell : $scan_enable_leaf_cell)}]
+  set next {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group] / double($units)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group] / double($units)}]
+    if {[llength $groups] == 1} {
+      set x [expr {[$buffer_box xMax] / double($units)}]
+      set y [expr {[$buffer_box yMin] / double($units)}]
+    }
+    set pins [lmap entry $group {set iterm [lindex $entry 0]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set name scan_enable_tree_$scan_enable_cells
+    insert_buffer -load_pins $pins -buffer_cell $buffer_cell -location [list $x $y] -buffer_name $name \
+      -net_name ${name}_net
+    lappend next [[driver_of [[lindex $group 0 0] getNet]] findITerm A]
+    incr scan_enable_cells
+  }
+  set loads $next
+  incr tier
+}
+puts "scan enable tree: [llength $synthesis_buffers] synthesis buffers removed, $scan_enable_cells tree buffers\
+  in $tier tiers for $load_count loads"
+
 # SCAN LINKS
 # The partitions' chains run between the top's scan ports on the west edge and the partitions' pins, up to 300 um
 # along the band. Each link gets repeaters on the straight line between its ends, at most scan_repeater_spacing

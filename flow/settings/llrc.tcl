@@ -55,6 +55,11 @@ set enable_branches 4               ;# buffers that a branch or the root of that
 set enable_leaf_cell BUFx6f_ASAP7_75t_L
 set enable_branch_cell BUFx12f_ASAP7_75t_L
 set enable_root_cell BUFx16f_ASAP7_75t_L
+set scan_enable_fanout 24           ;# loads of a leaf buffer of the scan enable tree
+set scan_enable_branches 8          ;# buffers that a branch or the root of that tree drives
+set scan_enable_leaf_cell BUFx6f_ASAP7_75t_L
+set scan_enable_branch_cell BUFx12f_ASAP7_75t_L
+set scan_enable_root_cell BUFx16f_ASAP7_75t_L
 set scan_repeater_spacing 70.0      ;# um between repeaters on the partitions' scan links
 set scan_repeater_cell BUFx6f_ASAP7_75t_L
 
@@ -66,6 +71,7 @@ set clock_delay_cell BUFx2_ASAP7_75t_R
 set delay_step 31.0                 ;# ps, one delay cell at SS on the global route, in front of a tap
 set balance_rounds 4
 set hold_margin 10                  ;# ps over the SDC's hold uncertainty
+set aligner_output_hold_margin 15  ;# ps more at the registers behind the aligner's index outputs
 set slew_margin 20                  ;# percent under the slew and capacitance limits
 set crossing_buffer BUFx12f_ASAP7_75t_L ;# drives a read-buffer net across the aligner, about 200 um of M6
 set legalize_displacement {2000 250} ;# sites and rows: a buffer that repair puts over a partition reaches the nearest rows
