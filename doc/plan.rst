@@ -901,5 +901,6 @@ on ``scan_en`` (the slice signs off with it), and the top's placement builds
 across the wider side of their spread until each group has at most 24, with a
 BUFx6f at each group's centre, then groups of 8 under BUFx12f branches, and a
 BUFx16f root beside the port buffer. For 3,791 loads that is 182 buffers in
-four tiers, and at global route the last load sees ``scan_en`` 390 ps after
-its pin, with 2,184 ps of shift setup to spare at SS.
+four tiers. In make signoff at 875ec09 the top's sign-off gives the shift mode
++2,226.1 ps of setup at SS, and flat timing +1,566.6 ps at the least through
+every partition's ``scan_en``.

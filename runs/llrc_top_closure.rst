@@ -446,3 +446,95 @@ inputs below zero, ``rb_page_valid`` no longer among them;
 e616e0a, on the aligner before the fix: -34.5 ps (TNS -0.55 ns), 31 inputs
 below zero, worst ``rb_page_valid``. The crossing wire is now the whole of
 the miss; this top was not routed.
+
+Surplus hold delay at the page inputs
+-------------------------------------
+
+At global route on the aligner of the ECO fix, every setup miss left was a
+``rb_page`` input of pages 4 and 5 (aligner pins 150 to 180 um from its west
+edge). The same inputs kept 64 to 106 ps of hold at FF at the top, so their
+misses were not the wire alone. The aligner's own sign-off timing (final
+database and SPEF of the ECO stage of 8ec0bce, one corner a session) showed
+the surplus inside it::
+
+  rb_page_data[363] -> page_in_data[363]_reg/D
+    SS: port buffer 32.3, HB4xp67 114.0, HB1xp67 57.8, HB1xp67 52.1 ps; hold slack +144.5 ps
+    FF: hold slack +57.9 ps, against a margin of 10 ps
+
+The sized cells are chosen on the estimates of the repair and global-route
+stages, and after the tree's balance and the route these endpoints kept far
+more hold than the margin. We compared every page input's hold slack at FF
+at the top (global route) with the aligner's own: the top adds at least
+0.3 ps (page 4) and 8.4 ps (page 5) for pins more than 140 um from the
+aligner's west edge, and takes away up to 25.4 ps for the nearer pins
+(pages 0 to 3), where the top's wire is short and the aligner's clock arrives
+about 45 ps late at FF against the top's registers.
+
+The ECO stage now steps each delay cell on the shortest paths from a far page
+input down the ladder, and removes it, while every path through it keeps the
+hold margin at every corner (flow/eco.tcl, Surplus hold delay). Nearer pins
+keep their cells. Run by hand on the routed aligner of make signoff at
+e616e0a (own build folder, 4 route threads)::
+
+  round 1: surplus hold delay at 306 cells of the far page inputs, 228 steps down the ladder, 0 cells removed
+  round 1 SS: setup WNS 15.1 ps, TNS 0.0 ps, hold WNS 12.6 ps, TNS 0.0 ps
+  round 1 FF: setup WNS 191.0 ps, TNS 0.0 ps, hold WNS 8.4 ps, TNS 0.0 ps
+
+``rb_page_data[363]`` now passes three HB1xp67: setup +97.4 ps at SS (was
++25.9 ps), hold +79.2 ps at SS and +26.2 ps at FF in the aligner alone.
+
+Scan enable tree, port gate taps and the top's hold buffers
+-----------------------------------------------------------
+
+Three changes to the top's flow go with it:
+
+- ``scan_en``: repair buffered it by slew alone, as one chain of 28 buffers
+  along its 3,791 loads, and the sign-off of make signoff at e616e0a missed
+  shift setup by 54.1 ps at 155 SE pins. The placement stage now builds a
+  tree from the port buffer: loads split in halves across the wider side of
+  their spread to groups of at most 24 under a BUFx6f, groups of 8 under
+  BUFx12f branches, and a BUFx16f root (182 buffers, four tiers).
+- The port gate registers by the west-edge pins had 96.6 ps of clock slew at
+  TT. Each now has a clock tap beside it, fed from the nearest leaf of the
+  top's trunk, and balanced with the other taps.
+- Flat timing read hold from the aligner's ``ix_data`` into the band 5.8 ps
+  short at SS. The registers behind the aligner's index outputs take 15 ps
+  more hold uncertainty in the top's stages (sign-off times the SDC as
+  written), and repair buffers named ``hold*`` whose paths keep the margin
+  without them are removed before each setup repair of the global-route and
+  ECO stages.
+
+Global route on the views of the trimmed aligner and the slice of make
+signoff at e616e0a (own build folder, flow of commit 875ec09), against the
+same stage on the aligner of the ECO fix:
+
+===============================  =====================  =====================
+global route, end                aligner of 8ec0bce     trimmed aligner
+===============================  =====================  =====================
+setup WNS / TNS at SS            -53.5 / -328 ps        -18.3 / -63 ps
+``rb_page`` inputs below zero    22                     3
+hold WNS at SS / FF              +11.7 / 0.0 ps         +11.0 / +3.8 ps
+shift setup at SS, ``scan_en``   not timed              +2,184.2 ps
+port gate taps at SS             not built              748.3 to 762.7 ps
+===============================  =====================  =====================
+
+The misses left at global route: ``rb_page_valid`` -18.3 ps, slice 3's
+``scan_in[0]`` from ``scan_in[14]`` in the functional mode -18.3 ps
+(445 ps of input delay and 186 ps over five repeaters on 300 um),
+``rb_page_data[15]`` -10.1 ps behind three hold buffers that the global-route
+stage's own hold repair added (+34.9 ps of hold at FF once routed again),
+``dec_llr_ready`` -5.4 ps. The hold trim removed 29 of 811 hold buffers there,
+none on these paths; the ECO stage runs it again on extracted parasitics.
+
+``rb_page_valid`` has the narrowest window of the page inputs: at global
+route its setup at SS is -16.4 ps and its hold at FF +22.1 ps, so a shorter
+wire would meet both. Its top wire runs 110 um east along the 2 um margin
+north of the aligner, on the lower layers, for 44.4 ps at SS. The aligner's
+own window there is 31.9 ps (setup +20.7 ps at ``accept_count[2]``, hold
++11.2 ps at FF at ``accept_count[5]``), and the top's clock offset at FF takes
+most of it.
+
+The same flow was then built and signed off by make signoff at 875ec09 (run
+record make signoff at commit 875ec09): every ``rb_page`` input, the shift
+mode and the clock slew meet in the top's sign-off, and its misses left are
+on scan paths in the functional mode and one hop of its own chain.

@@ -39,3 +39,8 @@ make_signoff,llrc,global route on those partitions' views (detailed route 8229 s
 sized_hold,llrc_aligner,detailed route with the page inputs' hold delay sized in repair (flow's extraction; after its ECO round -18.6 ps),-2.0 (extracted),-2.0 (extracted),-8.8 (FF; before ECO),0,0 (router),22787 (die),4f4c529,2026-12-23
 make_signoff,llrc,ECO round (0 router violations) finish and GDS; sign-off still running when recorded,-117.5 (extracted),-12410 (extracted),8.5 (FF; extracted),0,0 (router),103693 (L die),07264c3,2026-12-23
 make_signoff,llrc,sign-off partial at the stop: setup -115.7 (rb_page_data[344]; 318 endpoints) and output setup -34.3 (rb_sense_ready); hold and slew met; LVS equiv routing passed,-115.7 (sign-off),-11770 (sign-off),met (sign-off),0,not yet (drc running),103693 (L die),07264c3,2026-12-23
+eco_trim,llrc_aligner,ECO stage by hand with the surplus hold trim on the routed aligner of make signoff at e616e0a (4 route threads),15.1 (extracted),0.0 (extracted),8.4 (FF; extracted),0,0 (router),22787 (die),875ec09,2026-12-24
+top_gr_trim,llrc,global route on the trimmed aligner's views (scan_en tree; port gate taps),-18.3 (estimate),-63.2 (estimate),3.8 (FF; estimate),0,not run,103693 (L die),875ec09,2026-12-24
+make_signoff,llrc_slice,full sign-off: SIGNOFF PASS,16.2 (sign-off),0.0 (sign-off),9.3 (FF; sign-off),0,0,11694 (die),875ec09,2026-12-24
+make_signoff,llrc_aligner,full sign-off: SIGNOFF OPEN (mutants),13.8 (sign-off),0.0 (sign-off),9.4 (FF; sign-off),0,0,22787 (die),875ec09,2026-12-24
+make_signoff,llrc,full sign-off: SIGNOFF FAIL on scan-path slack (and a stale pending row),-27.2 (sign-off),-55.2 (sign-off),-10.7 (FF; sign-off),0,0,103693 (L die),875ec09,2026-12-24

@@ -2,30 +2,30 @@ name,figure,value
 llrc,bench_cycles_per_codeword,256
 llrc,bench_decoder_allowance,238
 llrc,bench_update_loop_cycles,10
-llrc,cell_area_um2,2312.52
+llrc,cell_area_um2,2343.49
 llrc,core_area_um2,102289
 llrc,die_area_um2,103693
 llrc,excepted_endpoints,0
 llrc,exceptions,1
-llrc,hold_slack_ns,-0.000242
+llrc,hold_slack_ns,-0.010666
 llrc,period_ns,0.8888
-llrc,power_mw,167.683
-llrc,setup_slack_ns,-0.055467
-llrc,synth_cells,7761
+llrc,power_mw,167.685
+llrc,setup_slack_ns,-0.027247
+llrc,synth_cells,7736
 llrc,timed_endpoints,22662
-llrc,wire_length_um,254884
+llrc,wire_length_um,254916
 llrc_aligner,bench_cycles_per_codeword,256
 llrc_aligner,bench_decoder_allowance,238
 llrc_aligner,bench_update_loop_cycles,10
-llrc_aligner,cell_area_um2,3992.88
+llrc_aligner,cell_area_um2,3989.55
 llrc_aligner,core_area_um2,21463.6
 llrc_aligner,die_area_um2,22786.8
 llrc_aligner,excepted_endpoints,0
 llrc_aligner,exceptions,1
 llrc_aligner,hold_slack_ns,0.009425
 llrc_aligner,period_ns,0.8888
-llrc_aligner,power_mw,76.0399
-llrc_aligner,setup_slack_ns,0.014168
+llrc_aligner,power_mw,76.0366
+llrc_aligner,setup_slack_ns,0.013838
 llrc_aligner,synth_cells,22056
 llrc_aligner,timed_endpoints,23932
 llrc_aligner,wire_length_um,210688
