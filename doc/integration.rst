@@ -333,9 +333,8 @@ Figures on record
 -----------------
 
 Every figure below names the run that made it. All come from make signoff at
-commit 2f7345f (its run record), on the build of the slice and the aligner
-of make signoff at 875ec09, which that run took as built and signed off
-again.
+commit 2c79358 (its run record), one run from a clean checkout, whose
+hand-off is release 1.0 (release notes).
 
 ==============================================  ============================================  ==============================================
 figure                                          value                                         run

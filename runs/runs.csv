@@ -59,3 +59,6 @@ crossing_wide_rule,llrc,detailed route of the crossings again with a 0.16 um rul
 make_signoff,llrc_slice,full sign-off: SIGNOFF PASS,16.2 (sign-off),0.0 (sign-off),9.3 (FF; sign-off),0,0,11694 (die),2f7345f,2026-12-25
 make_signoff,llrc_aligner,full sign-off: SIGNOFF OPEN (mutants),13.8 (sign-off),0.0 (sign-off),9.4 (FF; sign-off),0,0,22787 (die),2f7345f,2026-12-25
 make_signoff,llrc,full sign-off with the ECO stage's 3 ps setup margin: SIGNOFF OPEN (levels),2.2 (sign-off),0.0 (sign-off),5.6 (FF; sign-off),0,0,103693 (L die),2f7345f,2026-12-25
+make_signoff,llrc_slice,full sign-off in one make signoff from a clean checkout: SIGNOFF PASS,16.2 (sign-off),0.0 (sign-off),9.3 (FF; sign-off),0,0,11694 (die),2c79358,2026-12-25
+make_signoff,llrc_aligner,full sign-off in one make signoff from a clean checkout: SIGNOFF OPEN (mutants),13.8 (sign-off),0.0 (sign-off),9.4 (FF; sign-off),0,0,22787 (die),2c79358,2026-12-25
+make_signoff,llrc,full sign-off in one make signoff from a clean checkout (release 1.0): SIGNOFF OPEN (levels),2.2 (sign-off),0.0 (sign-off),5.6 (FF; sign-off),0,0,103693 (L die),2c79358,2026-12-25

@@ -10,8 +10,8 @@ four instances of one slice partition and a top, on an L-shaped outline.
 
 ![llrc, routed](runs/llrc.png)
 
-The routed top of make signoff at 2f7345f (run record make signoff at commit
-2f7345f), drawn from its GDS and DEF by
+The routed top of make signoff at 2c79358 (run record make signoff at commit
+2c79358), drawn from its GDS and DEF by
 flow/top_picture.py: the four slices along the south edge with their two
 index macros each, the aligner in the north-west arm with its twelve page
 banks, the top's own cells (orange) in the band and the hub, and the pins on
@@ -25,32 +25,32 @@ partitions' Liberty abstracts.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 256 cycles a codeword | 256 | bench workload, 559e208; every level's sign-off bench, make signoff at 2f7345f |
-| update-loop latency | 14 cycles | 10 | bench workload; gate level on every level's sign-off netlist (own update_loop), make signoff at 2f7345f |
+| throughput | 256 cycles a codeword | 256 | bench workload, 559e208; every level's sign-off bench, make signoff at 2c79358 |
+| update-loop latency | 14 cycles | 10 | bench workload; gate level on every level's sign-off netlist (own update_loop), make signoff at 2c79358 |
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
-| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +16.2 ps / +9.3 ps (estimate where a path meets a memory), shift mode included | slice sign-off, make signoff at 2f7345f |
-| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | +13.8 ps / +9.4 ps, shift mode included | aligner sign-off, make signoff at 2f7345f |
-| routed setup at SS / hold at FF, llrc | 0 ps or better | +2.2 ps (``rb_page_data[31]`` into the aligner) / +5.6 ps, output setup met, shift mode +2,226 ps (on the partitions' views) | top sign-off, make signoff at 2f7345f |
-| flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | setup -82.3 ps at SS on the read-buffer inputs into the aligner, met in every slice context; hold met (+2.7 ps at FF, +12.6 ps at SS); shift setup +1,577.3 ps; 57 budget misses | own flat_timing, make signoff at 2f7345f |
-| read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; every read-buffer and decoder port met on the aligner's view (flat timing: the read-buffer inputs into the aligner miss, above) | top sign-off, make signoff at 2f7345f |
+| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +16.2 ps / +9.3 ps (estimate where a path meets a memory), shift mode included | slice sign-off, make signoff at 2c79358 |
+| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | +13.8 ps / +9.4 ps, shift mode included | aligner sign-off, make signoff at 2c79358 |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | +2.2 ps (``rb_page_data[31]`` into the aligner) / +5.6 ps, output setup met, shift mode +2,226 ps (on the partitions' views) | top sign-off, make signoff at 2c79358 |
+| flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | setup -82.3 ps at SS on the read-buffer inputs into the aligner, met in every slice context; hold met (+2.7 ps at FF, +12.6 ps at SS); shift setup +1,577.3 ps; 57 budget misses | own flat_timing, make signoff at 2c79358 |
+| read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; every read-buffer and decoder port met on the aligner's view (flat timing: the read-buffer inputs into the aligner miss, above) | top sign-off, make signoff at 2c79358 |
 | skew between levels at SS | 30 ps (aim) | 18.6 ps in both modes (32.1 ps at d0e640a, before the level balance) | own flat_timing, as above |
-| port skew | 44.4 ps | slice 14.5 ps, aligner 19.7 ps, top 30.5 ps | sign-off runs of make signoff at 2f7345f |
+| port skew | 44.4 ps | slice 14.5 ps, aligner 19.7 ps, top 30.5 ps | sign-off runs of make signoff at 2c79358 |
 | slew | 320 ps | met at every level | sign-off runs above |
-| clock slew | 60 ps | slice 32.3 ps, aligner 21.7 ps, top 22.4 ps | sign-off runs of make signoff at 2f7345f |
+| clock slew | 60 ps | slice 32.3 ps, aligner 21.7 ps, top 22.4 ps | sign-off runs of make signoff at 2c79358 |
 | static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.231%, aligner 0.241%, top 2.37% on the worst rail (estimates) | sign-off runs above |
 | power at SS, workload | not limited | slice 20.11 mW each, aligner 76.04 mW, top 167.77 mW with the partitions (estimates) | sign-off runs above; aligner breakdown in the run record Aligner power against the slice |
 | DRC and LVS | clean | clean at every level | sign-off runs above |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
 | SLVT share | at most 25% | slice 4.2%, aligner 10.3%, top 8.2% (final) | own check_slvt, as above |
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
-| channels between partitions | at most 12 um | 8.15 um at the widest of the three between partitions; the band, the top's own region, 17.28 um | floorplan check, make signoff at 2f7345f |
+| channels between partitions | at most 12 um | 8.15 um at the widest of the three between partitions; the band, the top's own region, 17.28 um | floorplan check, make signoff at 2c79358 |
 | die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,787, 103,693 um2 | sign-off runs above |
 | mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | top and slice passed; aligner 24 of 30, the six survivors proved unreachable with legal traffic (scripts/page_store_proof.sh) | sign-off runs above |
 | coverage, lines and branches | 90% | 100% and 100% at every level | sign-off runs above |
 | cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,087, 22,056, 7,736 | sign-off runs above |
 
-The sign-off runs on record, all from make signoff at 2f7345f (run record
-make signoff at commit 2f7345f):
+The sign-off runs on record, all from make signoff at 2c79358 (run record
+make signoff at commit 2c79358):
 
 | level | sign-off |
 |---|---|
@@ -66,26 +66,28 @@ output's pin; each register equals the AND of the three stages in every
 cycle (bench assertion ``port_gates_equal``, seen to fail with a stage left
 out).
 
-`make signoff` ran from a clean checkout with an empty build folder and an
-empty HOME at 20e9db4, was restarted in the same folder at 875ec09, and ran
-again there at d0e640a, 94764c5 and 2f7345f. The runs at 94764c5 (level
-balance) and 2f7345f (a 3 ps setup margin) changed only the top's ECO
-stage, so they rebuilt the top from that stage on and took both partitions
-as built (their sign-off ran again, with the same figures); the top's
-abstract is part of make llrc since d0e640a.
+`make signoff` ran in one run, with nothing restarted or rebuilt by hand,
+from a clean checkout of 2c79358 with an empty build folder and an empty
+HOME, in 3 h 53 min. It repeated the runs before it exactly: every
+partition view and the top's final database and netlist are byte for byte
+those of make signoff at 2f7345f, and the three sign-off reports agree item
+for item. Release 1.0 is the hand-off of this run (release notes).
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64; the bench with its
 twelve runs, from the interface specification and the reference model;
-coverage at every level; mutants at the top and slice levels; the slice
-signed off in make signoff; the aligner's setup, hold, port skew, slew and
-gatesim (SIGNOFF OPEN on mutants alone); every check of the top's
-sign-off but levels (setup +2.2 ps at SS, hold +5.6 ps at FF), the shift mode, the clock slew, the IR drop, DRC, LVS,
-gatesim and mutants; flat hold in both modes; the skew between levels in
-flat timing (18.6 ps at SS, balanced in the top's ECO stage on the extracted
-clock); the func mode's ``scan_in``
-setup exception with its proof (own check scan_inputs); an abstract of
-``llrc`` as a whole (LEF and Liberty at SS, TT and FF) in the hand-off;
-runs/signoff.csv, written by the sign-off runs with ``--record``.
+coverage at every level; mutants at the top and slice levels; one `make
+signoff` from a clean checkout at one commit, which repeats the build
+before it byte for byte; the slice signed off in it; the aligner's setup,
+hold, port skew, slew and gatesim (SIGNOFF OPEN on mutants alone); every
+check of the top's sign-off but levels (setup +2.2 ps at SS, hold +5.6 ps
+at FF), the shift mode, the clock slew, the IR drop, DRC, LVS, gatesim and
+mutants; flat hold in both modes; the skew between levels in flat timing
+(18.6 ps at SS, balanced in the top's ECO stage on the extracted clock);
+the func mode's ``scan_in`` setup exception with its proof (own check
+scan_inputs); an abstract of ``llrc`` as a whole (LEF and Liberty at SS, TT
+and FF) in the hand-off; runs/signoff.csv, written by the sign-off runs
+with ``--record``; release 1.0, the hand-off of make signoff at 2c79358
+(release notes).
 
 Open (the sign-off misses stand in signoff/pending with their figures):
 - the top's levels check, open while the aligner is OPEN on its mutants;
@@ -106,14 +108,16 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   the long crossings, stopped in detailed routing). Moving the ``rb_page``
   pins back to the aligner's west edge would not close it alone; a minimum
   input budget for the ``rb_`` ports would be a second rebudget, which the
-  requirements do not allow. Also 57 budget misses, most of them structural
+  specification does not allow. Also 57 budget misses, most of them structural
   (the partitions' shift budget on ``scan_en`` equals the top's own);
 - a generation change drops broadcasts already on their way (design review
   R22), now stated in the interface specification, open for a decision on
   the RTL;
-- SIGNOFF PASS at every level from one `make signoff`, and release 1.0.
+- SIGNOFF PASS at the aligner and the top, which waits on the two misses
+  above. Release 1.0 went ahead without it, as the specification allows
+  while each miss stands in signoff/pending with its best figure and cause.
 
-The project's own checks and the floorplan check of make signoff at 2f7345f:
+The project's own checks and the floorplan check of make signoff at 2c79358:
 flat_timing FAIL (figures above), check_slvt PASS, scan_shift PASS (22
 chains, 31,465 flops across the three levels), scan_inputs PASS (16 scan
 inputs, each ending on one SI pin held by SE 0 in the func mode),
@@ -126,8 +130,9 @@ estimates, and the limits only bound the size check.
 
 The interface specification gives the ports, registers and cycle behaviour,
 the design plan the floorplan, budgets and clocking, the design review the
-faults found in the plan and the tests that cover them, and the integration
-notes what chip integration needs to place, power, clock and time the block.
+faults found in the plan and the tests that cover them, the integration
+notes what chip integration needs to place, power, clock and time the block,
+and the release notes what each release holds and leaves open.
 
 ## Tools
 
@@ -149,7 +154,7 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level and the floorplan check. On a
-clean clone of commit fd0cd41 with an empty HOME it passed its 12 steps in
-1157 s (wall time of .ci/run); the commits after it change only this
-README, a run record and the integration notes. Build results go to
+clean clone of commit 2c79358 with an empty HOME it passed its 12 steps in
+1053 s (wall time of .ci/run, beside make signoff); the commits after it
+change only this README, documents and run records. Build results go to
 build/, which should be a link to a scratch folder.
