@@ -19,33 +19,40 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# The top takes 55% of the period outside the partition (489 ps of 888.8). The read-buffer ports get the top's own
-# 445 ps plus 35 ps for the top's port buffer, the ready gate and the wire to the aligner's west edge (480 ps).
+# The rebudget on flat timing of make signoff at 2c79358 (design plan, Port budgets). The read-buffer ports count
+# the top's own 445 ps with its buffers and wire as measured.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # reset and test
-set_input_delay {*}$outside -max 489 [get_ports {rst_n scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in}]
-set_output_delay {*}$outside -max 489 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+set_input_delay {*}$outside -max 370 [get_ports rst_n]
+set_input_delay {*}$outside -min -9 [get_ports rst_n]
+# Held by case analysis in this mode, so this budget times nothing.
+set_input_delay {*}$outside -max 489 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 489 [get_ports scan_in]
+set_input_delay {*}$outside -min -25 [get_ports scan_in]
+set_output_delay {*}$outside -max 528 [get_ports scan_out]
+set_output_delay {*}$outside -min -5 [get_ports scan_out]
 
 # hard pages
-set_input_delay {*}$outside -max 480 [get_ports {rb_page_valid rb_page_data rb_page_last}]
-set_input_delay {*}$outside -min 0 [get_ports {rb_page_valid rb_page_data rb_page_last}]
-set_output_delay {*}$outside -max 480 [get_ports rb_page_ready]
-set_output_delay {*}$outside -min 0 [get_ports rb_page_ready]
+# The top's crossing to the north-edge pins takes its measured path here, which leaves the page inputs short
+# inside (design plan, Port budgets).
+set_input_delay {*}$outside -max 683 [get_ports {rb_page_valid rb_page_data rb_page_last}]
+set_input_delay {*}$outside -min -11 [get_ports {rb_page_valid rb_page_data rb_page_last}]
+set_output_delay {*}$outside -max 646 [get_ports rb_page_ready]
+set_output_delay {*}$outside -min 11 [get_ports rb_page_ready]
 
 # sense beats and configuration
-set_input_delay {*}$outside -max 480 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
-set_input_delay {*}$outside -min 0 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
-set_output_delay {*}$outside -max 480 [get_ports rb_sense_ready]
-set_output_delay {*}$outside -min 0 [get_ports rb_sense_ready]
+set_input_delay {*}$outside -max 624 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
+set_input_delay {*}$outside -min -24 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
+set_output_delay {*}$outside -max 557 [get_ports rb_sense_ready]
+set_output_delay {*}$outside -min -36 [get_ports rb_sense_ready]
 
 # index beats
-set_output_delay {*}$outside -max 489 [get_ports {ix_valid ix_last ix_kind ix_data}]
-set_output_delay {*}$outside -min 0 [get_ports {ix_valid ix_last ix_kind ix_data}]
+set_output_delay {*}$outside -max 465 [get_ports {ix_valid ix_last ix_kind ix_data}]
+set_output_delay {*}$outside -min -25 [get_ports {ix_valid ix_last ix_kind ix_data}]
 
 # credits
-set_input_delay {*}$outside -max 489 [get_ports {llr_credit ring_free}]
-set_input_delay {*}$outside -min 0 [get_ports {llr_credit ring_free}]
+set_input_delay {*}$outside -max 357 [get_ports {llr_credit ring_free}]
+set_input_delay {*}$outside -min -21 [get_ports {llr_credit ring_free}]

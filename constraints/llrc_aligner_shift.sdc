@@ -19,32 +19,37 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Shift gives the outside 2000 ps of the 5000 ps period on every port.
+# The rebudget on flat timing of make signoff at 2c79358 (design plan, Port budgets). The read-buffer ports count
+# the top's own 445 ps with its buffers and wire as measured.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # reset and test
-set_input_delay {*}$outside -max 2000 [get_ports {rst_n scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in}]
-set_output_delay {*}$outside -max 2000 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+set_input_delay {*}$outside -max 2425 [get_ports rst_n]
+set_input_delay {*}$outside -min -9 [get_ports rst_n]
+set_input_delay {*}$outside -max 3180 [get_ports scan_en]
+set_input_delay {*}$outside -min 58 [get_ports scan_en]
+set_input_delay {*}$outside -max 3405 [get_ports scan_in]
+set_input_delay {*}$outside -min -25 [get_ports scan_in]
+set_output_delay {*}$outside -max 3361 [get_ports scan_out]
+set_output_delay {*}$outside -min -5 [get_ports scan_out]
 
 # hard pages
-set_input_delay {*}$outside -max 2000 [get_ports {rb_page_valid rb_page_data rb_page_last}]
-set_input_delay {*}$outside -min 0 [get_ports {rb_page_valid rb_page_data rb_page_last}]
-set_output_delay {*}$outside -max 2000 [get_ports rb_page_ready]
-set_output_delay {*}$outside -min 0 [get_ports rb_page_ready]
+set_input_delay {*}$outside -max 3424 [get_ports {rb_page_valid rb_page_data rb_page_last}]
+set_input_delay {*}$outside -min -11 [get_ports {rb_page_valid rb_page_data rb_page_last}]
+set_output_delay {*}$outside -max 3479 [get_ports rb_page_ready]
+set_output_delay {*}$outside -min 11 [get_ports rb_page_ready]
 
 # sense beats and configuration
-set_input_delay {*}$outside -max 2000 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
-set_input_delay {*}$outside -min 0 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
-set_output_delay {*}$outside -max 2000 [get_ports rb_sense_ready]
-set_output_delay {*}$outside -min 0 [get_ports rb_sense_ready]
+set_input_delay {*}$outside -max 3392 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
+set_input_delay {*}$outside -min -24 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
+set_output_delay {*}$outside -max 3390 [get_ports rb_sense_ready]
+set_output_delay {*}$outside -min -36 [get_ports rb_sense_ready]
 
 # index beats
-set_output_delay {*}$outside -max 2000 [get_ports {ix_valid ix_last ix_kind ix_data}]
-set_output_delay {*}$outside -min 0 [get_ports {ix_valid ix_last ix_kind ix_data}]
+set_output_delay {*}$outside -max 2521 [get_ports {ix_valid ix_last ix_kind ix_data}]
+set_output_delay {*}$outside -min -25 [get_ports {ix_valid ix_last ix_kind ix_data}]
 
 # credits
-set_input_delay {*}$outside -max 2000 [get_ports {llr_credit ring_free}]
-set_input_delay {*}$outside -min 0 [get_ports {llr_credit ring_free}]
+set_input_delay {*}$outside -max 2413 [get_ports {llr_credit ring_free}]
+set_input_delay {*}$outside -min -21 [get_ports {llr_credit ring_free}]

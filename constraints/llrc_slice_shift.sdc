@@ -19,40 +19,49 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Shift gives the outside 2000 ps of the 5000 ps period on every port.
+# The rebudget on flat timing of make signoff at 2c79358 (design plan, Port budgets). A minimum below zero lets
+# the outside's data arrive that much before the registers' mean clock, as the top's clock tree makes it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# reset, slice number and test
-set_input_delay {*}$outside -max 2000 [get_ports {rst_n slice_id scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n slice_id scan_en scan_in}]
-set_output_delay {*}$outside -max 2000 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# reset and slice number
+set_input_delay {*}$outside -max 2618 [get_ports {rst_n slice_id}]
+set_input_delay {*}$outside -min 15 [get_ports {rst_n slice_id}]
+
+# test
+set_input_delay {*}$outside -max 3376 [get_ports scan_en]
+set_input_delay {*}$outside -min 42 [get_ports scan_en]
+set_input_delay {*}$outside -max 3555 [get_ports scan_in]
+set_input_delay {*}$outside -min -2 [get_ports scan_in]
+set_output_delay {*}$outside -max 3567 [get_ports scan_out]
+set_output_delay {*}$outside -min -6 [get_ports scan_out]
 
 # index beats
-set_input_delay {*}$outside -max 2000 [get_ports {ix_valid ix_last ix_kind ix_data}]
-set_input_delay {*}$outside -min 0 [get_ports {ix_valid ix_last ix_kind ix_data}]
+set_input_delay {*}$outside -max 2562 [get_ports {ix_valid ix_last ix_kind ix_data}]
+set_input_delay {*}$outside -min -11 [get_ports {ix_valid ix_last ix_kind ix_data}]
 
 # LLR beats
-set_output_delay {*}$outside -max 2000 [get_ports {llr_valid llr_last llr_data}]
-set_output_delay {*}$outside -min 0 [get_ports {llr_valid llr_last llr_data}]
-set_input_delay {*}$outside -max 2000 [get_ports llr_pop]
-set_input_delay {*}$outside -min 0 [get_ports llr_pop]
+set_output_delay {*}$outside -max 2562 [get_ports {llr_valid llr_last}]
+set_output_delay {*}$outside -min -37 [get_ports {llr_valid llr_last}]
+set_output_delay {*}$outside -max 2482 [get_ports llr_data]
+set_output_delay {*}$outside -min -63 [get_ports llr_data]
+set_input_delay {*}$outside -max 2549 [get_ports llr_pop]
+set_input_delay {*}$outside -min 16 [get_ports llr_pop]
 
 # corrected bits and ring release
-set_input_delay {*}$outside -max 2000 [get_ports {bit_valid bit_last bit_fail bit_data}]
-set_input_delay {*}$outside -min 0 [get_ports {bit_valid bit_last bit_fail bit_data}]
-set_output_delay {*}$outside -max 2000 [get_ports free_count]
-set_output_delay {*}$outside -min 0 [get_ports free_count]
+set_input_delay {*}$outside -max 2558 [get_ports {bit_valid bit_last bit_fail bit_data}]
+set_input_delay {*}$outside -min -13 [get_ports {bit_valid bit_last bit_fail bit_data}]
+set_output_delay {*}$outside -max 2521 [get_ports free_count]
+set_output_delay {*}$outside -min -16 [get_ports free_count]
 
 # events and credits
-set_output_delay {*}$outside -max 2000 [get_ports {ev_valid ev_entry ev_bit ev_gen ev_credit}]
-set_output_delay {*}$outside -min 0 [get_ports {ev_valid ev_entry ev_bit ev_gen ev_credit}]
-set_input_delay {*}$outside -max 2000 [get_ports {ev_in_valid ev_in_entry ev_in_bit ev_in_gen ev_credit_in}]
-set_input_delay {*}$outside -min 0 [get_ports {ev_in_valid ev_in_entry ev_in_bit ev_in_gen ev_credit_in}]
+set_output_delay {*}$outside -max 2570 [get_ports {ev_valid ev_entry ev_bit ev_gen ev_credit}]
+set_output_delay {*}$outside -min -55 [get_ports {ev_valid ev_entry ev_bit ev_gen ev_credit}]
+set_input_delay {*}$outside -max 2523 [get_ports {ev_in_valid ev_in_entry ev_in_bit ev_in_gen ev_credit_in}]
+set_input_delay {*}$outside -min -13 [get_ports {ev_in_valid ev_in_entry ev_in_bit ev_in_gen ev_credit_in}]
 
 # broadcasts
-set_output_delay {*}$outside -max 2000 [get_ports {bc_valid bc_entry bc_llr bc_gen}]
-set_output_delay {*}$outside -min 0 [get_ports {bc_valid bc_entry bc_llr bc_gen}]
-set_input_delay {*}$outside -max 2000 [get_ports {bc_in_valid bc_in_entry bc_in_llr bc_in_gen}]
-set_input_delay {*}$outside -min 0 [get_ports {bc_in_valid bc_in_entry bc_in_llr bc_in_gen}]
+set_output_delay {*}$outside -max 2516 [get_ports {bc_valid bc_entry bc_llr}]
+set_output_delay {*}$outside -min -51 [get_ports {bc_valid bc_entry bc_llr}]
+set_input_delay {*}$outside -max 2593 [get_ports {bc_in_valid bc_in_entry bc_in_llr}]
+set_input_delay {*}$outside -min -9 [get_ports {bc_in_valid bc_in_entry bc_in_llr}]
