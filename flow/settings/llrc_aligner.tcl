@@ -61,3 +61,16 @@ set routing_layer_adjustment 0.25
 
 # ECO
 set eco_rounds 1                       ;# repair and reroute rounds on the routed block, each a full detailed route
+
+# VIEWS
+# Pin limits for the views, {glob-pattern value} with the first match winning, in ps and fF. They are the slews and
+# loads that the aligner's own timing uses at its pins (BUFx4 driver, 4 fF), so a view never promises a slower edge or
+# a heavier load than was timed.
+set pin_max_transition {
+  {clk 25}
+  {rb_page_data* 25}
+  {* 20}
+}
+set pin_max_load {
+  {* 4}
+}

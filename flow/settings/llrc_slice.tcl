@@ -29,18 +29,21 @@ set memory_buffer_delay 20             ;# ps, the memory clock buffer's own at S
 set memory_clock_reach 20              ;# um from the clock pin to the feeding net's driver
 set hold_margin 10                     ;# ps over the SDC's hold uncertainty
 set slew_margin 25                     ;# percent below the Liberty limit, as extraction gives more than estimates
-# Hold in ps beyond the SDC's on these ports' paths while the repair stage runs, so that the slice holds in
-# every placed context. The values are FF's, which binds (the plan, Port hold margins).
-set port_hold_margins {
-  llr_data 55
-  {llr_valid llr_last} 28
-  {bc_valid bc_entry bc_llr bc_gen} 51
-  {ev_valid ev_entry ev_bit ev_gen ev_credit} 55
-  {bit_data ev_credit_in} 11
-}
 
 # GLOBAL ROUTE
 set routing_layer_adjustment 0.25
 
 # ECO
 set eco_rounds 1                       ;# repair and reroute rounds on the routed block, each a full detailed route
+
+# VIEWS
+# Pin limits for the views, {glob-pattern value} with the first match winning, in ps and fF. They are the slews and
+# loads that the slice's own timing uses at its pins (BUFx4 driver, 4 fF), so a view never promises a slower edge or
+# a heavier load than was timed.
+set pin_max_transition {
+  {clk 60}
+  {* 20}
+}
+set pin_max_load {
+  {* 4}
+}
