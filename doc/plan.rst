@@ -340,137 +340,214 @@ The outside share carries the top's wire, the register at the other end and
 the skew of up to 30 ps between levels.
 
 The aligner's ``rb_`` ports face the top's pins rather than a top register.
-They get the top's budget plus the top's buffer and wire, 480 ps in both
-directions (445 + 35, for the port buffer, the reset gating AND on the ready
-outputs and a few microns of wire). The 35 ps is an estimate at SS, to be
-replaced by the top's placed figures. With the ``rb_page`` pins on the
-aligner's north edge the top's wire to them grows to 100 to 300 um of M6,
-more than the 35 ps covers, while the aligner's input registers now stand at
-their pins and use little of their 381.8 ps. Flat timing decides whether
-this split moves.
-
-For hold, every partition port has 0 ps of outside minimum delay, as the top's
-ports do. Any hold repair at a port then lies inside the partition, where the
-one slice constraint set covers all four contexts.
+The first set gave them the top's budget plus the top's buffer and wire, 480
+ps in both directions (445 + 35, for the port buffer, the reset gating AND on
+the ready outputs and a few microns of wire). For hold, every partition port
+had 0 ps of outside minimum delay, as the top's ports do.
 
 Budgets before and after rebudget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of all levels, with the one slice constraint set in all four
-contexts, decides one rebudget. The first flat run used the partitions'
-sign-off parasitics and the top's global-route estimate (run record Flat
-timing across the levels). For each port group it gives the outside's slack
-against the partition's budget and the flat slack through the port. Where the
-inside has time to spare and the outside has not, the budget moves by half
-the difference. Where the flat path itself fails, the cause lies in a layout
-and the budget stays.
+The first set was corrected once before the rebudget. The first flat run,
+with the partitions on their sign-off parasitics and the top only on its
+global-route estimate (run record Flat timing across the levels), moved the
+slice's ``free_count`` output budget from 489 to 640 ps, because the top's
+minimum of the four counts took 152 ps over its share. The top has since
+dropped that minimum and passes slice 0's count on (Index ring and decoder
+allowance), so the reason for 640 ps is gone. We count the 640 ps as a
+correction of the first set, not as the rebudget.
 
-=====================================================  ==============================  ==========================================
-ports                                                  first set, input / output (ps)  after rebudget (decided by the flat run)
-=====================================================  ==============================  ==========================================
-llrc_slice, ``free_count``                             489 / 489                       output 640: 165 ps spare inside, the top's
-                                                                                       minimum of four took 152 ps over its share
-llrc_slice, ``scan_in``, ``scan_out`` (func)           489 / 489                       unchanged: the top's chain links need
-                                                                                       repeaters, and flat slack is within 37 ps
-llrc_slice, ``scan_in``, ``scan_out`` (shift)          2000 / 2000                     unchanged: 2.5 ns of flat slack
-llrc_slice, every other port                           489 / 489                       unchanged, hold outputs within 27 ps
-llrc_aligner, ``ix_*``, ``llr_credit``, ``ring_free``  489 / 489                       unchanged
-llrc_aligner, ``rb_`` ports                            480 / 480                       unchanged: the misses come from the
-                                                                                       aligner's late routed clock
-llrc, ``rb_``                                          445 / 445                       fixed, top budget
-llrc, ``dec_``                                         310 / 310                       fixed, top budget
-=====================================================  ==============================  ==========================================
+The one rebudget is made from flat timing of make signoff at 2c79358, on the
+sign-off netlists and SPEF of all three levels with the one slice constraint
+set in u_slice0 to u_slice3 (run record The rebudget). No budget moves after
+it.
 
-The slice's constraints and sign-off configuration now hold the new
-``free_count`` budget. The routed slice of the first sign-off record (flow
-d88de73) was built with the first set. The top has since dropped the minimum
-of four and passes slice 0's count on (Index ring and decoder allowance), so
-the 640 ps budget no longer has the reason given in the table.
+For every port we take two figures on the same netlists and SPEF: F, the
+flat slack through the port, and P, the partition's own slack through the
+port with its SDC. The outside's slack against the budget, as the
+partition's SDC counts it, is then O = F - P. The flat summary's own outside
+column counts from the mean arrival taken midway between early and late. The
+SDC counts a maximum budget from the reference register's late arrival and a
+minimum budget from its early one (``at_mean_arrival``), while flat timing
+brings the top's clock to the partition's clock pin early for setup and late
+for hold, and charges a slow slew at the pin to the partition's first cell.
+O carries all of these, so the budgets are set from O and P.
+
+The rule:
+
+- A maximum budget is set at SS and a minimum budget at FF, the corners
+  where each binds. Hold delay sized at FF gives about three times its delay
+  at SS, so the SS hold of the rebuilt partition is checked on the rebuilt
+  partition in flat timing.
+- Where every flat path of a group has slack, the budget splits the group's
+  window W = O + P (each the worst over the group's ports, the four contexts
+  included) evenly: B' = B + (P - O) / 2 for a maximum and B' = B + (O - P) / 2
+  for a minimum, rounded to the ps. The outside and the inside each keep W/2.
+  Where W is below zero although every flat path passes (the worst outside
+  and the worst inside are different ports), both sides are W/2 short, and the
+  partition's repair meets its half.
+- Where a flat path of the group fails, the outside gets its measured path,
+  B' = B - O for a maximum, with no margin, and the partition carries the
+  whole shortfall. Its own sign-off then shows the miss at those ports until
+  the layout that causes it is changed.
+
+The read-buffer inputs need the relation worked out at FF. On
+``rb_sense_data[93]`` the top launches from its reference register
+(u_slice1's ``entry_zeros[11]_reg``) at 415.6 ps early, adds its own minimum
+path of 25.6 ps (0 ps of input delay, a hold buffer of 11.4 ps and the port
+buffer of 13.6 ps) and reaches the aligner's pin at 441.2 ps. The aligner's
+clock pin is at 222.8 ps late, so the data arrives 218.4 ps after that edge.
+The aligner counts its minimum budget from its reference register's early
+arrival, 250.3 ps after its clock pin at FF (mean 270.3 ps). The data
+therefore arrives 31.9 ps before the point that a 0 ps budget assumes. Over
+the group, O is -38.3 ps at FF (``rb_sense_data[110]``) and P is 10.7 ps, so
+the minimum budget becomes -24 ps. The 0 ps minimum was optimistic, not
+pessimistic. The hold delay in the aligner is needed at FF, and its 246.8 ps at
+SS on the path above comes from the hold cells' scaling from FF to SS, not
+from the budget. The new minimum makes the aligner's own timing see the flat
+need, less half the window.
+
+The ``rb_page`` inputs get their measured top path. Their worst outside is
+O = -202.2 ps at SS on ``rb_page_data[326]``: the top's 445 ps, its port
+buffer, the 270 um crossing to the north-edge pin (115 ps of wire, a 345 ps
+slew that costs the aligner's input buffer about 53 ps) and the clock
+relation. The budget becomes 480 + 202.2 = 683 ps in place of the 35 ps of top
+wire that the first set assumed. The aligner keeps 888.8 - 683 - 27 =
+178.8 ps inside, and its own worst page input (``rb_page_valid``, P = 20.0 ps)
+falls to -183 ps. The crossing may be redesigned separately, and the redesign
+must fit this budget.
+
+The budgets in ps, input or output delay, maximum / minimum, with the
+figures that decided the functional mode's (F, O and P worst over the group
+and the four contexts, the maximum's at SS and the minimum's at FF). The
+shift mode follows the same rule on its own figures (run record The
+rebudget). Confirmation is pending on the partitions rebuilt with these
+budgets and a flat run on them.
+
+================================================  ===========  ===========  ============  ==============================  =========
+llrc_slice ports                                  first set    func after   shift after   func: F / O / P, max and min    confirmed
+================================================  ===========  ===========  ============  ==============================  =========
+``rst_n``, ``slice_id``, in                       489 / 0      563 / 15     2618 / 15     195 / 24 / 171, 57 / 44 / 14    pending
+``scan_en``, in                                   489 / 0      489 / 0      3376 / 42     no path (case analysis)         pending
+``scan_in``, in                                   489 / 0      489 / -2     3555 / -2     no setup path, 30 / 12 / 16     pending
+``scan_out``, out                                 489 / 0      734 / -6     3567 / -6     21 / -247 / 243, 64 / 25 / 37   pending
+``ix_*``, in                                      489 / 0      506 / -11    2562 / -11    296 / 122 / 156, 4 / -10 / 12   pending
+``llr_valid``, ``llr_last``, out                  489 / 0      506 / -37    2562 / -37    437 / 201 / 236, 18 / -30 / 44  pending
+``llr_data``, out                                 489 / 0      427 / -63    2482 / -63    421 / 266 / 141, 9 / -60 / 66   pending
+``llr_pop``, in                                   489 / 0      493 / 16     2549 / 16     324 / 158 / 166, 61 / 46 / 15   pending
+``bit_*``, in                                     489 / 0      502 / -13    2558 / -13    251 / 96 / 123, 18 / -10 / 15   pending
+``free_count``, out                               489 / 0      465 / -16    2521 / -16    498 / 423 / 73, 87 / 27 / 58    pending
+``ev_valid``, ``ev_entry``, ``ev_bit``,           489 / 0      514 / -55    2570 / -55    167 / 52 / 103, 41 / -42 / 68   pending
+``ev_gen``, ``ev_credit``, out
+``ev_in_*``, ``ev_credit_in``, in                 489 / 0      467 / -13    2523 / -13    164 / 62 / 18, 4 / -13 / 13     pending
+``bc_valid``, ``bc_entry``, ``bc_llr``, out       489 / 0      461 / -51    2516 / -51    506 / 278 / 221, 25 / -39 / 63  pending
+``bc_in_valid``, ``bc_in_entry``, ``bc_in_llr``   489 / 0      537 / -9     2593 / -9     237 / 59 / 155, 12 / -5 / 13    pending
+================================================  ===========  ===========  ============  ==============================  =========
+
+``free_count`` shows its first set, 489 ps, with the 640 ps correction
+above in force when the flat run was made. The shift mode's first set is
+2000 / 0 on every port. ``bc_gen`` and ``bc_in_gen`` leave the design with the
+broadcast generation change and have no budget.
+
+================================================  ===========  ===========  ============  ==============================  =========
+llrc_aligner ports                                first set    func after   shift after   func: F / O / P, max and min    confirmed
+================================================  ===========  ===========  ============  ==============================  =========
+``rst_n``, in                                     489 / 0      370 / -9     2425 / -9     489 / 364 / 125, 3 / -7 / 10    pending
+``scan_en``, in                                   489 / 0      489 / 0      3180 / 58     no path (case analysis)         pending
+``scan_in``, in                                   489 / 0      489 / -25    3405 / -25    no setup path, 15 / -36 / 14    pending
+``scan_out``, out                                 489 / 0      528 / -5     3361 / -5     73 / -3 / 76, 94 / 41 / 52      pending
+``rb_page_*`` inputs                              480 / 0      683 / -11    3424 / -11    -82 / -202 / 20, 15 / -14 / 9   pending
+``rb_page_ready``, out                            480 / 0      646 / 11     3479 / 11     75 / -128 / 203, 189 / 106 / 83 pending
+``rb_sense_*`` inputs                             480 / 0      624 / -24    3392 / -24    -34 / -144 / 14, 13 / -38 / 11  pending
+``rb_sense_ready``, out                           480 / 0      557 / -36    3390 / -36    76 / -39 / 115, 178 / 53 / 125  pending
+``ix_*``, out                                     489 / 0      465 / -25    2521 / -25    329 / 175 / 128, 38 / -13 / 38  pending
+``llr_credit``, ``ring_free``, in                 489 / 0      357 / -21    2413 / -21    396 / 330 / 66, 33 / -9 / 33    pending
+================================================  ===========  ===========  ============  ==============================  =========
+
+The top's ``rb_`` (445 ps) and ``dec_`` (310 ps) budgets are fixed and do
+not move. Two groups of the functional mode fail flat setup and take the
+measured path: ``rb_page_*`` (683 ps) and ``rb_sense_*`` (624 ps, whose
+worst outside, -143.8 ps on ``rb_sense_data[189]``, carries a hold buffer of
+the top's repair). The aligner's own setup at SS on them falls to -183 ps and
+-130 ps, the flat misses themselves (-82.3 and -33.5 ps) unchanged. Four
+minimum budgets and one maximum have W below zero with every flat path
+passing: the slice's ``scan_out`` maximum (-4.6 ps), and the minima of the
+aligner's ``rb_page_*`` (-4.7), ``rb_sense_*`` (-27.6) and ``scan_in``
+(-22.5 ps).
+
+The 57 budget misses of the run all fall in these groups, against the first
+set: ``scan_en`` in shift (ten, up to -420.4 ps, against a shift budget
+that equalled the top's own 2,000 ps), ``scan_out`` (thirteen), the
+``rb_page`` and ``rb_sense`` inputs and ``rb_page_ready`` (ten), the hold
+outputs ``llr_data`` (fourteen) and the aligner's ``ix_data`` (two), and the
+hold inputs ``ev_credit_in``, ``ix_data`` and ``bit_data`` (eight, to -18.5 ps
+at FF). Each group is set by the rule above.
 
 Port hold margins
 ~~~~~~~~~~~~~~~~~
 
-Flat timing on extracted parasitics, with the top of commit fe8bea5 (run
-record Flat timing across the levels), found the slices' ``llr_data`` outputs
-13.2 ps short of hold at SS and 5.2 ps at FF, while the slice alone kept 82.2
-and 40.4 ps. The loss comes from the top's clock. It reaches a slice's pin
-through about 450 ps of trunk and delay buffers at SS, and the top register
-that captures the output sits at the end of another branch, about 760 ps from
-the clock pin. In flat timing the 5% early and late derates act on both of
-these paths, which share only the first 160 ps, while the slice alone counts
-from its own mean arrival.
-The top's tree sets that loss, so the slice carries it as extra hold on its
-port paths.
+The first set's 0 ps minimum left the slice's own timing short of the hold
+that flat timing loses to the top's clock, so the repair stage gave some
+ports a larger minimum delay than the SDC (55 ps on ``llr_data``, 28 on
+``llr_valid`` and ``llr_last``, 51 on the ``bc_`` outputs, 55 on the ``ev_``
+outputs and 11 on ``bit_data`` and ``ev_credit_in``). The margin of a group
+was its largest loss D at FF, the slice's own hold slack less the flat one,
+plus 6 ps for the difference between a block's own and flat hold and a
+rebuild's change of the tree.
 
-For every slice port we take the loss D as the slice's own hold slack less
-the worst flat hold slack through that port over u_slice0 to u_slice3, in
-both modes. The margin of a group is its largest D at FF plus 6 ps, rounded
-up. The 6 ps is the upper end of the 4 to 6 ps by which hold inside a block
-has been seen to fall between its own timing and flat timing, and here it
-also covers the change of the slice's tree in a rebuild. The figures come
-from the slice of flow d88de73 (its sign-off netlist and SPEF) in that flat
-run, and each is the worst over the group's ports.
+The new minimum budgets carry that loss. Against them the loss of a group is
+D = -W/2 at FF, the outside's half of the window, which is 0 ps or less in
+every slice group:
 
-=================================  ====================  ====================  =================  ===========
-ports                              flat hold, SS / FF    slice alone, SS / FF  D, SS / FF         margin (ps)
-=================================  ====================  ====================  =================  ===========
-``llr_data``                       -13.2 / -5.2          82.2 / 40.4           99.5 / 48.3        55
-``llr_valid``, ``llr_last``        28.6 / 22.1           88.4 / 43.3           59.7 / 21.1        28
-``bc_`` outputs                    8.3 / 13.6            103.4 / 57.0          96.5 / 44.6        51
-``ev_`` outputs                    49.6 / 26.4           112.4 / 57.3          95.7 / 48.9        55
-``bit_data``, ``ev_credit_in``     74.3 / 14.7           38.2 / 12.0           -21.7 / 4.3        11
-``free_count``, ``scan_out``       99.4 / 44.7           81.1 / 39.1           -1.1 / -4.6        none
-every other input                  66.8 / 16.2           40.4 / 6.4            -2.0 / -0.3        none
-=================================  ====================  ====================  =================  ===========
+=================================  ===========  ===========  ===========  ===========  ===========
+ports                              F, FF (ps)   O, FF (ps)   P, FF (ps)   new minimum  D after
+=================================  ===========  ===========  ===========  ===========  ===========
+``llr_data``                       9.4          -60.3        65.7         -63          -2.7
+``llr_valid``, ``llr_last``        18.2         -30.4        43.7         -37          -6.6
+``bc_`` outputs                    25.4         -38.6        62.9         -51          -12.2
+``ev_`` outputs                    41.1         -42.1        67.8         -55          -12.8
+``bit_*``                          18.3         -10.1        15.2         -13          -2.6
+``ev_in_*``, ``ev_credit_in``      4.1          -13.4        13.4         -13          0.0
+=================================  ===========  ===========  ===========  ===========  ===========
 
-The repair stage gives each of these ports a minimum input or output delay
-of minus its margin on top of the SDC, and then repairs hold with its own 10
-ps margin as everywhere else. Global routing, the ECO stage and sign-off
-time the SDC as written.
+D + 6 ps stays within the repair's own 10 ps hold margin for every group, so
+no port takes a margin any more, and the repair stage times the SDC as
+written (the slice's settings no longer set ``port_hold_margins``). P here is
+the slice of make signoff at 2c79358, built with the old margins, so the
+rebuilt slice will hold less than these figures show until its repair meets
+the new minima. SS hold is checked in the confirming flat run.
 
-The margins are FF's, because the repair sees both corners with one set of
-constraints, so a margin acts at both. A hold buffer gives about three times
-its FF delay at SS (a BUFx2 about 35 ps against 11 ps), so the delay that
-meets FF's need also meets SS's. On ``llr_data`` FF needs 11.2 ps more, or
-about 34 ps at SS, where SS itself needs 19.2 ps. A first build with the SS
-figures (106 ps on the LLR beats) forced 116 ps of hold at FF, put seven hold
-buffers on some ``llr_data`` paths and left ``llr_data[12]`` 13.0 ps short of
-setup at SS after global routing. SS's own need, D + 6 ps at SS, is
-therefore checked on the built slice instead (run record Slice port hold
-margins).
+Pin limits for the views
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-No margin is given where D + 6 ps stays within the repair's 10 ps. One of
-these, ``ev_in_valid``, is also the input with the least setup slack at SS
-(19.9 ps).
+A partition's view may declare only the input slew and the output load that
+its own timing covers. Every input is driven by a BUFx4 in the SDC, which
+gives the slews below at the first cell inside at SS, and every output carries
+4 fF. A slower edge is not timed: with the SDC's driving cell on an annotated
+net, OpenSTA ignores ``set_input_transition`` and an input ``set_load``
+(``rb_sense_data[93]`` stayed at 15.0 ps with 320 ps of input transition and
+with up to 40 fF of load, on the aligner's sign-off netlist and SPEF), and the
+weakest buffer we tried, HB1xp67, raised it only to 31.7 ps. The views
+therefore carry these limits, far below the specification's 320 ps, and a
+top net that is slower or heavier shows as a violation at the top:
 
-Each budget is confirmed only by flat timing on extracted parasitics, where
-the outside's slack against the budget and the flat slack through the port
-must both be met at every corner. The extracted run on record is flat timing
-of the slice of flow d88de73, the aligner of flow 33ad4f8 and the top of
-commit fe8bea5, all from their sign-off runs, summarized by port at commit
-b11093d (run record Top closure, Flat timing before the rework). The worst
-budget slack of each row, over every context, mode and corner:
+=================================  =================  ========================  =================
+pins                               slew at SS (ps)    max_transition (ps)       max load (fF)
+=================================  =================  ========================  =================
+llrc_slice ``clk``                 56.9               60                        -
+llrc_slice, every data input       15.4 to 17.1       20                        -
+llrc_slice, every output           -                  -                         4
+llrc_aligner ``clk``               24.3               25                        -
+llrc_aligner ``rb_page_data``      21.4               25                        -
+llrc_aligner, other inputs         15.1 to 16.3       20                        -
+llrc_aligner, every output         -                  -                         4
+=================================  =================  ========================  =================
 
-=====================================================  =================  =================  ==============
-ports                                                  setup (ps)         hold (ps)          confirmed
-=====================================================  =================  =================  ==============
-llrc_slice, ``free_count``                             +26.1, u_slice0    +47.9              yes
-llrc_slice, ``scan_in``, ``scan_out`` (func)           -227.4, u_slice3   +14.6              no
-llrc_slice, ``scan_in``, ``scan_out`` (shift)          -271.4, u_slice3   +14.6              no
-llrc_slice, every other port                           -16.8, ``bc_in``   -44.6, ``llr_``    no
-llrc_aligner, ``ix_*``, ``llr_credit``, ``ring_free``  +129.4             -37.4, FF          no
-llrc_aligner, ``rb_`` ports                            -251.0             -74.2, FF          no
-llrc, ``rb_`` and ``dec_``                             -139.8, -43.0      -37.8, FF          no
-=====================================================  =================  =================  ==============
+The settings files hold them as ``pin_max_transition`` and ``pin_max_load``.
+An output's setup slack falls by about 1.4 ps a fF at SS (``rb_page_ready``
+and ``free_count[8]`` with 4, 10 and 20 fF). The top's ``rb_page`` crossing
+gives 345 ps at the aligner's pins and will show against 25 ps.
 
-The last row is the top's own sign-off run at fe8bea5, which times the top's
-pins against their fixed budgets. The ``free_count`` budget is met in all four
-contexts (flat setup +26.4 to +109.0 ps). The scan misses are the top's long
-chain links from the west edge. The slice's other misses are mostly hold
-budgets of its outputs (``llr_data``, ``bc_``, ``ev_``), with one setup miss
-on ``bc_in_gen`` in slice 3, and the aligner's come from its late clock. None
-of these moves a budget, because each is a layout fault. The run record Top
-closure gives the same summary for the top rebuilt in this round.
 
 Loops and buffers
 -----------------

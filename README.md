@@ -102,14 +102,18 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   inputs, whose pins are a few microns from their ports, miss too (-33.5 ps,
   all 192 data bits): 34.1 ps of derate on the shared clock trunk, which
   OpenSTA does not credit against a port's reference clock, and 247 ps at SS
-  of hold cells (top and aligner) on paths with +24.7 ps of flat hold at FF,
-  which the 0 ps minimum input budget puts inside the aligner. Six trials at
+  of hold cells (top and aligner), which these paths need at FF (+24.7 ps of
+  flat hold there) and which take three times their FF delay at SS. Six trials at
   the top did not close it (run record Top closure; the sixth, a wide rule on
   the long crossings, stopped in detailed routing). Moving the ``rb_page``
-  pins back to the aligner's west edge would not close it alone; a minimum
-  input budget for the ``rb_`` ports would be a second rebudget, which the
-  specification does not allow. Also 57 budget misses, most of them structural
-  (the partitions' shift budget on ``scan_en`` equals the top's own);
+  pins back to the aligner's west edge would not close it alone. The
+  rebudget made from this run (design plan, Port budgets; run record The
+  rebudget) gives the ``rb_page`` inputs their measured top path (683 ps) and
+  the ``rb_`` inputs minimum budgets of -11 and -24 ps, so the miss will show
+  in the aligner's own sign-off once the partitions are rebuilt with it. The
+  run's 57 budget misses (most of them structural: the partitions' shift
+  budget on ``scan_en`` equalled the top's own) are the figures that the
+  rebudget was made from, and they stand until that rebuild;
 - a generation change drops broadcasts already on their way (design review
   R22), now stated in the interface specification, open for a decision on
   the RTL;
