@@ -103,6 +103,9 @@ Pending and unchecked
 - The SDCs no longer name ``bc_gen`` and ``bc_in_gen``. Until the broadcast
   generation change removes the ports, a sign-off of the current netlist
   finds them unconstrained.
-- The sign-off configuration was read by ``signoff validate`` only. Its sdc
-  check against the new SDC was started on the 2c79358 aligner (own
-  ``--out`` folder) and had not finished when this record was written.
+- The sign-off configuration and the new SDCs passed sign-off's sdc check
+  (``signoff run --only sdc``, each in its own ``--out`` folder) on the
+  databases of make signoff at 2c79358: llrc_slice 20 of 20 items,
+  llrc_aligner 20 of 20 items (with electrical, 13 of 13). Slack against the
+  new budgets was not judged there, since those partitions were built with
+  the first set.
