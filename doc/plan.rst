@@ -424,45 +424,44 @@ shift mode follows the same rule on its own figures (run record The
 rebudget). Confirmation is pending on the partitions rebuilt with these
 budgets and a flat run on them.
 
-================================================  ===========  ===========  ============  ==============================  =========
-llrc_slice ports                                  first set    func after   shift after   func: F / O / P, max and min    confirmed
-================================================  ===========  ===========  ============  ==============================  =========
-``rst_n``, ``slice_id``, in                       489 / 0      563 / 15     2618 / 15     195 / 24 / 171, 57 / 44 / 14    pending
-``scan_en``, in                                   489 / 0      489 / 0      3376 / 42     no path (case analysis)         pending
-``scan_in``, in                                   489 / 0      489 / -2     3555 / -2     no setup path, 30 / 12 / 16     pending
-``scan_out``, out                                 489 / 0      734 / -6     3567 / -6     21 / -247 / 243, 64 / 25 / 37   pending
-``ix_*``, in                                      489 / 0      506 / -11    2562 / -11    296 / 122 / 156, 4 / -10 / 12   pending
-``llr_valid``, ``llr_last``, out                  489 / 0      506 / -37    2562 / -37    437 / 201 / 236, 18 / -30 / 44  pending
-``llr_data``, out                                 489 / 0      427 / -63    2482 / -63    421 / 266 / 141, 9 / -60 / 66   pending
-``llr_pop``, in                                   489 / 0      493 / 16     2549 / 16     324 / 158 / 166, 61 / 46 / 15   pending
-``bit_*``, in                                     489 / 0      502 / -13    2558 / -13    251 / 96 / 123, 18 / -10 / 15   pending
-``free_count``, out                               489 / 0      465 / -16    2521 / -16    498 / 423 / 73, 87 / 27 / 58    pending
-``ev_valid``, ``ev_entry``, ``ev_bit``,           489 / 0      514 / -55    2570 / -55    167 / 52 / 103, 41 / -42 / 68   pending
-``ev_gen``, ``ev_credit``, out
-``ev_in_*``, ``ev_credit_in``, in                 489 / 0      467 / -13    2523 / -13    164 / 62 / 18, 4 / -13 / 13     pending
-``bc_valid``, ``bc_entry``, ``bc_llr``, out       489 / 0      461 / -51    2516 / -51    506 / 278 / 221, 25 / -39 / 63  pending
-``bc_in_valid``, ``bc_in_entry``, ``bc_in_llr``   489 / 0      537 / -9     2593 / -9     237 / 59 / 155, 12 / -5 / 13    pending
-================================================  ===========  ===========  ============  ==============================  =========
+================================================  ===========  ===========  ============  ================================  =========
+llrc_slice ports                                  first set    func after   shift after   func: F / O / P, max and min      confirmed
+================================================  ===========  ===========  ============  ================================  =========
+``rst_n``, ``slice_id``, in                       489 / 0      563 / 15     2618 / 15     195 / 24 / 171, 57 / 44 / 14      pending
+``scan_en``, in                                   489 / 0      489 / 0      3376 / 42     no path (case analysis)           pending
+``scan_in``, in                                   489 / 0      489 / -2     3555 / -2     no setup path, 30 / 12 / 16       pending
+``scan_out``, out                                 489 / 0      734 / -6     3567 / -6     21 / -247 / 243, 64 / 25 / 37     pending
+``ix_*``, in                                      489 / 0      506 / -11    2562 / -11    296 / 122 / 156, 4 / -10 / 12     pending
+``llr_valid``, ``llr_last``, out                  489 / 0      506 / -37    2562 / -37    437 / 201 / 236, 18 / -30 / 44    pending
+``llr_data``, out                                 489 / 0      427 / -63    2482 / -63    421 / 266 / 141, 9 / -60 / 66     pending
+``llr_pop``, in                                   489 / 0      493 / 16     2549 / 16     324 / 158 / 166, 61 / 46 / 15     pending
+``bit_*``, in                                     489 / 0      502 / -13    2558 / -13    251 / 96 / 123, 18 / -10 / 15     pending
+``free_count``, out                               489 / 0      465 / -16    2521 / -16    498 / 423 / 73, 87 / 27 / 58      pending
+``ev_`` outputs                                   489 / 0      514 / -55    2570 / -55    167 / 52 / 103, 41 / -42 / 68     pending
+``ev_in_*``, ``ev_credit_in``, in                 489 / 0      467 / -13    2523 / -13    164 / 62 / 18, 4 / -13 / 13       pending
+``bc_valid``, ``bc_entry``, ``bc_llr``, out       489 / 0      461 / -51    2516 / -51    506 / 278 / 221, 25 / -39 / 63    pending
+``bc_in_valid``, ``bc_in_entry``, ``bc_in_llr``   489 / 0      537 / -9     2593 / -9     237 / 59 / 155, 12 / -5 / 13      pending
+================================================  ===========  ===========  ============  ================================  =========
 
 ``free_count`` shows its first set, 489 ps, with the 640 ps correction
 above in force when the flat run was made. The shift mode's first set is
 2000 / 0 on every port. ``bc_gen`` and ``bc_in_gen`` leave the design with the
 broadcast generation change and have no budget.
 
-================================================  ===========  ===========  ============  ==============================  =========
-llrc_aligner ports                                first set    func after   shift after   func: F / O / P, max and min    confirmed
-================================================  ===========  ===========  ============  ==============================  =========
-``rst_n``, in                                     489 / 0      370 / -9     2425 / -9     489 / 364 / 125, 3 / -7 / 10    pending
-``scan_en``, in                                   489 / 0      489 / 0      3180 / 58     no path (case analysis)         pending
-``scan_in``, in                                   489 / 0      489 / -25    3405 / -25    no setup path, 15 / -36 / 14    pending
-``scan_out``, out                                 489 / 0      528 / -5     3361 / -5     73 / -3 / 76, 94 / 41 / 52      pending
-``rb_page_*`` inputs                              480 / 0      683 / -11    3424 / -11    -82 / -202 / 20, 15 / -14 / 9   pending
-``rb_page_ready``, out                            480 / 0      646 / 11     3479 / 11     75 / -128 / 203, 189 / 106 / 83 pending
-``rb_sense_*`` inputs                             480 / 0      624 / -24    3392 / -24    -34 / -144 / 14, 13 / -38 / 11  pending
-``rb_sense_ready``, out                           480 / 0      557 / -36    3390 / -36    76 / -39 / 115, 178 / 53 / 125  pending
-``ix_*``, out                                     489 / 0      465 / -25    2521 / -25    329 / 175 / 128, 38 / -13 / 38  pending
-``llr_credit``, ``ring_free``, in                 489 / 0      357 / -21    2413 / -21    396 / 330 / 66, 33 / -9 / 33    pending
-================================================  ===========  ===========  ============  ==============================  =========
+================================================  ===========  ===========  ============  ================================  =========
+llrc_aligner ports                                first set    func after   shift after   func: F / O / P, max and min      confirmed
+================================================  ===========  ===========  ============  ================================  =========
+``rst_n``, in                                     489 / 0      370 / -9     2425 / -9     489 / 364 / 125, 3 / -7 / 10      pending
+``scan_en``, in                                   489 / 0      489 / 0      3180 / 58     no path (case analysis)           pending
+``scan_in``, in                                   489 / 0      489 / -25    3405 / -25    no setup path, 15 / -36 / 14      pending
+``scan_out``, out                                 489 / 0      528 / -5     3361 / -5     73 / -3 / 76, 94 / 41 / 52        pending
+``rb_page_*`` inputs                              480 / 0      683 / -11    3424 / -11    -82 / -202 / 20, 15 / -14 / 9     pending
+``rb_page_ready``, out                            480 / 0      646 / 11     3479 / 11     75 / -128 / 203, 189 / 106 / 83   pending
+``rb_sense_*`` inputs                             480 / 0      624 / -24    3392 / -24    -34 / -144 / 14, 13 / -38 / 11    pending
+``rb_sense_ready``, out                           480 / 0      557 / -36    3390 / -36    76 / -39 / 115, 178 / 53 / 125    pending
+``ix_*``, out                                     489 / 0      465 / -25    2521 / -25    329 / 175 / 128, 38 / -13 / 38    pending
+``llr_credit``, ``ring_free``, in                 489 / 0      357 / -21    2413 / -21    396 / 330 / 66, 33 / -9 / 33      pending
+================================================  ===========  ===========  ============  ================================  =========
 
 The top's ``rb_`` (445 ps) and ``dec_`` (310 ps) budgets are fixed and do
 not move. Two groups of the functional mode fail flat setup and take the
