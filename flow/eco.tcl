@@ -12,6 +12,13 @@ apply_dont_use
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
 set block [ord::get_db_block]
 
+# CONGESTION REPORT
+# The router keeps a pointer to the report's name, not a copy, and start_incremental hands the name of the round
+# before to the router core. A name built inside a round is freed when the round ends, so a second round wrote
+# its report under a garbage name and the first none at all. The name lives in this variable for the whole
+# session and goes to both calls of every round.
+set ::eco_congestion_report $out_dir/reports/eco_congestion.rpt
+
 # REPORT
 set report_lines [list "$level after eco, written by flow/[file tail [info script]]"]
 
@@ -407,7 +414,7 @@ proc repair_round {round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set pins_before [routed_net_pins]
-  global_route -start_incremental
+  global_route -start_incremental -congestion_report_file $::eco_congestion_report
 
   # REPAIR
   # As in the repair stage, with the scan enable free so that shift paths get hold repair too.
@@ -510,7 +517,7 @@ proc repair_round {round} {
   }
   set stale [destroy_grid_contacts]
   set start [clock seconds]
-  global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $::eco_congestion_report
   report_line "round $round: wires of $destroyed changed nets and [llength $stale] nets ending on pins at the gcell grid\
     destroyed, incremental global route [elapsed $start]"
 

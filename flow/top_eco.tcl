@@ -15,6 +15,14 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_global_routing_layer_adjustment M2 $routing_adjustment_m2
 set_global_routing_layer_adjustment M6-M7 $routing_adjustment_m6
 set block [ord::get_db_block]
+
+# CONGESTION REPORT
+# The router keeps a pointer to the report's name, not a copy, and start_incremental hands the name of the round
+# before to the router core. A name built inside a round is freed when the round ends, so a second round wrote
+# its report under a garbage name and the first none at all. The name lives in this variable for the whole
+# session and goes to both calls of every round.
+set ::eco_congestion_report $out_dir/reports/eco_congestion.rpt
+
 set filler_cells {}
 foreach flavor {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -444,7 +452,7 @@ proc repair_round {round moves} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set pins_before [routed_net_pins]
-  global_route -start_incremental
+  global_route -start_incremental -congestion_report_file $::eco_congestion_report
   apply_level_moves $moves
 
   # REPAIR
@@ -496,7 +504,7 @@ proc repair_round {round moves} {
   }
   set stale [destroy_grid_contacts]
   set start [clock seconds]
-  global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $::eco_congestion_report
   report_line "round $round: wires of $destroyed changed nets and [llength $stale] nets ending on pins at the gcell grid\
     destroyed, incremental global route [elapsed $start]"
 
