@@ -40,3 +40,71 @@ if {$corner eq "SS"} {
   write_verilog $view_dir/$level.v
 }
 write_timing_model -library_name ${level}_$suffix -cell_name $level $view_dir/${level}_$suffix.lib
+
+# PIN LIMITS
+# write_timing_model gives no pin a slew or load limit, so the top's sign-off would pass any slew into the
+# partition and any load on it. Each signal pin of the written view gets max_transition (inputs) or
+# max_capacitance (outputs) from the settings.
+proc pin_limit {limits port} {
+  regsub {\[\d+\]$} $port {} name
+  foreach entry $limits {
+    if {[llength $entry] != 2 || ![string is double -strict [lindex $entry 1]]} {
+      error "pin limit entry '$entry' is not a pattern and a number"
+    }
+    if {[string match [lindex $entry 0] $name]} {
+      return [lindex $entry 1]
+    }
+  }
+  error "port $port matches no pin limit entry"
+}
+
+set limits {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set port [$bterm getName]
+  switch [$bterm getIoType] {
+    INPUT {dict set limits $port [list input max_transition [pin_limit $pin_max_transition $port]]}
+    OUTPUT {dict set limits $port [list output max_capacitance [pin_limit $pin_max_load $port]]}
+    default {error "port $port is [$bterm getIoType], which has no pin limit"}
+  }
+}
+
+set view $view_dir/${level}_$suffix.lib
+set handle [open $view]
+set text [read $handle]
+close $handle
+if {![regexp {time_unit\s*:\s*"1ps"} $text] || ![regexp {capacitive_load_unit\s*\(1,\s*fF\)} $text]} {
+  error "$view: expected units of 1ps and 1fF"
+}
+set written {}
+set lines {}
+set pin ""
+foreach line [split $text \n] {
+  lappend lines $line
+  if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{$} $line match indent name]} {
+    set pin $name
+    continue
+  }
+  if {$pin ne "" && [dict exists $limits $pin] && [regexp {^(\s*)direction\s*:\s*(\w+);$} $line match indent direction]} {
+    lassign [dict get $limits $pin] expected attribute value
+    if {$direction ne $expected} {
+      error "$view: pin $pin is $direction, the database's port is $expected"
+    }
+    lappend lines "$indent$attribute : $value;"
+    dict set written $pin $value
+  }
+  set pin ""
+}
+set missing {}
+foreach port [dict keys $limits] {
+  if {![dict exists $written $port]} {
+    lappend missing $port
+  }
+}
+if {[llength $missing]} {
+  error "$view: no pin group with a direction for [llength $missing] ports, [lindex $missing 0] among them"
+}
+set handle [open $view w]
+puts -nonewline $handle [join $lines \n]
+close $handle
+puts "pin limits: [dict size $written] pins of $view"
