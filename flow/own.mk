@@ -49,8 +49,9 @@ signoff-own:
 	[ $$failed -eq 0 ]
 
 # BAD CASES
-# Each check runs once on the small bad input in tests/cases/<check>_bad and must fail with the lines of its
-# expected.txt. The flat timing case times the levels' current netlists against one replaced slice budget.
+# Each check runs once on the small bad input in tests/cases/<case>_bad and must fail with the lines of its
+# expected.txt. The flat timing cases time the levels' current netlists against one replaced slice budget, and
+# against slice pin limits that no driver meets.
 OWN_BAD_DIR := $(OWN_DIR)/bad_cases
 UPDATE_LOOP_BAD_RTL := $(OWN_BAD_DIR)/update_loop/rtl
 
@@ -63,7 +64,12 @@ BAD_COMMAND_scan_inputs = scripts/scan_inputs.sh scan_sample scan_sample tests/c
   tests/cases/scan_inputs_bad/scan_sample.v
 BAD_COMMAND_four_state = scripts/four_state.sh four_state_bad tests/cases/four_state_bad/llrc.sv
 BAD_COMMAND_update_loop = scripts/update_loop.sh $$(ls $(UPDATE_LOOP_BAD_RTL)/rtl/*.sv | grep -v '/llrc_pkg\.sv$$')
-BAD_CASES = $(foreach check,$(OWN_CHECKS),$(check)$(closing) command="$(BAD_COMMAND_$(check))" ;;)
+BAD_COMMAND_flat_timing_slew = env FLAT_MODES=func FLAT_CORNERS=SS \
+  LIMITS_llrc_slice=tests/cases/flat_timing_slew_bad/llrc_slice_limits.lib scripts/flat_timing.sh
+BAD_CHECK_flat_timing_slew = flat_timing
+BAD_CASE_NAMES := $(OWN_CHECKS) flat_timing_slew
+BAD_CASES = $(foreach case,$(BAD_CASE_NAMES),$(case)$(closing) command="$(BAD_COMMAND_$(case))" \
+  check=$(or $(BAD_CHECK_$(case)),$(case)) ;;)
 
 # The update loop case is a patched copy of the RTL.
 own-bad-cases:
@@ -71,18 +77,19 @@ own-bad-cases:
 	@mkdir -p $(UPDATE_LOOP_BAD_RTL)/rtl
 	@cp rtl/*.sv $(UPDATE_LOOP_BAD_RTL)/rtl/
 	@patch -s -p1 -d $(UPDATE_LOOP_BAD_RTL) < tests/cases/update_loop_bad/longer_broadcast.patch
-	@for check in $(OWN_CHECKS); do \
+	@for name in $(BAD_CASE_NAMES); do \
 	  command=""; \
-	  case $$check in $(BAD_CASES) esac; \
-	  log=$(OWN_BAD_DIR)/$$check.log; \
+	  check=""; \
+	  case $$name in $(BAD_CASES) esac; \
+	  log=$(OWN_BAD_DIR)/$$name.log; \
 	  start=$$(date +%s); \
-	  if env BUILD_DIR=$(BUILD_DIR) REQUIRE_FINAL=0 OUT_DIR=$(OWN_BAD_DIR)/$$check $$command > $$log 2>&1; then \
-	    echo "$${check}_bad: the check passed a bad input"; exit 1; \
+	  if env BUILD_DIR=$(BUILD_DIR) REQUIRE_FINAL=0 OUT_DIR=$(OWN_BAD_DIR)/$$name $$command > $$log 2>&1; then \
+	    echo "$${name}_bad: the check passed a bad input"; exit 1; \
 	  fi; \
-	  grep -q "^$$check: FAIL" $$log || { echo "$${check}_bad: no FAIL verdict"; tail -n 5 $$log; exit 1; }; \
-	  [ -s tests/cases/$${check}_bad/expected.txt ] || { echo "$${check}_bad: no expected.txt"; exit 1; }; \
+	  grep -q "^$$check: FAIL" $$log || { echo "$${name}_bad: no FAIL verdict"; tail -n 5 $$log; exit 1; }; \
+	  [ -s tests/cases/$${name}_bad/expected.txt ] || { echo "$${name}_bad: no expected.txt"; exit 1; }; \
 	  while read -r line; do \
-	    grep -qF -- "$$line" $$log || { echo "$${check}_bad: missing '$$line'"; tail -n 3 $$log; exit 1; }; \
-	  done < tests/cases/$${check}_bad/expected.txt; \
-	  echo "$${check}_bad: failed as expected [$$(( $$(date +%s) - start )) s]: $$(grep "^$$check: FAIL" $$log | cut -c1-160)"; \
+	    grep -qF -- "$$line" $$log || { echo "$${name}_bad: missing '$$line'"; tail -n 3 $$log; exit 1; }; \
+	  done < tests/cases/$${name}_bad/expected.txt; \
+	  echo "$${name}_bad: failed as expected [$$(( $$(date +%s) - start )) s]: $$(grep "^$$check: FAIL" $$log | cut -c1-160)"; \
 	done

@@ -4,6 +4,8 @@ set budget_dir $::env(BUDGET_DIR)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
+set design $::env(FLAT_DESIGN)
+set slew_limit 320   ;# ps
 set contexts {u_slice0 llrc_slice u_slice1 llrc_slice u_slice2 llrc_slice u_slice3 llrc_slice u_aligner llrc_aligner}
 
 # LIBRARIES
@@ -34,9 +36,15 @@ foreach name {fakeram_256x64 fakeram_256x128} {
 }
 
 # DESIGN
-# The partitions are read as netlists, so the top links flat with each copy of a partition in place.
-read_verilog $::env(FLAT_SLICE_NETLIST)
-read_verilog $::env(FLAT_ALIGNER_NETLIST)
+# The partitions are read as netlists, so the top links flat with each copy of a partition in place. The views
+# session reads them as their Liberty views instead, as the top's own timing does.
+if {$design eq "views"} {
+  read_liberty $::env(FLAT_SLICE_VIEW)
+  read_liberty $::env(FLAT_ALIGNER_VIEW)
+} else {
+  read_verilog $::env(FLAT_SLICE_NETLIST)
+  read_verilog $::env(FLAT_ALIGNER_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design llrc
 
@@ -44,8 +52,10 @@ link_design llrc
 # Each copy of a partition takes its level's SPEF under its instance path.
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)
-  foreach {instance level} $contexts {
-    read_spef -path $instance $::env(FLAT_[string toupper [string range $level 5 end]]_SPEF)
+  if {$design ne "views"} {
+    foreach {instance level} $contexts {
+      read_spef -path $instance $::env(FLAT_[string toupper [string range $level 5 end]]_SPEF)
+    }
   }
 }
 
@@ -60,8 +70,53 @@ if {$::env(FLAT_PROPAGATED)} {
 }
 # The memory macros have a typical view only. Their derate is the partitions' 10%, which the top's SDC doesn't
 # carry because no macro sits at the top.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+if {$design ne "views"} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+}
+
+proc number {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# TOP ON THE VIEWS
+# Worst slack and slew at each partition pin group, buses by their name, on the partitions' Liberty views. Pins
+# that no timed path crosses (supplies, the clock) are left out.
+if {$design eq "views"} {
+  set results {}
+  foreach {instance level} $contexts {
+    set by_port [dict create]
+    foreach pin [get_pins $instance/*] {
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      regsub {\[\d+\]$} $port {} base
+      foreach {key property} {setup slack_max_rise setup slack_max_fall hold slack_min_rise hold slack_min_fall
+        slew slew_max_rise slew slew_max_fall} {
+        set value [get_property $pin $property]
+        if {![number $value]} continue
+        if {![dict exists $by_port $base $key]} {
+          dict set by_port $base $key $value
+        }
+        set current [dict get $by_port $base $key]
+        if {$key eq "slew" ? $value > $current : $value < $current} {
+          dict set by_port $base $key $value
+        }
+      }
+    }
+    foreach base [lsort [dict keys $by_port]] {
+      if {![dict exists $by_port $base setup] && ![dict exists $by_port $base hold]} continue
+      set fields [lmap key {setup hold slew} {
+        expr {[dict exists $by_port $base $key] ? [format %.1f [dict get $by_port $base $key]] : "-"}
+      }]
+      lappend results "view $instance $base [join $fields { }]"
+    }
+  }
+  set handle [open $out_dir/results.txt w]
+  puts $handle "# the top on the partitions' views, $mode mode at $corner, written by scripts/flat_timing.tcl"
+  puts $handle [join $results \n]
+  puts $handle "end"
+  close $handle
+  exit
+}
 
 # SLACK
 set results {}
@@ -79,10 +134,6 @@ proc level_of {name} {
     }
   }
   return top
-}
-
-proc number {value} {
-  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
 # CLOCK ARRIVAL
@@ -119,6 +170,147 @@ foreach level {top u_aligner u_slice0 u_slice1 u_slice2 u_slice3} {
   lappend results [format "arrival %s %d %.1f %.1f %.1f" $level [llength $values] \
     [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
+
+# The leaf pins on the nets through a hierarchical pin, on both sides.
+proc leaf_pins {hierarchical} {
+  set pins {}
+  foreach net [get_nets -quiet -of_objects $hierarchical] {
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set pin [$connected next]
+      if {![$pin is_hierarchical]} {
+        lappend pins $pin
+      }
+    }
+    $connected finish
+  }
+  return $pins
+}
+
+# CLOCK INSERTION
+# Each partition's clock pin, taken at the earliest cell inside it, early, midway and late.
+set insertion {}
+foreach {instance level} $contexts {
+  set inside [lsearch -all -inline -glob [lmap pin [leaf_pins [get_pins $instance/clk]] {
+    expr {[string match $instance/* [get_full_name $pin]] ? $pin : ""}}] ?*]
+  set early ""
+  foreach pin $inside {
+    set pin_early [get_property $pin arrival_min_rise]
+    set pin_late [get_property $pin arrival_max_rise]
+    if {![number $pin_early] || ![number $pin_late]} {
+      error "$instance/clk gets no clock at [get_full_name $pin]"
+    }
+    if {$early eq "" || $pin_early < $early} {
+      lassign [list $pin_early $pin_late] early late
+    }
+  }
+  if {$early eq ""} {
+    error "$instance/clk reaches no cell inside"
+  }
+  lappend insertion [format "clock_pin %s %.1f %.1f %.1f" $instance $early [expr {($early + $late) / 2.0}] $late]
+}
+
+# CROSS-LEVEL DERATE
+# For the worst path of each group of crossings, the insertion that launch and capture do not share, from the clock
+# pins of its full report, and the 5% early and late derate that this part costs. The shared part's derate is what
+# reconvergence pessimism removal should give back, set beside what OpenSTA credits.
+proc clock_sections {file} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set number {-?[\d.]+}
+  set state none
+  set start ""
+  set input 0
+  set crpr 0.0
+  set slack ""
+  foreach line $lines {
+    if {[regexp {^Startpoint: (\S+)} $line match start]} {
+      set input [string match "*(input port*" $line]
+    } elseif {$state eq "none" && [string match "*(input port*" $line]} {
+      set input 1
+    } elseif {[regexp "^\\s*$number\\s+($number)\\s+clock \\S+ \\((rise|fall) edge\\)" $line match time]} {
+      if {$state eq "launch"} {
+        error "$file: the launch clock reaches no pin of $start"
+      }
+      set state [expr {$state eq "none" ? "launch" : "capture"}]
+      set edge $time
+      set pins($state) {}
+    } elseif {$state in {launch capture} && [regexp "^\\s*$number\\s+($number)\\s+\[\\^v\]\\s+(\\S+) \\(" $line match time pin]} {
+      lappend pins($state) [list $pin [expr {$time - $edge}]]
+      if {$state eq "launch" && !$input && [string equal -length [string length $start/] $start/ $pin]} {
+        set state data
+      }
+    } elseif {$state eq "launch" && $input && [string match "*input external delay*" $line]} {
+      set state data
+    } elseif {$state eq "capture" && [regexp {clock uncertainty|clock reconvergence|library|output external|data required} $line]} {
+      set state closed
+    }
+    if {[regexp "^\\s*($number)\\s+$number\\s+clock reconvergence pessimism" $line match value]} {
+      set crpr $value
+    } elseif {[regexp "^\\s*($number)\\s+slack" $line match value]} {
+      set slack $value
+      break
+    }
+  }
+  if {![info exists pins(launch)] || ![info exists pins(capture)] || $slack eq ""} {
+    error "$file: no launch or capture clock, or no slack"
+  }
+  return [list $pins(launch) $pins(capture) $crpr $slack]
+}
+
+# The groups, by the partition pins or top ports that their paths cross.
+set crossing_groups {
+  ix {u_slice*/ix_*}
+  bit {u_slice*/bit_*}
+  ev {u_slice*/ev_valid u_slice*/ev_entry* u_slice*/ev_bit* u_slice*/ev_gen* u_slice*/ev_in_*}
+  bc {u_slice*/bc_*}
+  free {u_slice*/free_count*}
+  credit {u_slice*/ev_credit* u_aligner/llr_credit*}
+  llr {u_slice*/llr_data* u_slice*/llr_valid u_slice*/llr_last}
+  llr_pop {u_slice*/llr_pop}
+  rb_ {u_aligner/rb_*}
+  dec_ {dec_*}
+}
+if {$mode eq "func"} {
+  foreach {group patterns} $crossing_groups {
+    set through [get_pins -quiet $patterns]
+    if {$group eq "dec_"} {
+      set through [get_ports $patterns]
+    }
+    if {![llength $through]} {
+      error "crossing group $group: nothing matches $patterns"
+    }
+    foreach {delay launch_factor capture_factor} {max 1.05 0.95 min 0.95 1.05} {
+      set file $out_dir/derate_${group}_$delay.rpt
+      report_checks -path_delay $delay -through $through -format full_clock_expanded -digits 2 > $file
+      lassign [clock_sections $file] launch capture crpr slack
+      set common 0
+      while {$common < [llength $launch] && $common < [llength $capture] &&
+             [lindex $launch $common 0] eq [lindex $capture $common 0]} {
+        incr common
+      }
+      if {!$common} {
+        error "$file: launch and capture clocks share no pin"
+      }
+      lassign [lindex $launch [expr {$common - 1}]] shared launch_shared
+      set capture_shared [lindex $capture [expr {$common - 1}] 1]
+      lassign [lindex $launch end] launch_pin launch_time
+      lassign [lindex $capture end] capture_pin capture_time
+      set launch_own [expr {($launch_time - $launch_shared) / $launch_factor}]
+      set capture_own [expr {($capture_time - $capture_shared) / $capture_factor}]
+      set loss [expr {0.05 * ($launch_own + $capture_own)}]
+      set pessimism [expr {abs($launch_shared - $capture_shared)}]
+      lappend insertion [format "derate %s %s %s %s %s %.1f %.1f %.1f %.1f %.1f %.1f %.2f" $group $delay $launch_pin $capture_pin \
+        $shared [expr {($launch_shared + $capture_shared) / 2.0}] $launch_own $capture_own $loss $pessimism [expr {abs($crpr)}] $slack]
+    }
+  }
+}
+set handle [open $out_dir/clock.txt w]
+puts $handle "# clock insertion and derate, $mode mode at $corner, written by scripts/flat_timing.tcl"
+puts $handle [join $insertion \n]
+puts $handle "end"
+close $handle
 
 # PORT BUDGETS
 # The partition's SDC for the mode is run in a scratch interpreter that records the period, the uncertainty
@@ -164,6 +356,34 @@ proc read_budgets {file} {
   return $found
 }
 
+# PIN LIMITS
+# The max_transition that a partition's view declares on each input pin, from the view itself or from a file in
+# the same Liberty form that stands in for it.
+proc declared_limits {file} {
+  if {$file eq ""} {
+    return {}
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$file: expected a time unit of 1ps"
+  }
+  set limits {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line match name]} {
+      set pin $name
+    } elseif {[regexp {^\s*max_transition\s*:\s*([^;\s]+)\s*;} $line match value]} {
+      if {$pin eq "" || ![string is double -strict $value]} {
+        error "$file: unparsed max_transition line '$line'"
+      }
+      dict set limits $pin $value
+    }
+  }
+  return $limits
+}
+
 # The budget's own slack at each port, for which the partition's registers are the reference: an input must
 # arrive by its input delay after their mean clock arrival, and an output is needed from the outside no earlier
 # than the period less its output delay and the setup uncertainty. Hold takes the -min delays alike. Flat slack
@@ -174,12 +394,40 @@ foreach {instance level} $contexts {
     set budget_file $sdc_dir/${level}_$mode.sdc
   }
   lassign [read_budgets $budget_file] period uncertainty budgets
+  set limits [declared_limits $::env(FLAT_[string toupper [string range $level 5 end]]_LIMITS)]
+  set slews [dict create]
   set reference [dict get $means $instance]
   set worst [dict create setup_in {} setup_out {} hold_in {} hold_out {} flat_setup {} flat_hold {}]
   set by_port [dict create]
   foreach hierarchical [get_pins $instance/*] {
     set port [string range [get_full_name $hierarchical] [string length $instance/] end]
     regsub {\[\d+\]$} $port {} base
+
+    # the worst slew over the leaf pins of the net through the pin, inside the partition and in the top; a net that
+    # the top takes to several slices reaches the others' cells too, which count at their own pins
+    set inside {}
+    set slew ""
+    foreach pin [leaf_pins $hierarchical] {
+      set name [get_full_name $pin]
+      if {[string match $instance/* $name]} {
+        lappend inside $pin
+      } elseif {[level_of $name] ne "top"} {
+        continue
+      }
+      foreach rf {rise fall} {
+        set value [get_property $pin slew_max_$rf]
+        if {[number $value] && ($slew eq "" || $value > [lindex $slew 0])} {
+          set slew [list $value [get_full_name $pin]]
+        }
+      }
+    }
+    if {$slew ne "" && (![dict exists $slews $base slew] || [lindex $slew 0] > [lindex [dict get $slews $base slew] 0])} {
+      dict set slews $base slew $slew
+    }
+    if {[dict exists $limits $port] && (![dict exists $slews $base limit] || [dict get $limits $port] < [dict get $slews $base limit])} {
+      dict set slews $base limit [dict get $limits $port]
+    }
+
     set budget {}
     dict for {pattern entry} $budgets {
       if {[string match $pattern $port] || [string match $pattern $base]} {
@@ -188,17 +436,6 @@ foreach {instance level} $contexts {
     }
     if {![dict size $budget]} continue
 
-    set inside {}
-    foreach net [get_nets -quiet -of_objects $hierarchical] {
-      set connected [$net connected_pin_iterator]
-      while {[$connected has_next]} {
-        set pin [$connected next]
-        if {![$pin is_hierarchical] && [string match $instance/* [get_full_name $pin]]} {
-          lappend inside $pin
-        }
-      }
-      $connected finish
-    }
     foreach pin $inside {
       set direction [get_property $pin direction]
       foreach rf {rise fall} {
@@ -264,6 +501,16 @@ foreach {instance level} $contexts {
       lappend fields [expr {[dict exists $by_port $base $key] ? [format %.1f [dict get $by_port $base $key]] : "-"}]
     }
     lappend results "port $instance $base [join $fields { }]"
+  }
+
+  # the worst slew at each pin group against the specification's limit and the view's declared one
+  foreach base [lsort [dict keys $slews]] {
+    if {![dict exists $slews $base slew]} {
+      error "$instance/$base: no slew on any leaf pin of its nets"
+    }
+    set limit [expr {[dict exists $slews $base limit] ? [dict get $slews $base limit] : "-"}]
+    lassign [dict get $slews $base slew] slew pin
+    lappend results [format "slew %s %s %.1f %s %s %s" $instance $base $slew $slew_limit $limit $pin]
   }
 
   # the worst flat paths through the partition's ports
