@@ -472,6 +472,41 @@ on ``bc_in_gen`` in slice 3, and the aligner's come from its late clock. None
 of these moves a budget, because each is a layout fault. The run record Top
 closure gives the same summary for the top rebuilt in this round.
 
+Pin limits of the views
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A partition was closed with a BUFx4 driving each input and 4 fF on each
+output, and its Liberty views give the top scalar setup and hold constraints
+that do not change with the slew at the pin. ``write_timing_model`` declares
+no pin limit, so the top's timing would accept any slew into a partition and
+any load on it. Each view therefore carries ``max_transition`` on every input
+pin and ``max_capacitance`` on every output pin, and the top's repair and
+sign-off hold the top's nets to them.
+
+The values stand in two lists of each partition's settings,
+``pin_max_transition`` in ps and ``pin_max_load`` in fF. An entry is a glob
+pattern and a value, matched against the port's name without its bit index,
+and the first match wins. A port that matches no entry stops the views stage.
+Supply pins get no limit. Until the port budgets give the real values, each
+list holds one entry for every port:
+
+================  ===========  ==============================================
+limit             value        from
+================  ===========  ==============================================
+max_transition    320 ps       the specification's slew limit
+max_capacitance   40 fF        the SDC's 4 fF load and 36 fF of the top's wire
+================  ===========  ==============================================
+
+The heaviest partition output in the top of make signoff at 2c79358 carries
+35.8 fF (the aligner's ``ix_data[289]`` at SS), and the buffers that drive the
+output ports (BUFx2 and BUFx4, 92 and 184 fF) allow more than 40 fF.
+
+Flat timing checks the slew at every partition pin against the same 320 ps
+and against the view's ``max_transition``. With these limits the top of
+2c79358 misses on four ``ix_data`` pins of u_slice3 and on
+``rb_page_data[326]`` of the aligner (run record Flat timing: pin slew and
+the views).
+
 Loops and buffers
 -----------------
 

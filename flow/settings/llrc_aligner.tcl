@@ -64,9 +64,8 @@ set eco_rounds 1                       ;# repair and reroute rounds on the route
 
 # VIEWS
 # Pin limits that the Liberty views declare, as {pattern value} pairs on the port's name without its bit index,
-# first match wins, in ps and fF. Provisional until the port budgets set them: every input the specification's
-# 320 ps slew, every output 40 fF, the SDC's 4 fF load plus 36 fF of the top's wire, which covers the heaviest
-# partition output of the top in make signoff at 2c79358 (35.8 fF on the aligner's ix_data[289]).
+# first match wins, in ps and fF. The values are provisional until the port budgets set them: the specification's
+# 320 ps slew on every input, and on every output the SDC's 4 fF load with 36 fF of the top's wire.
 set pin_max_transition {
   {* 320}
 }
