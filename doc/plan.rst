@@ -480,8 +480,8 @@ output, and its Liberty views give the top scalar setup and hold constraints
 that do not change with the slew at the pin. ``write_timing_model`` declares
 no pin limit, so the top's timing would accept any slew into a partition and
 any load on it. Each view therefore carries ``max_transition`` on every input
-pin and ``max_capacitance`` on every output pin, and the top's repair and
-sign-off hold the top's nets to them.
+pin and ``max_capacitance`` on every output pin, and the top's timing checks
+its nets against them.
 
 The values stand in two lists of each partition's settings,
 ``pin_max_transition`` in ps and ``pin_max_load`` in fF. An entry is a glob
