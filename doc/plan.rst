@@ -547,6 +547,20 @@ An output's setup slack falls by about 1.4 ps a fF at SS (``rb_page_ready``
 and ``free_count[8]`` with 4, 10 and 20 fF). The top's ``rb_page`` crossing
 gives 345 ps at the aligner's pins and will show against 25 ps.
 
+The views are written by ``write_timing_model``, which declares no pin limit
+and gives the top scalar setup and hold constraints that do not change with
+the slew at the pin. So the views stage adds ``max_transition`` to every input
+pin and ``max_capacitance`` to every output pin from the two settings lists.
+An entry is a glob pattern and a value, matched against the port's name
+without its bit index, and the first match wins. A port that matches no entry
+stops the views stage. Supply pins get no limit.
+
+Flat timing checks the slew at every partition pin against the
+specification's 320 ps and against the view's ``max_transition``. Against
+320 ps alone the top of 2c79358 misses on four ``ix_data`` pins of u_slice3
+and on ``rb_page_data[326]`` of the aligner (run record Flat timing: pin slew
+and the views). Against the limits above most of its partition pins miss,
+since that top was built with no pin limit.
 
 Loops and buffers
 -----------------
