@@ -35,8 +35,8 @@ pins_along_edge top [expr {$x0 + 1}] [expr {$x1 - 1}] {
   {bit_valid bit_last bit_fail bit_data free_count}
   {ev_valid ev_entry ev_bit ev_gen ev_credit_in}
   {ev_in_valid ev_in_entry ev_in_bit ev_in_gen ev_credit}
-  {bc_valid bc_entry bc_llr bc_gen}
-  {bc_in_valid bc_in_entry bc_in_llr bc_in_gen}
+  {bc_valid bc_entry bc_llr}
+  {bc_in_valid bc_in_entry bc_in_llr}
 }
 
 check_pins

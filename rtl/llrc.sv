@@ -83,11 +83,9 @@ module llrc
   logic [SLICES-1:0]                       bc_valid;
   logic [SLICES-1:0][INDEX_BITS-1:0]       bc_entry;
   logic [SLICES-1:0][LLR_BITS-1:0]         bc_llr;
-  logic [SLICES-1:0][GEN_BITS-1:0]         bc_gen;
   logic [SLICES-1:0]                       bc_in_valid;
   logic [SLICES-1:0][INDEX_BITS-1:0]       bc_in_entry;
   logic [SLICES-1:0][LLR_BITS-1:0]         bc_in_llr;
-  logic [SLICES-1:0][GEN_BITS-1:0]         bc_in_gen;
 
   logic [SLICES-1:0][FREE_BITS-1:0]        free_count;
 
@@ -193,11 +191,9 @@ module llrc
     .bc_valid(bc_valid[0]),
     .bc_entry(bc_entry[0]),
     .bc_llr(bc_llr[0]),
-    .bc_gen(bc_gen[0]),
     .bc_in_valid(bc_in_valid),
     .bc_in_entry(bc_in_entry),
     .bc_in_llr(bc_in_llr),
-    .bc_in_gen(bc_in_gen),
     .free_count(free_count[0])
   );
 
@@ -233,11 +229,9 @@ module llrc
     .bc_valid(bc_valid[1]),
     .bc_entry(bc_entry[1]),
     .bc_llr(bc_llr[1]),
-    .bc_gen(bc_gen[1]),
     .bc_in_valid(bc_in_valid),
     .bc_in_entry(bc_in_entry),
     .bc_in_llr(bc_in_llr),
-    .bc_in_gen(bc_in_gen),
     .free_count(free_count[1])
   );
 
@@ -273,11 +267,9 @@ module llrc
     .bc_valid(bc_valid[2]),
     .bc_entry(bc_entry[2]),
     .bc_llr(bc_llr[2]),
-    .bc_gen(bc_gen[2]),
     .bc_in_valid(bc_in_valid),
     .bc_in_entry(bc_in_entry),
     .bc_in_llr(bc_in_llr),
-    .bc_in_gen(bc_in_gen),
     .free_count(free_count[2])
   );
 
@@ -313,11 +305,9 @@ module llrc
     .bc_valid(bc_valid[3]),
     .bc_entry(bc_entry[3]),
     .bc_llr(bc_llr[3]),
-    .bc_gen(bc_gen[3]),
     .bc_in_valid(bc_in_valid),
     .bc_in_entry(bc_in_entry),
     .bc_in_llr(bc_in_llr),
-    .bc_in_gen(bc_in_gen),
     .free_count(free_count[3])
   );
 
@@ -374,11 +364,9 @@ module llrc
     .bc_valid(bc_valid),
     .bc_entry(bc_entry),
     .bc_llr(bc_llr),
-    .bc_gen(bc_gen),
     .bc_in_valid(bc_in_valid),
     .bc_in_entry(bc_in_entry),
     .bc_in_llr(bc_in_llr),
-    .bc_in_gen(bc_in_gen),
     .free_count(free_count),
     .ring_free(ring_free)
   );

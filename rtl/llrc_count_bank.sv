@@ -24,8 +24,7 @@ module llrc_count_bank
   output logic                           update_valid,
   output logic [LOCAL_BITS-1:0]          update_entry,
   output logic [COUNT_BITS-1:0]          update_zeros,
-  output logic [COUNT_BITS-1:0]          update_ones,
-  output logic [GEN_BITS-1:0]            update_gen
+  output logic [COUNT_BITS-1:0]          update_ones
 );
 
   localparam int QUEUE_DEPTH = EVENT_CREDITS;
@@ -59,7 +58,6 @@ module llrc_count_bank
   logic [OWNER_ENTRIES-1:0]   pick_select;     // one-hot copy of the picked entry
   logic [LOCAL_BITS-1:0]      next_pick;
   logic                       pick_bit;
-  logic [GEN_BITS-1:0]        pick_gen;
   logic [COUNT_BITS-1:0]      pick_zeros;
   logic [COUNT_BITS-1:0]      pick_ones;
 
@@ -160,7 +158,6 @@ module llrc_count_bank
     pick_entry <= next_pick;
     pick_select <= OWNER_ENTRIES'(1) << next_pick;
     pick_bit <= chosen_bit;
-    pick_gen <= generation;
     pick_zeros <= pending_zeros;
     pick_ones <= pending_ones;
   end
@@ -231,7 +228,6 @@ module llrc_count_bank
     update_entry <= pick_entry;
     update_zeros <= next_zeros;
     update_ones <= next_ones;
-    update_gen <= pick_gen;
   end
 
 endmodule

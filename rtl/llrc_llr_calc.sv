@@ -11,13 +11,11 @@ module llrc_llr_calc
   input  logic [LOCAL_BITS-1:0]          update_entry,
   input  logic [COUNT_BITS-1:0]          update_zeros,
   input  logic [COUNT_BITS-1:0]          update_ones,
-  input  logic [GEN_BITS-1:0]            update_gen,
 
   // BROADCAST REGISTER
   output logic                           bc_valid,
   output logic [INDEX_BITS-1:0]          bc_entry,
-  output logic [LLR_BITS-1:0]            bc_llr,
-  output logic [GEN_BITS-1:0]            bc_gen
+  output logic [LLR_BITS-1:0]            bc_llr
 );
 
   localparam int POSITION_BITS = $clog2(COUNT_BITS);
@@ -57,7 +55,6 @@ module llrc_llr_calc
 
   logic                             log_valid;
   logic [LOCAL_BITS-1:0]            log_entry;
-  logic [GEN_BITS-1:0]              log_gen;
   logic [COUNT_BITS-1:0]            next_zeros_x;
   logic [COUNT_BITS-1:0]            next_ones_x;
   logic [COUNT_BITS-1:0]            zeros_x;
@@ -67,7 +64,6 @@ module llrc_llr_calc
 
   logic                             difference_valid;
   logic [LOCAL_BITS-1:0]            difference_entry;
-  logic [GEN_BITS-1:0]              difference_gen;
   logic signed [DIFFERENCE_BITS-1:0] difference;
 
   logic signed [ROUNDED_BITS-1:0]   rounded;
@@ -87,7 +83,6 @@ module llrc_llr_calc
 
   always_ff @(posedge clk) begin
     log_entry <= update_entry;
-    log_gen <= update_gen;
     zeros_x <= next_zeros_x;
     ones_x <= next_ones_x;
     zeros_lead <= leading_one(next_zeros_x);
@@ -104,7 +99,6 @@ module llrc_llr_calc
 
   always_ff @(posedge clk) begin
     difference_entry <= log_entry;
-    difference_gen <= log_gen;
     difference <= $signed({1'b0, log_value(zeros_x, zeros_lead)}) - $signed({1'b0, log_value(ones_x, ones_lead)});
   end
 
@@ -131,7 +125,6 @@ module llrc_llr_calc
   always_ff @(posedge clk) begin
     bc_entry <= {difference_entry, slice_id};
     bc_llr <= clamped;
-    bc_gen <= difference_gen;
   end
 
 endmodule

@@ -5,7 +5,6 @@ module llrc_llr_table
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
-  input  logic [GEN_BITS-1:0]            generation,
 
   // LOOKUPS
   input  logic [SLICE_INDEX_BITS-1:0]    lookup_index,
@@ -14,8 +13,7 @@ module llrc_llr_table
   // BROADCAST WRITES
   input  logic [SLICES-1:0]              write_valid,
   input  logic [SLICES*INDEX_BITS-1:0]   write_entry,
-  input  logic [SLICES*LLR_BITS-1:0]     write_llr,
-  input  logic [SLICES*GEN_BITS-1:0]     write_gen
+  input  logic [SLICES*LLR_BITS-1:0]     write_llr
 );
 
   logic [LLR_BITS-1:0] entry_llr [TABLE_ENTRIES];
@@ -29,8 +27,10 @@ module llrc_llr_table
 
     assign entry = write_entry[owner*INDEX_BITS +: INDEX_BITS];
 
-    // A broadcast of an older generation or outside the owner's entries is dropped
-    assign accept = write_valid[owner] & (write_gen[owner*GEN_BITS +: GEN_BITS] == generation) & (entry[1:0] == 2'(owner));
+    // Every broadcast of the owner's entries is written, whatever the generation. The owner's pick alone
+    // decides whether an event trains, and an entry's broadcasts land in pick order because all four
+    // routes have the same latency.
+    assign accept = write_valid[owner] & (entry[1:0] == 2'(owner));
 
     llrc_clock_gate u_gate (
       .clk(clk),

@@ -43,11 +43,9 @@ module llrc_slice
   output logic                           bc_valid,
   output logic [INDEX_BITS-1:0]          bc_entry,
   output logic [LLR_BITS-1:0]            bc_llr,
-  output logic [GEN_BITS-1:0]            bc_gen,
   input  logic [SLICES-1:0]              bc_in_valid,
   input  logic [SLICES*INDEX_BITS-1:0]   bc_in_entry,
   input  logic [SLICES*LLR_BITS-1:0]     bc_in_llr,
-  input  logic [SLICES*GEN_BITS-1:0]     bc_in_gen,
 
   // RING RELEASE
   output logic [FREE_BITS-1:0]           free_count
@@ -69,7 +67,6 @@ module llrc_slice
   logic [SLICES-1:0]              bc_in_valid_q;
   logic [SLICES*INDEX_BITS-1:0]   bc_in_entry_q;
   logic [SLICES*LLR_BITS-1:0]     bc_in_llr_q;
-  logic [SLICES*GEN_BITS-1:0]     bc_in_gen_q;
 
   logic                           index_beat;
   logic                           config_beat;
@@ -93,7 +90,6 @@ module llrc_slice
   logic [LOCAL_BITS-1:0]          update_entry;
   logic [COUNT_BITS-1:0]          update_zeros;
   logic [COUNT_BITS-1:0]          update_ones;
-  logic [GEN_BITS-1:0]            update_gen;
 
   // RESET STAGE AND INPUT CAPTURE
   always_ff @(posedge clk) begin
@@ -126,7 +122,6 @@ module llrc_slice
     bit_data_q <= bit_data;
     bc_in_entry_q <= bc_in_entry;
     bc_in_llr_q <= bc_in_llr;
-    bc_in_gen_q <= bc_in_gen;
   end
 
   // CONFIGURATION DECODE
@@ -165,13 +160,11 @@ module llrc_slice
     .clk(clk),
     .rst_n(slice_rst_n),
     .scan_en(scan_en),
-    .generation(generation),
     .lookup_index(ix_data_q),
     .lookup_llr(lookup_llr),
     .write_valid(bc_in_valid_q),
     .write_entry(bc_in_entry_q),
-    .write_llr(bc_in_llr_q),
-    .write_gen(bc_in_gen_q)
+    .write_llr(bc_in_llr_q)
   );
 
   llrc_llr_queue u_queue (
@@ -243,8 +236,7 @@ module llrc_slice
     .update_valid(update_valid),
     .update_entry(update_entry),
     .update_zeros(update_zeros),
-    .update_ones(update_ones),
-    .update_gen(update_gen)
+    .update_ones(update_ones)
   );
 
   llrc_llr_calc u_calc (
@@ -255,11 +247,9 @@ module llrc_slice
     .update_entry(update_entry),
     .update_zeros(update_zeros),
     .update_ones(update_ones),
-    .update_gen(update_gen),
     .bc_valid(bc_valid),
     .bc_entry(bc_entry),
-    .bc_llr(bc_llr),
-    .bc_gen(bc_gen)
+    .bc_llr(bc_llr)
   );
 
   // SCAN

@@ -25,11 +25,9 @@ module llrc_update_route
   input  logic [SLICES-1:0]                    bc_valid,
   input  logic [SLICES-1:0][INDEX_BITS-1:0]    bc_entry,
   input  logic [SLICES-1:0][LLR_BITS-1:0]      bc_llr,
-  input  logic [SLICES-1:0][GEN_BITS-1:0]      bc_gen,
   output logic [SLICES-1:0]                    bc_in_valid,
   output logic [SLICES-1:0][INDEX_BITS-1:0]    bc_in_entry,
   output logic [SLICES-1:0][LLR_BITS-1:0]      bc_in_llr,
-  output logic [SLICES-1:0][GEN_BITS-1:0]      bc_in_gen,
 
   // RING RELEASE
   input  logic [SLICES-1:0][FREE_BITS-1:0]     free_count,
@@ -78,7 +76,6 @@ module llrc_update_route
   always_ff @(posedge clk) begin
     bc_in_entry <= bc_entry;
     bc_in_llr <= bc_llr;
-    bc_in_gen <= bc_gen;
   end
 
   // RING RELEASE

@@ -34,7 +34,7 @@ set slew_margin 25                     ;# percent below the Liberty limit, as ex
 set port_hold_margins {
   llr_data 55
   {llr_valid llr_last} 28
-  {bc_valid bc_entry bc_llr bc_gen} 51
+  {bc_valid bc_entry bc_llr} 51
   {ev_valid ev_entry ev_bit ev_gen ev_credit} 55
   {bit_data ev_credit_in} 11
 }
