@@ -203,7 +203,6 @@ class UpdateLoop:
         self.write_log = []
         self.events_sent = 0
         self.events_dropped = 0
-        self.broadcasts_dropped = 0
 
     # one clock edge
     def step(self, return_beat=None, config=None, sense_beat=False):
@@ -260,8 +259,8 @@ class UpdateLoop:
         for owner in range(SLICES):
             writes = self.count_writes[owner]
             if writes and writes[0][0] <= edge:
-                _, entry, n0, n1, generation = writes.popleft()
-                self.updates[edge + PICK_TO_UPDATE].append(("write", entry, (n0, n1), generation))
+                _, entry, n0, n1 = writes.popleft()
+                self.updates[edge + PICK_TO_UPDATE].append(("write", entry, (n0, n1)))
                 continue
             for step in range(SLICES):
                 source = (self.pointer[owner] + step) % SLICES
@@ -276,11 +275,11 @@ class UpdateLoop:
                 if generation != self.generation:
                     self.events_dropped += 1
                 else:
-                    self.updates[edge + PICK_TO_UPDATE].append(("event", entry, bit, generation))
+                    self.updates[edge + PICK_TO_UPDATE].append(("event", entry, bit))
                 break
 
     def _update(self, edge):
-        for kind, entry, value, generation in self.updates.pop(edge, []):
+        for kind, entry, value in self.updates.pop(edge, []):
             if kind == "write":
                 a0, a1 = value
             else:
@@ -291,13 +290,11 @@ class UpdateLoop:
                     a0 += 1
             a0, a1 = saturate(a0, a1)
             self.counts[entry] = [a0, a1]
-            self.table_writes[edge + UPDATE_TO_TABLE].append((entry, llr_of_counts(a0, a1), generation))
+            self.table_writes[edge + UPDATE_TO_TABLE].append((entry, llr_of_counts(a0, a1)))
 
+    # every update is written, whatever the generation when it lands
     def _write_tables(self, edge):
-        for entry, llr, generation in self.table_writes.pop(edge, []):
-            if generation != self.generation:
-                self.broadcasts_dropped += 1
-                continue
+        for entry, llr in self.table_writes.pop(edge, []):
             self.table[entry] = llr
             self.write_log.append((edge, entry, llr))
 
@@ -306,14 +303,14 @@ class UpdateLoop:
         if register is not None:
             name, entry = register
             if name == "count":
-                # the new generation is compared from the next edge, by picks and table writes alike
+                # picks compare against the new generation from the next edge
                 if not self.packet_has_count and self.sense_since_advance:
                     self.generation = (self.generation + 1) % GENERATIONS
                     self.sense_since_advance = False
                 self.packet_has_count = True
                 n0 = data & 0xFFFF
                 n1 = (data >> 16) & 0xFFFF
-                self.count_writes[entry % SLICES].append((edge + COUNT_WRITE_TO_PICK, entry, n0, n1, self.generation))
+                self.count_writes[entry % SLICES].append((edge + COUNT_WRITE_TO_PICK, entry, n0, n1))
             elif name == "sample_enable":
                 self.sample_enable = data & 1
         if last:

@@ -259,6 +259,21 @@ def test_generation_rule():
     assert loop.generation == 0                                    # wraps after four advances
 
 
+def test_event_picked_before_a_generation_change_reaches_the_tables():
+    loop = model.UpdateLoop(64)
+    tag = loop.step(sense_beat=True)                                # edge 0
+    loop.step(return_beat=beat_by_owner([8, 13, 22, 31]))           # edge 1, events picked at 9
+    run(loop, 9)                                                    # edges 2 to 10
+    loop.step(config=(model.ADDR_COUNT + 2, 0x00030005, True))      # edge 11, broadcasts land at 16
+    assert tag == 0 and loop.generation == 1
+    loop.drain()
+    assert loop.events_dropped == 0
+    for entry in (8, 13, 22, 31):
+        assert loop.counts[entry] == [1, 0]
+        assert loop.table[entry] == model.llr_of_counts(1, 0)
+    assert loop.counts[2] == [5, 3] and loop.table[2] == model.llr_of_counts(5, 3)
+
+
 def test_sample_enable():
     loop = model.UpdateLoop(64)
     loop.step(config=(model.ADDR_SAMPLE_ENABLE, 0xFFFFFFFE, True))
