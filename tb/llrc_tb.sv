@@ -121,6 +121,7 @@ module llrc_tb;
   bit           packet_before [MAX_CODEWORDS];
   bit           rate_counted [MAX_CODEWORDS];
   int           table_probe_of [MAX_CODEWORDS]; // case number whose table.hex the codeword probes, or -1
+  bit           final_probe [MAX_CODEWORDS];    // reads every table at the end of its segment
   int           codewords;
 
   // sense stream: sense beats and configuration beats in order
@@ -311,6 +312,27 @@ module llrc_tb;
   int           last_write_edge;
   int           events_sent;
   int           events_dropped;
+  bit           trained [128];              // updated since reset
+
+  // generation change
+  // The slices take a new generation a few edges after the COUNT write that advances it is accepted, so an
+  // event of the old generation picked in that time may count or not. Such events are kept aside, and the
+  // table read at the end of the segment must follow the counts for one last edge of the old generation.
+  localparam int CHANGE_WINDOW = 16;        // edges after acceptance
+  localparam int MAX_DOUBTS = 256;
+  int           change_edge;
+  int           old_generation;
+  bit           packet_writes [128];        // entries that the COUNT writes of the latest packet set
+  int           doubt_entry [MAX_DOUBTS];
+  int           doubt_bit [MAX_DOUBTS];
+  int           doubt_edge [MAX_DOUBTS];
+  int           doubts;
+
+  // end of segment
+  int           probe_llr [SLICES][128];
+  bit           probe_seen [SLICES][128];
+  int           final_probes;
+  int           final_checks;
 
   // table history: value of each entry by edge of the write
   int           history_edge [128][HISTORY];
@@ -414,7 +436,9 @@ module llrc_tb;
 
   // The first packet writes every count while the events of a return are on their way, and must leave exactly
   // the written table. The second turns sampling off during a return, which the ports leave free for the beats
-  // around it, so the third writes every count again, with two writes to some registers.
+  // around it, so the third writes every count again, with two writes to some registers. The third also leaves
+  // sampling off, because after a packet that meets a return the mirror no longer knows the owners' round-robin
+  // pointers and could not follow later training.
   function automatic void add_meet_segment();
     begin_segment(2);
     begin_packet(1'b1);
@@ -442,11 +466,42 @@ module llrc_tb;
     add_record(ADDR_NEXT_CLASS_MAP, 32'h1be4);
     add_record(ADDR_FILL, 32'h15);
     add_record(ADDR_NEXT_CLASS_MAP, 32'hb1e4);
-    add_record(ADDR_SAMPLE_ENABLE, 32'h0);
     add_record(ADDR_SAMPLE_ENABLE, 32'h1);
+    add_record(ADDR_SAMPLE_ENABLE, 32'h0);
     end_packet();
     void'(add_random_codeword());
+    add_final_probe();
     end_segment();
+  endfunction
+
+  // A packet that sets two counts goes in during a return, so some events that their owners picked just
+  // before the new generation count and land in the tables after it. Their entries are not written again
+  // before the probe, and the counts are small, so each such event moves its entry's LLR.
+  function automatic void add_late_event_segment();
+    begin_segment(2);
+    begin_packet(1'b1);
+    add_mixing_maps();
+    end_packet();
+    void'(add_random_codeword());
+    begin_meet_packet();
+    add_record(ADDR_COUNT + 16'd5, counts_for(-17));
+    add_record(ADDR_COUNT + 16'd10, counts_for(12));
+    end_meet_packet();
+    add_final_probe();
+    end_segment();
+  endfunction
+
+  function automatic void mark_final_probe(int codeword);
+    final_probe[codeword] = 1'b1;
+    final_probes++;
+  endfunction
+
+  // table probe once the loop has drained: sampling off, then a codeword that covers every entry
+  function automatic void add_final_probe();
+    begin_packet(1'b1);
+    add_plain_config(1'b0);
+    end_packet();
+    mark_final_probe(add_planned_codeword(PLAN_COVER));
   endfunction
 
   function automatic void check_meets();
@@ -624,6 +679,7 @@ module llrc_tb;
     packet_before[codeword] = 1'b0;
     rate_counted[codeword] = 1'b0;
     table_probe_of[codeword] = -1;
+    final_probe[codeword] = 1'b0;
     case_index_valid[codeword] = 1'b0;
     last_llr_edge[codeword] = -1;
     if (items > segment_first_item[segments] && item_cfg[items - 1])
@@ -1162,11 +1218,14 @@ module llrc_tb;
       "generation": begin
         begin_segment(4);
         add_case_with_probe("generation", first, count);
+        mark_final_probe(codewords - 1);
         end_segment();
         begin_segment(2);
         add_case_with_probe("generation_wrap", first, count);
+        mark_final_probe(codewords - 1);
         end_segment();
         add_meet_segment();
+        add_late_event_segment();
       end
 
       "random": begin
@@ -1713,10 +1772,18 @@ module llrc_tb;
       zeros[e] = 0;
       ones[e] = 0;
       history_writes[e] = 0;
+      trained[e] = 1'b0;
+      packet_writes[e] = 1'b0;
     end
     for (int e = 0; e < ENTRIES; e++)
       history_write(e, edge_number, default_of(e), 0);
     last_write_edge = edge_number;
+    change_edge = -1000;
+    old_generation = 0;
+    doubts = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int e = 0; e < 128; e++)
+        probe_seen[s][e] = 1'b0;
   endfunction
 
   function automatic bit mirror_idle(int edge_number);
@@ -1741,9 +1808,124 @@ module llrc_tb;
     end
     zeros[entry] = new_zeros;
     ones[entry] = new_ones;
+    trained[entry] = 1'b1;
     history_write(entry, edge_number, llr_of(new_zeros, new_ones), write_epoch);
     if (edge_number > last_write_edge)
       last_write_edge = edge_number;
+  endfunction
+
+  // GENERATION CHANGE
+  function automatic void add_doubt(int entry, int bit_value, int edge_number);
+    if (doubts >= MAX_DOUBTS)
+      $fatal(1, "bench: too many events in doubt");
+    doubt_entry[doubts] = entry;
+    doubt_bit[doubts] = bit_value;
+    doubt_edge[doubts] = edge_number;
+    doubts++;
+  endfunction
+
+  // a COUNT write stands over every event of the old generation
+  function automatic void drop_doubts(int entry);
+    int kept;
+    kept = 0;
+    for (int n = 0; n < doubts; n++)
+      if (doubt_entry[n] != entry) begin
+        doubt_entry[kept] = doubt_entry[n];
+        doubt_bit[kept] = doubt_bit[n];
+        doubt_edge[kept] = doubt_edge[n];
+        kept++;
+      end
+    doubts = kept;
+  endfunction
+
+  function automatic bit in_doubt(int entry);
+    for (int n = 0; n < doubts; n++)
+      if (doubt_entry[n] == entry)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // counts of an entry if the owners used the old generation for picks up to last_old
+  function automatic bit counts_until(int entry, int last_old, output int zero_count, output int one_count);
+    bit counted;
+    zero_count = zeros[entry];
+    one_count = ones[entry];
+    counted = trained[entry];
+    for (int n = 0; n < doubts; n++)
+      if (doubt_entry[n] == entry && doubt_edge[n] <= last_old) begin
+        zero_count += int'(doubt_bit[n] == 0);
+        one_count += int'(doubt_bit[n] != 0);
+        if (zero_count == 65535 || one_count == 65535) begin
+          zero_count = zero_count >> 1;
+          one_count = one_count >> 1;
+        end
+        counted = 1'b1;
+      end
+    return counted;
+  endfunction
+
+  function automatic int expected_llr(int entry, int last_old);
+    int zero_count;
+    int one_count;
+    if (!counts_until(entry, last_old, zero_count, one_count))
+      return default_of(entry);
+    return llr_of(zero_count, one_count);
+  endfunction
+
+  // END OF SEGMENT
+  // With the loop drained and sampling off, the probe reads every entry of every slice's table. Each must hold
+  // the LLR of its owner's counts, or its default if no update reached it since reset. Events in doubt are
+  // taken as counted up to one last edge of the old generation, the same for every entry.
+  function automatic void check_final_probe(int codeword);
+    int last_old;
+    int found;
+    int misses;
+    int fewest;
+    int best;
+    int unread;
+    int zero_count;
+    int one_count;
+    unread = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int e = 0; e < ENTRIES; e++)
+        unread += int'(!probe_seen[s][e]);
+    if (unread > 0)
+      fail_check($sformatf("end of segment %0d: the probe left %0d table entries unread", segment, unread));
+    found = -1;
+    fewest = 1 << 30;
+    best = change_edge;
+    for (int edge_number = change_edge; edge_number <= change_edge + CHANGE_WINDOW && found < 0; edge_number++) begin
+      misses = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int e = 0; e < ENTRIES; e++)
+          if (probe_seen[s][e] && probe_llr[s][e] != expected_llr(e, edge_number))
+            misses++;
+      if (misses == 0)
+        found = edge_number;
+      if (misses < fewest) begin
+        fewest = misses;
+        best = edge_number;
+      end
+      if (doubts == 0)
+        break;
+    end
+    final_checks++;
+    if (found >= 0) begin
+      $display("end of segment %0d: all %0d tables follow the counts of every entry, %0d events in doubt, old generation picked until %0d edges after the packet",
+               segment, SLICES, doubts, found - change_edge);
+      return;
+    end
+    fail_check($sformatf("end of segment %0d: %0d table entries differ from the LLR of their owner's counts", segment, fewest));
+    for (int s = 0; s < SLICES; s++)
+      for (int e = 0; e < ENTRIES; e++)
+        if (probe_seen[s][e] && probe_llr[s][e] != expected_llr(e, best)) begin
+          if (counts_until(e, best, zero_count, one_count))
+            fail_check($sformatf("end of segment %0d: slice %0d entry %0d reads %0d, counts n0 = %0d, n1 = %0d give %0d",
+                                 segment, s, e, probe_llr[s][e], zero_count, one_count, expected_llr(e, best)));
+          else
+            fail_check($sformatf("end of segment %0d: slice %0d entry %0d reads %0d, not updated since reset, default %0d",
+                                 segment, s, e, probe_llr[s][e], default_of(e)));
+        end
   endfunction
 
   // configuration beat accepted at edge a
@@ -1777,11 +1959,20 @@ module llrc_tb;
       entry = int'(address) - int'(ADDR_COUNT);
       if (!packet_has_count) begin
         packet_has_count = 1'b1;
-        if (sense_since_advance)
+        if (sense_since_advance) begin
+          if (doubts > 0)
+            fail_check("bench: a generation change while events of the one before are in doubt");
+          old_generation = generation;
           generation = (generation + 1) % 4;
+          change_edge = edge_number;
+        end
         sense_since_advance = 1'b0;
         epoch++;
+        for (int e = 0; e < ENTRIES; e++)
+          packet_writes[e] = 1'b0;
       end
+      packet_writes[entry] = 1'b1;
+      drop_doubts(entry);
       if (!mirror_idle(edge_number) && !in_meet_packet(item_pointer))
         fail_check("bench: COUNT write while the update loop is busy");
       update_counts(entry, int'(value[15:0]), int'(value[31:16]),
@@ -1845,9 +2036,18 @@ module llrc_tb;
       entry = stored_index(beat_number, c);
       value = signed6(data[6 * c +: 6]);
       checked_lookups++;
+      if (final_probe[codeword]) begin
+        if (probe_seen[c / SLICE_CELLS][entry] && probe_llr[c / SLICE_CELLS][entry] != value)
+          fail_check($sformatf("probe at the end of segment %0d: slice %0d entry %0d reads %0d and %0d",
+                               segment, c / SLICE_CELLS, entry, probe_llr[c / SLICE_CELLS][entry], value));
+        probe_llr[c / SLICE_CELLS][entry] = value;
+        probe_seen[c / SLICE_CELLS][entry] = 1'b1;
+      end
+      // the end-of-segment probe and entries in doubt are judged against the counts instead
       if (table_at(entry, accepted + LOOKUP_LATENCY, codeword_epoch[codeword]) == value)
         exact_lookups++;
-      if (!table_holds(entry, value, accepted + 1, edge_number - 1, codeword_epoch[codeword])) begin
+      if (!final_probe[codeword] && !in_doubt(entry) &&
+          !table_holds(entry, value, accepted + 1, edge_number - 1, codeword_epoch[codeword])) begin
         if (beat_ok)
           fail_check($sformatf("codeword %0d beat %0d cell %0d entry %0d: LLR %0d, table held %0d at acceptance (edge %0d) and %0d before the transfer",
                                codeword - segment_base, beat, c, entry, value,
@@ -1871,6 +2071,8 @@ module llrc_tb;
     if (beat == WORDS - 1) begin
       done_count++;
       last_llr_edge[codeword] = edge_number;
+      if (final_probe[codeword])
+        check_final_probe(codeword);
     end
   endfunction
 
@@ -1915,6 +2117,8 @@ module llrc_tb;
     int picked;
     int beat_number;
     int codeword;
+    bit in_window;
+    bit old_event;
 
     // credits that are usable from this edge
     slot = edge_number % 8;
@@ -1936,12 +2140,17 @@ module llrc_tb;
         round_robin[o] = (picked + 1) % SLICES;
         credit_back[(edge_number + 4) % 8][picked][o]++;
         entry = queue_entry[o][picked][0];
-        if (queue_generation[o][picked][0] != generation)
-          events_dropped++;
-        else if (queue_bit[o][picked][0] != 0)
-          update_counts(entry, zeros[entry], ones[entry] + 1, edge_number + 7, epoch);
+        in_window = (edge_number <= change_edge + CHANGE_WINDOW);
+        old_event = (queue_generation[o][picked][0] == old_generation);
+        if (in_window && packet_writes[entry] && (old_event || queue_generation[o][picked][0] == generation))
+          ;
+        else if (queue_generation[o][picked][0] == generation || (old_event && edge_number <= change_edge))
+          update_counts(entry, zeros[entry] + int'(queue_bit[o][picked][0] == 0), ones[entry] + int'(queue_bit[o][picked][0] != 0),
+                        edge_number + 7, epoch);
+        else if (old_event && in_window)
+          add_doubt(entry, queue_bit[o][picked][0], edge_number);
         else
-          update_counts(entry, zeros[entry] + 1, ones[entry], edge_number + 7, epoch);
+          events_dropped++;
         for (int i = 0; i < EVENT_CREDITS - 1; i++) begin
           queue_entry[o][picked][i] = queue_entry[o][picked][i + 1];
           queue_bit[o][picked][i] = queue_bit[o][picked][i + 1];
@@ -2594,6 +2803,8 @@ module llrc_tb;
         fail_check($sformatf("update loop not measured (trigger edge %0d)", loop_trigger_edge));
     end
     check_meets();
+    if (test_name == "generation" && (final_probes < segments || final_checks != final_probes))
+      fail_check($sformatf("%0d of %0d segments checked at their end", final_checks, segments));
     if (test_name == "decoder_latency" && run_finished)
       for (int n = 0; n < segments; n++)
         check_decoder_rate(n);
@@ -2659,6 +2870,8 @@ module llrc_tb;
     run_finished = 1'b0;
     events_sent = 0;
     events_dropped = 0;
+    final_probes = 0;
+    final_checks = 0;
     pause_limit = 0;
     hold_packet_edge = 0;
     hold_has_count = 1'b0;
