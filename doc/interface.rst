@@ -255,23 +255,28 @@ bits below it, and ``D = L(n0 + 1) - L(n1 + 1)``:
 
 This is ``S = 2`` applied to ``log2(n0 + 1) - log2(n1 + 1)`` in units of
 1/16, rounded half up. Every update, by an event or a ``COUNT`` write, is
-broadcast with the event's generation and written into all four tables in the
-same cycle. A table drops a broadcast whose generation differs from the
-current one.
+broadcast and written into all four tables in the same cycle, whatever the
+generation is when it lands. Once the loop has drained, every entry of every
+table holds the LLR of its owner's counts, or its default if no update has
+reached it since reset.
 
-Generation. A 2-bit generation is stored with every beat in the index ring.
-It advances by one at the first ``COUNT`` write of a packet, and only if a
-sense beat has entered the ring since the last advance or since reset. A
-``COUNT`` write to an entry at or above ``TABLE_ENTRIES`` is ignored and does
-not advance it. The new value is used from the edge at which the write is
-captured in the slices: picks and table writes after that edge compare
-against it. A ``SAMPLE_ENABLE`` write acts from the same edge. The ring holds two
-codewords, so a generation cannot return to an older codeword's value while
-that codeword's return is outstanding. An event of a codeword read before a
-packet is dropped if it is picked after the new value is used. One picked
-earlier still counts in its owner, and if its broadcast reaches the tables
-after the change, the entry's LLR follows its counts only at the entry's next
-update.
+Generation. A 2-bit generation is stored with every beat in the index ring
+and carried by the events sampled from it. It advances by one at the first
+``COUNT`` write of a packet, and only if a sense beat has entered the ring
+since the last advance or since reset. A ``COUNT`` write to an entry at or
+above ``TABLE_ENTRIES`` is ignored and does not advance it. The new value is
+used from the edge at which the write is captured in the slices, and picks
+after that edge compare against it. A ``SAMPLE_ENABLE`` write acts from the
+same edge. The ring holds two codewords, so a generation cannot return to an
+older codeword's value while that codeword's return is outstanding. An event
+of a codeword read before a packet is dropped if it is picked after the new
+value is used. One picked earlier counts, and its broadcast is written into
+all four tables even when it lands after the change. Only the pick compares
+generations. An owner sends its broadcasts in pick order and all four
+broadcast routes have the same latency, so the broadcast of a ``COUNT`` write
+lands after those of the earlier updates of its entry. When the hold after a
+packet that advances the generation ends, every event of the old generation
+that counted has reached all four tables.
 
 Timing. With no contention, the event of a return beat accepted at edge ``t``
 is captured at edge ``t + 5`` (loop cycle 0), and its broadcast is written
@@ -341,11 +346,11 @@ packet during a return                  Every entry that the packet's ``COUNT`` 
                                         entries the order is free: an event on its way may
                                         count or be dropped, and return beats near a
                                         ``SAMPLE_ENABLE`` write may be sampled under either
-                                        value.
+                                        value. An event that counts reaches all four tables.
 generation change and old events        An event of the old generation picked after the
-                                        change is dropped, and so is a broadcast that reaches
-                                        a table after it. An event picked before the change
-                                        still counts in its owner.
+                                        change is dropped. One picked before the change
+                                        counts and is written into all four tables, even if
+                                        its broadcast lands after the change.
 return beat and reset                   The return is abandoned; the decoder is reset too.
 ======================================  =====================================================
 
@@ -395,11 +400,9 @@ ev_credit_in      in   4       credit returned by owner ``o``, in bit ``o``
 bc_valid          out  1       broadcast of an updated entry owned here
 bc_entry          out  W       its entry
 bc_llr            out  6       its LLR
-bc_gen            out  2       its generation
 bc_in_valid       in   4       broadcast of owner ``o``, in bit ``o``
 bc_in_entry       in   4W      entry of each owner's broadcast
 bc_in_llr         in   24      LLR of each owner's broadcast
-bc_in_gen         in   8       generation of each owner's broadcast
 free_count        out  9       index ring beats released in the cycle, 0 to 256
 ================  ===  ======  ===========================================================
 

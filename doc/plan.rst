@@ -211,7 +211,7 @@ pins                         edge                                       count  l
 ``dec_llr``                  notch south edge, from the inner corner    387    139          0.36
 ``dec_bit``                  notch west edge, from the inner corner     68     112          1.6
 clk, rst_n, scan             west, south of the aligner                 35     136          3.9
-llrc_slice, every port       north                                      386    80           0.21
+llrc_slice, every port       north                                      376    80           0.21
 llrc_aligner, index, credit  south                                      461    183          0.40
 llrc_aligner, ``rb_page``    north, over the three pair channels        387    3 x 21       0.16
 llrc_aligner, ``rb_sense``   west, from the south corner                196    59           0.30
@@ -468,7 +468,8 @@ pins against their fixed budgets. The ``free_count`` budget is met in all four
 contexts (flat setup +26.4 to +109.0 ps). The scan misses are the top's long
 chain links from the west edge. The slice's other misses are mostly hold
 budgets of its outputs (``llr_data``, ``bc_``, ``ev_``), with one setup miss
-on ``bc_in_gen`` in slice 3, and the aligner's come from its late clock. None
+on ``bc_in_gen`` in slice 3, a port that the fix of R22 has since removed
+(design review), and the aligner's come from its late clock. None
 of these moves a budget, because each is a layout fault. The run record Top
 closure gives the same summary for the top rebuilt in this round.
 
