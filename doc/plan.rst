@@ -211,7 +211,7 @@ pins                         edge                                       count  l
 ``dec_llr``                  notch south edge, from the inner corner    387    139          0.36
 ``dec_bit``                  notch west edge, from the inner corner     68     112          1.6
 clk, rst_n, scan             west, south of the aligner                 35     136          3.9
-llrc_slice, every port       north                                      386    80           0.21
+llrc_slice, every port       north                                      376    80           0.21
 llrc_aligner, index, credit  south                                      461    183          0.40
 llrc_aligner, ``rb_page``    north, over the three pair channels        387    3 x 21       0.16
 llrc_aligner, ``rb_sense``   west, from the south corner                196    59           0.30
