@@ -74,7 +74,6 @@ module llrc_page_store
   logic [PAGES-1:0]           late_valid;         // write register of each page
   logic                       late_set;
   logic [7:0]                 late_address;
-  logic                       late_final;
   logic [SETS-1:0][PAGES-1:0] page_full;
 
   // READ CHECKS
@@ -99,14 +98,16 @@ module llrc_page_store
     assign start_ready[s] = &(~start_inside | page_ready[s]);
   end
 
+  // Offsets change only between codewords, so primed holds from beat 0 to
+  // beat 255 (assertion primed_in_codeword).
   assign read_ok = &(~beat_inside | (read_select ? page_ready[1] : page_ready[0]));
-  assign beat_ready = (~beat_first | primed) & read_ok & ~config_write;
+  assign beat_ready = primed & read_ok & ~config_write;
 
   // FIRST WINDOW WORDS
   // The next set's first window words are read together with beat 255, so a
-  // codeword takes 256 cycles. A page reads at most one of the two words,
-  // unless the offsets changed inside a codeword.
-  assign early_prime = beat_issue & beat_final & start_ready[~read_select] & ~|(beat_inside & start_inside);
+  // codeword takes 256 cycles. With unchanged offsets a page reads at most one
+  // of the two words (assertion one_read_address).
+  assign early_prime = beat_issue & beat_final & start_ready[~read_select];
   assign prime_issue = beat_first & ~primed & start_ready[read_select] & ~config_write;
 
   for (genvar s = 0; s < SETS; s++) begin : g_prime
@@ -185,10 +186,9 @@ module llrc_page_store
   // WRITE PATH
   // A page whose bank is read when its word is due moves the word to its
   // write register. It then writes one cycle late until the input register
-  // runs empty.
-  logic [PAGES-1:0]           late_free;
+  // runs empty. The bank of a word in the write register is never read in the
+  // next cycle (assertion late_bank_free), so the word is always written then.
   logic                       page_pop;
-  logic [PAGES-1:0]           late_write;
   logic [PAGES-1:0]           direct_write;
   logic [PAGES-1:0]           late_take;
   logic [PAGES-1:0]           write_set;
@@ -199,13 +199,9 @@ module llrc_page_store
   for (genvar p = 0; p < PAGES; p++) begin : g_write
     logic [63:0] late_data;
     logic        late_clk;
-    logic        late_busy;     // bank of the write register's word is read this cycle
     logic        in_busy;       // bank of the input register's word is read this cycle
 
-    assign late_busy = late_set ? issue_read[1][p] : issue_read[0][p];
     assign in_busy = page_in_set ? issue_read[1][p] : issue_read[0][p];
-    assign late_free[p] = ~late_valid[p] | ~late_busy;
-    assign late_write[p] = late_valid[p] & ~late_busy;
     assign direct_write[p] = page_pop & ~late_valid[p] & ~in_busy;
     assign late_take[p] = page_pop & (late_valid[p] | in_busy);
     assign write_set[p] = late_valid[p] ? late_set : page_in_set;
@@ -213,7 +209,7 @@ module llrc_page_store
     assign write_data[p] = late_valid[p] ? late_data : page_in_data[64*p +: 64];
 
     for (genvar s = 0; s < SETS; s++) begin : g_set
-      assign write_enable[s][p] = (late_write[p] | direct_write[p]) & (write_set[p] == 1'(s));
+      assign write_enable[s][p] = (late_valid[p] | direct_write[p]) & (write_set[p] == 1'(s));
     end
 
     llrc_clock_gate u_late_gate (
@@ -229,14 +225,11 @@ module llrc_page_store
     end
   end
 
-  assign page_pop = page_in_valid & write_open[page_in_set] & (&late_free);
+  assign page_pop = page_in_valid & write_open[page_in_set];
 
   // SET STATE
   logic [SETS-1:0][PAGES-1:0] page_full_next;
   logic [SETS-1:0][PAGES-1:0] page_ready_next;
-  logic [PAGES-1:0]           late_valid_next;
-  logic                       late_set_next;
-  logic                       late_final_next;
   logic                       page_in_final_next;
   logic [SETS-1:0]            write_open_next;
   logic [SETS-1:0]            release_next;
@@ -254,12 +247,16 @@ module llrc_page_store
   // The bank of a page that is not full is never read, so a last word held in
   // the input or write register is written in the next cycle for certain. A
   // read issued in that cycle reaches the bank one cycle later.
+  // A page that writes late counts as ready from its first late word. Packets
+  // come between codewords and wait for the pipeline to drain, so no read
+  // reaches the page before its word 255 is written (assertion
+  // read_after_last_write).
   for (genvar s = 0; s < SETS; s++) begin : g_set_next
     for (genvar p = 0; p < PAGES; p++) begin : g_page
       assign page_full_next[s][p] = (page_full[s][p] | (write_enable[s][p] & (&write_address[p]))) & ~release_now[s];
       assign page_ready_next[s][p] = page_full_next[s][p]
-        | (late_valid_next[p] ? (late_set_next == 1'(s)) & late_final_next
-                              : page_in_valid_next & (page_in_set_next == 1'(s)) & page_in_final_next);
+        | (late_take[p] ? (page_in_set == 1'(s))
+                        : page_in_valid_next & (page_in_set_next == 1'(s)) & page_in_final_next);
     end
     assign release_next[s] = beat_issue & beat_final & (read_select == 1'(s));
     assign write_open_next[s] = ~(&page_full_next[s]) | release_next[s];
@@ -273,9 +270,6 @@ module llrc_page_store
   assign page_in_valid_next = rb_page_ready ? rb_page_valid : page_in_valid & ~page_pop;
   assign page_in_set_next = rb_page_ready ? accept_set : page_in_set;
   assign page_in_final_next = rb_page_ready ? &accept_count : page_in_final;
-  assign late_valid_next = late_take | (late_valid & ~late_write);
-  assign late_set_next = page_pop ? page_in_set : late_set;
-  assign late_final_next = page_pop ? page_in_final : late_final;
   assign ready_next = (~page_in_valid_next | write_open_next[page_in_set_next])
                     & (write_open_next[accept_set_next] | ((read_select_next == accept_set_next) & final_next));
 
@@ -289,9 +283,6 @@ module llrc_page_store
       page_in_address <= '0;
       page_in_final <= 1'b0;
       late_valid <= '0;
-      late_set <= 1'b0;
-      late_address <= '0;
-      late_final <= 1'b0;
       page_full <= '0;
       page_ready <= '0;
     end else begin
@@ -308,13 +299,14 @@ module llrc_page_store
         page_in_set <= accept_set;
         page_in_address <= accept_count;
       end
-      late_valid <= late_valid_next;
-      late_set <= late_set_next;
-      late_final <= late_final_next;
-      if (page_pop) begin
-        late_address <= page_in_address;
-      end
+      late_valid <= late_take;
     end
+  end
+
+  // A word stays in its write register for one cycle only.
+  always_ff @(posedge clk) begin
+    late_set <= page_in_set;
+    late_address <= page_in_address;
   end
 
   // WRITE DATA REGISTERS
@@ -397,5 +389,31 @@ module llrc_page_store
       assign word[64*(PAGES*s+p) +: 64] = word_q;
     end
   end
+
+  // ASSERTIONS
+  // The write path and the read sequencer rely on these. Until the first reset
+  // the registers hold what their flops powered up with, which gate-level runs
+  // randomize, so the assertions wait for a reset after the first edge.
+  bit first_edge_seen = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    first_edge_seen <= 1'b1;
+    if (!rst_n && first_edge_seen) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  late_bank_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (late_valid & (late_set ? issue_read[1] : issue_read[0])) == '0);
+
+  one_read_address: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ({PAGES{beat_issue}} & beat_inside & {PAGES{early_prime | prime_issue}} & start_inside) == '0);
+
+  read_after_last_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (issue_read & ~page_full) == '0);
+
+  primed_in_codeword: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    beat_first || primed);
 
 endmodule

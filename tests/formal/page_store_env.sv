@@ -11,7 +11,7 @@ module llrc_clock_gate (
   assign gated_clk = clk;
 endmodule
 
-(* blackbox *)
+// The data paths are not checked, so the banks read zeros and the words drop out.
 module llrc_sram_256x64 (
   input  logic        clk,
   input  logic        enable,
@@ -20,11 +20,12 @@ module llrc_sram_256x64 (
   input  logic [63:0] write_data,
   output logic [63:0] read_data
 );
+  assign read_data = '0;
 endmodule
 
 // WRITE PATH INVARIANTS
-// The first assertion is the claim. The others describe the reachable states
-// so that it holds by induction.
+// The first two assertions are claims. The others describe the reachable
+// states so that the claims hold by induction.
 module page_store_write_checker
   import llrc_pkg::*;
 (
@@ -32,7 +33,6 @@ module page_store_write_checker
   input logic                   rst_n,
   input logic [PAGES-1:0]       late_valid,
   input logic                   late_set,
-  input logic                   late_final,
   input logic [7:0]             late_address,
   input logic [1:0][PAGES-1:0]  issue_read,
   input logic [1:0][PAGES-1:0]  page_full,
@@ -77,18 +77,23 @@ module page_store_write_checker
   always_comb begin
     if (started) begin
       for (int p = 0; p < PAGES; p++) begin
+`ifdef CHECK_LATE_BANK
         assert (!(late_valid[p] && issue_read[late_set][p]));
+`endif
+`ifdef CHECK_READ_FULL
+        for (int s = 0; s < 2; s++)
+          assert (!issue_read[s][p] || page_full[s][p]);
+`endif
 `ifndef CLAIM_ONLY
         for (int s = 0; s < 2; s++)
           assert (!issue_read[s][p] || ready_before[s][p]);
         assert (!late_valid[p] || !page_full[late_set][p]);
         assert (!(page_in_valid && page_in_final) || !page_full[page_in_set][p]);
-        assert (!(late_valid[p] && late_final && page_in_valid) || page_in_set != late_set);
+        assert (!(late_valid[p] && late_address == 8'd255 && page_in_valid) || page_in_set != late_set);
 `endif
       end
 `ifndef CLAIM_ONLY
       assert (page_in_final == (page_in_address == 8'd255));
-      assert (late_final == (late_address == 8'd255));
 
       // words in flight follow the accepted ones
       if (page_in_valid)
@@ -101,13 +106,13 @@ module page_store_write_checker
         for (int p = 0; p < PAGES; p++) begin
           for (int q = 0; q < PAGES; q++)
             if (page_full[s][p] && !page_full[s][q])
-              assert (late_valid[q] && late_set == s && late_final);
-          assert (page_ready[s][p] == (page_full[s][p] | (late_valid[p] ? (late_set == s) & late_final
+              assert (late_valid[q] && late_set == s && late_address == 8'd255);
+          assert (page_ready[s][p] == (page_full[s][p] | (late_valid[p] ? (late_set == s)
                                                                            : page_in_valid & (page_in_set == s) & page_in_final)));
         end
       if (page_in_valid && page_in_address != 8'd0)
         assert (page_full[page_in_set] == '0);
-      if (|late_valid && !late_final)
+      if (|late_valid && late_address != 8'd255)
         assert (page_full[late_set] == '0);
       if (accept_count >= 8'd2)
         assert (page_full[accept_set] == '0);
@@ -131,35 +136,26 @@ module page_store_write_checker
 endmodule
 
 bind llrc_page_store page_store_write_checker u_write_checker (
-  .clk(clk), .rst_n(rst_n), .late_valid(late_valid), .late_set(late_set), .late_final(late_final),
-  .late_address(late_address), .issue_read(issue_read), .page_full(page_full), .page_ready(page_ready),
+  .clk(clk), .rst_n(rst_n), .late_valid(late_valid), .late_set(late_set), .late_address(late_address), .issue_read(issue_read), .page_full(page_full), .page_ready(page_ready),
   .page_in_valid(page_in_valid), .page_in_set(page_in_set), .page_in_final(page_in_final),
   .page_in_address(page_in_address), .accept_set(accept_set), .accept_count(accept_count),
   .beat_issue(beat_issue), .beat_first(beat_first), .beat_penultimate(beat_penultimate), .beat_final(beat_final),
   .primed(primed), .beat_word(beat_word), .read_select(read_select), .issue_valid(issue_valid),
   .issue_last(issue_last), .issue_set(issue_set));
 
-// READ SEQUENCER CLAIMS UNDER PACKETS BETWEEN CODEWORDS
-// The last three claims compare each read decision with the one the page
-// store would take if page_in_final were stuck at 1, so that every word in a
-// write register, and a held word while rb_page_ready is low, counted as
-// word 255.
-`ifdef BETWEEN_CODEWORDS
+// READ SEQUENCER INVARIANTS
+// The first two assertions are claims, on the address registers and on the
+// priming. The others describe the reachable states under packets between
+// codewords.
 module page_store_read_checker
   import llrc_pkg::*;
 (
   input logic                   clk,
-  input logic                   rst_n,
   input logic [7:0]             count,
-  input logic                   issue_request,
   input logic                   beat_issue,
-  input logic                   beat_first,
-  input logic                   beat_final,
-  input logic                   beat_ready,
   input logic                   primed,
   input logic                   early_prime,
   input logic                   prime_issue,
-  input logic                   config_write,
   input logic                   read_select,
   input logic [PAGES-1:0]       beat_inside,
   input logic [PAGES-1:0]       start_inside,
@@ -168,7 +164,6 @@ module page_store_read_checker
   input logic                   issue_valid,
   input logic                   issue_last,
   input logic                   issue_set,
-  input logic                   rb_page_ready,
   input logic                   accept_set,
   input logic [7:0]             accept_count,
   input logic                   page_in_valid,
@@ -177,47 +172,24 @@ module page_store_read_checker
   input logic [7:0]             page_in_address,
   input logic [PAGES-1:0]       late_valid,
   input logic                   late_set,
-  input logic                   late_final,
   input logic [7:0]             late_address,
   input logic [1:0][PAGES-1:0]  page_full,
-  input logic [1:0][PAGES-1:0]  page_ready,
-  input logic [1:0][PAGES-1:0]  page_full_next,
-  input logic [PAGES-1:0]       late_valid_next,
-  input logic                   late_set_next,
-  input logic                   page_in_valid_next,
-  input logic                   page_in_set_next
+  input logic [1:0][PAGES-1:0]  page_ready
 );
-  logic                  started = 1'b0;
-  logic [1:0][PAGES-1:0] stuck_ready;
-  logic [1:0]            stuck_start_ready;
-  logic                  stuck_beat_ready;
-  logic                  stuck_early_prime;
-  logic                  stuck_prime_issue;
+  logic started = 1'b0;
 
-  // ALL_READY marks every page ready, which the claims must catch.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     started <= 1'b1;
-    for (int s = 0; s < 2; s++)
-      for (int p = 0; p < PAGES; p++)
-`ifdef ALL_READY
-        stuck_ready[s][p] <= rst_n;
-`else
-        stuck_ready[s][p] <= rst_n && (page_full_next[s][p]
-          | (late_valid_next[p] ? (late_set_next == 1'(s))
-                                : page_in_valid_next & (page_in_set_next == 1'(s)) & (rb_page_ready ? &accept_count : 1'b1)));
-`endif
-  end
-
-  for (genvar s = 0; s < 2; s++) begin : g_set
-    assign stuck_start_ready[s] = &(~start_inside | stuck_ready[s]);
-  end
-  assign stuck_beat_ready = (~beat_first | primed) & (&(~beat_inside | stuck_ready[read_select])) & ~config_write;
-  assign stuck_early_prime = beat_issue & beat_final & stuck_start_ready[~read_select] & ~|(beat_inside & start_inside);
-  assign stuck_prime_issue = beat_first & ~primed & stuck_start_ready[read_select] & ~config_write;
 
   always_comb begin
     if (started) begin
-`ifndef ANY_BEAT
+`ifdef CHECK_ONE_ADDRESS
+      assert (({PAGES{beat_issue}} & beat_inside & {PAGES{early_prime | prime_issue}} & start_inside) == '0);
+`endif
+`ifdef CHECK_PRIMED
+      assert (count == 8'd0 || primed);
+`endif
+`ifndef CLAIM_ONLY
       // read addresses follow the offsets
       if (count != 8'd0 || primed)
         for (int p = 0; p < PAGES; p++)
@@ -230,7 +202,7 @@ module page_store_read_checker
 
       // reads against a page that writes late, by its address
       for (int p = 0; p < PAGES; p++)
-        if (late_valid[p] && !late_final) begin
+        if (late_valid[p] && late_address != 8'd255) begin
           if (read_select == late_set) begin
             if (count != 8'd0 || primed)
               assert ($signed(beat_word[p]) + 255 <= $signed({2'b00, late_address}));
@@ -247,7 +219,8 @@ module page_store_read_checker
 
       // order of page sets and codewords
       for (int s = 0; s < 2; s++)
-        if (((page_in_valid && page_in_set == 1'(s) && page_in_address != 8'd0) || (|late_valid && late_set == 1'(s) && !late_final))
+        if (((page_in_valid && page_in_set == 1'(s) && page_in_address != 8'd0)
+             || (|late_valid && late_set == 1'(s) && late_address != 8'd255))
             && read_select != 1'(s))
           assert (&page_ready[read_select]);
       if (issue_valid)
@@ -264,35 +237,23 @@ module page_store_read_checker
         assert ((page_full[!read_select] == '0 || (issue_valid && issue_last && issue_set != read_select))
                 && !(|late_valid && late_set != read_select) && !(page_in_valid && page_in_set != read_select));
 `endif
-
-      // claims
-      assert (!(beat_issue && beat_final && |(beat_inside & start_inside)));
-      assert (count == 8'd0 || primed);
-      if (issue_request)
-        assert (stuck_beat_ready == beat_ready);
-      assert (stuck_early_prime == early_prime);
-      assert (stuck_prime_issue == prime_issue);
     end
   end
 endmodule
 
 bind llrc_page_store page_store_read_checker u_read_checker (
-  .clk(clk), .rst_n(rst_n), .count(u_write_checker.count), .issue_request(page_store_proof.issue_request),
-  .beat_issue(beat_issue), .beat_first(beat_first), .beat_final(beat_final), .beat_ready(beat_ready),
-  .primed(primed), .early_prime(early_prime), .prime_issue(prime_issue), .config_write(config_write),
-  .read_select(read_select), .beat_inside(beat_inside), .start_inside(start_inside), .offset_words(offset_words),
-  .beat_word(beat_word), .issue_valid(issue_valid), .issue_last(issue_last), .issue_set(issue_set),
-  .rb_page_ready(rb_page_ready), .accept_set(accept_set), .accept_count(accept_count),
+  .clk(clk), .count(u_write_checker.count), .beat_issue(beat_issue), .primed(primed),
+  .early_prime(early_prime), .prime_issue(prime_issue), .read_select(read_select), .beat_inside(beat_inside),
+  .start_inside(start_inside), .offset_words(offset_words), .beat_word(beat_word), .issue_valid(issue_valid),
+  .issue_last(issue_last), .issue_set(issue_set), .accept_set(accept_set), .accept_count(accept_count),
   .page_in_valid(page_in_valid), .page_in_set(page_in_set), .page_in_final(page_in_final),
-  .page_in_address(page_in_address), .late_valid(late_valid), .late_set(late_set), .late_final(late_final),
-  .late_address(late_address), .page_full(page_full), .page_ready(page_ready), .page_full_next(page_full_next),
-  .late_valid_next(late_valid_next), .late_set_next(late_set_next), .page_in_valid_next(page_in_valid_next),
-  .page_in_set_next(page_in_set_next));
-`endif
+  .page_in_address(page_in_address), .late_valid(late_valid), .late_set(late_set), .late_address(late_address),
+  .page_full(page_full), .page_ready(page_ready));
 
 // ENVIRONMENT
 // The beat flags come from a count of issued sense beats, as in the packet
-// receiver. Every other input of the page store is free.
+// receiver. The offsets follow the packet rule that the aligner proof checks,
+// and every other input of the page store is free.
 module page_store_proof
   import llrc_pkg::*;
 (
@@ -334,8 +295,8 @@ module page_store_proof
   assign beat_final = (u_page_store.u_write_checker.count == 8'd255);
 
   // A packet is issued only after the sense beats ahead of it have left the
-  // shift stage, and its write reaches the offsets one cycle later.
-`ifdef BETWEEN_CODEWORDS
+  // shift stage, and its write reaches the offsets one cycle later. ANY_BEAT
+  // lets the write come inside a codeword.
   logic [4:0] issue_history = '0;
 
   always_ff @(posedge clk) begin
@@ -348,7 +309,6 @@ module page_store_proof
       assume (offset_words == $past(offset_words) || $past(config_write) || !$past(rst_n));
     end
   end
-`endif
 
   llrc_page_store u_page_store (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
