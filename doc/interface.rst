@@ -87,8 +87,10 @@ every ``rb_page`` beat at the pins, until the banks are free, with
 ``rb_page_ready`` low meanwhile, and one beat an edge follows.
 Between the input register and the banks, each page has a one-word write
 register. A word whose bank is being read is written one cycle late through
-it, and so is every later word of that page until a gap on ``rb_page``. Each
-page is read for its codeword only after its own word 255 is written, so
+it, and so is every later word of that page until a gap on ``rb_page``. A
+word stays in the write register for one cycle only, because its bank is not
+read in the next cycle. Each page is read for its codeword only after its
+own word 255 is written, so
 LLR beat 3 of codeword ``k+2``, the first beat that uses every page at any
 offset, leaves no earlier than 13 edges after the set's last beat. To sustain
 the rate, the next page set must arrive without gaps while the codeword
@@ -115,7 +117,8 @@ bits        field
 
 A packet starts between two codewords, after beat 255 of one and before beat
 0 of the next. Every codeword before a packet uses the old values and every
-codeword after it the new ones. To make that so, ``rb_sense_ready`` stays low
+codeword after it the new ones. A packet that starts inside a codeword is a
+protocol error, after which the outputs are undefined until the next reset. To make that so, ``rb_sense_ready`` stays low
 after the packet's last beat (the hold):
 
 - for a packet that writes aligner registers only, until the sense beats
@@ -317,8 +320,10 @@ case                                    outcome
 page set write and read                 Each page is read only after its own last write. A
                                         word whose bank is being read is written one cycle late
                                         through the page's one-word register, and so are the
-                                        page's later words until a gap on ``rb_page``. A bank
-                                        never has a read and a write in one cycle.
+                                        page's later words until a gap on ``rb_page``. The
+                                        register's word is always written in the next cycle,
+                                        when its bank is not read. A bank never has a read and
+                                        a write in one cycle.
 index ring write and return read        The read goes first; the write waits one cycle in a
                                         one-entry buffer. Beat 0 of every codeword is held in
                                         registers and never meets a read.

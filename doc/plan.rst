@@ -609,7 +609,7 @@ next codeword only from the cycle after its word 255 is written, whether
 that word is written in step or from the register, so page 0 reads word 0
 in cycle 511 while page 1 writes its word 255 in its own bank, and page 1
 reads from cycle 512. A bank never takes a read and a write in one cycle,
-because a word is held whenever its bank is read, and the rate is one
+because a word meets at most one read of its bank, and the rate is one
 codeword every 256 cycles at offsets of any sign. The bench's late_write
 segments time the first LLR beats of successive codewords at exactly 256
 cycles, with pages 0 and 1 at 0 and -1 and with all six pages at 0, -1, 255
