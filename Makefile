@@ -276,3 +276,11 @@ sizing: $(BUILD_DIR)/llrc_slice/sizing.txt
 -include flow/own.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+
+# PAGE STORE PROOF IN CI
+CI_STEPS += page_store_proof
+
+.PHONY: ci-page_store_proof
+
+ci-page_store_proof:
+	$(call ci_step,page_store_proof,scripts/page_store_proof.sh)
