@@ -293,21 +293,24 @@ interface specification (Hard pages, Requests that meet) now state what the
 RTL does. The late_write segments run at the end of the offsets run, and
 alone with ``+test=late_write``. The status is the bench at commit d47786c.
 
-No assertion watches the banks themselves, because the bench may not reach
-inside the design. A read and a write on one bank in one cycle would show
-only as a wrong LLR, which the bench checks on every cell of every beat
-against its own indices, with a table in which most entries have an LLR of
-their own in the late_write segments.
+A read and a write on one bank in one cycle would show as a wrong LLR,
+which the bench checks on every cell of every beat against its own indices,
+with a table in which most entries have an LLR of their own in the
+late_write segments. Since the page store change, assertions in the page
+store also hold that a write register's bank is free in the next cycle and
+that a page is read only once full (Page store logic that legal traffic
+never uses).
 
-The segments catch none of the five mutant survivors in the page store.
-With them the aligner's mutants stand at 24 of 30 and 16 of 20 in control
+The segments caught none of the five mutant survivors in the page store.
+With them the aligner's mutants stood at 24 of 30 and 16 of 20 in control
 logic, each mutant with the same verdict as before (signoff mutants on
-llrc_aligner, commit d47786c). Those survivors act only when a word waits
+llrc_aligner, commit d47786c). Those survivors acted only when a word waits
 in the write register while its bank is read, when one page needs words of
 both sets at beat 255, after a packet inside a codeword, or in the first
-cycle after a reset, while the input register is empty. The proofs in the run
-record Aligner mutants show that no legal traffic does any of the first
-three, and the last changes nothing that is used (next section).
+cycle after a reset, while the input register is empty. The proofs in the
+run record Aligner mutants show that no legal traffic does any of the first
+three, and that logic has since been removed (Page store logic that legal
+traffic never uses).
 
 .. list-table::
    :header-rows: 1
@@ -427,25 +430,35 @@ three, and the last changes nothing that is used (next section).
 Page store logic that legal traffic never uses
 ----------------------------------------------
 
-The aligner's mutants check leaves six survivors, and none can be reached
-from the ports with traffic that the interface specification allows. The
-arguments and proofs are in the run record Aligner mutants. Five of them
-point at logic in the page store that never decides anything, which we
-record here as a finding for the next RTL change. The design is not changed
-for it.
+At make signoff at 2c79358 the aligner's mutants check left six survivors,
+and none could be reached from the ports with traffic that the interface
+specification allows (run record Aligner mutants, Before the page store
+change). Five of them pointed at logic in the page store that never decided
+anything:
 
 - The bank of a word in a write register is never read in the cycle after
   the word was taken, so the ``late_busy`` term, ``late_free`` and the hold
-  paths of ``late_valid`` and ``late_address`` are redundant (proved for any
-  input sequence at the page store's ports, with the beat flags from the
-  beat count).
+  paths of ``late_valid``, ``late_set`` and ``late_address`` were redundant
+  (proved for any input sequence at the page store's ports, with the beat
+  flags from the beat count).
 - The beat-255 conflict guard of the early prime and the ``~beat_first``
   term of ``beat_ready`` act only if offsets change inside a codeword, which
   packets between codewords rule out (proved under that rule).
 - No read decision consults a page that writes through its write register
   before its word 255 is in that register, so the final-word flag of the
-  words before it makes no difference (proved under the same rule and the
+  write register made no difference (proved under the same rule and the
   aligner's drain before a packet).
 
-The sixth survivor changes ``ix_data`` only while ``ix_valid`` is low, which
-the slices ignore.
+Closed at commit 1b611af. The logic is removed, and the interface
+specification makes a packet that starts inside a codeword a protocol
+error, after which the outputs are undefined until the next reset (Sense
+beats and configuration packets). The premises are assertions in the page
+store (``late_bank_free``, ``one_read_address``, ``read_after_last_write``
+and ``primed_in_codeword``), each seen to fail in the testbench on a bad
+copy of the RTL. scripts/page_store_proof.sh proves them under the packet
+rule in ``make ci``. The aligner's bench passes its twelve runs with them,
+coverage stays at 100% of lines and branches, and the mutants check
+catches 29 of 30 and 16 of 20 in control logic (signoff bench, coverage and
+mutants on llrc_aligner at 1b611af; run record Aligner mutants, After the
+page store change). No gate-level run or layout has been made of the new
+RTL yet.

@@ -1,6 +1,194 @@
 Aligner mutants
 ===============
 
+The page store no longer holds a word in its write register, and its read
+sequencer no longer guards against offsets that change inside a codeword.
+That logic is removed at commit 1b611af (design review, Page store logic
+that legal traffic never uses), and the aligner's mutants check now catches
+29 of 30 against a bar of 26, and 16 of 20 in control logic against 14.
+The section Before the page store change below is the record of the six
+survivors that led to it.
+
+After the page store change
+---------------------------
+
+The proof showed that a word in a write register always finds its bank free
+in the next cycle, for any input sequence at the page store's ports, so the
+hold of the write register (``late_busy``, ``late_free``, the held
+``late_set`` and ``late_address`` and the hold term of ``late_valid``) never
+acted. Three more pieces acted only after a configuration write inside a
+codeword or with a packet right behind a codeword's last beat: the beat-255
+conflict guard of the early prime, ``~beat_first`` in ``beat_ready``, and the
+final-word flag of the write register (``late_final``). The interface
+specification now makes a packet that starts inside a codeword a protocol
+error, after which the outputs are undefined until the next reset, so we
+removed these too. A page that writes late now counts as ready from its
+first late word. The aligner's drain before a packet keeps every read away
+from such a page until its word 255 is written.
+
+The premises are four assertions in the page store. They are off until a
+reset after the first edge, as in the update route, because gate-level runs
+randomize the flops' start.
+
+=====================  ==========================================================
+assertion              holds that
+=====================  ==========================================================
+late_bank_free         a write register's bank is not read in the cycle after
+                       the word was taken
+one_read_address       a page's address register is not asked for a beat's word
+                       and a first window word in one cycle
+read_after_last_write  a bank is read only while its page is full, that is
+                       after its word 255 is written
+primed_in_codeword     the read sequencer is primed at every beat but beat 0
+=====================  ==========================================================
+
+scripts/page_store_proof.sh proves the same four expressions on the page
+store with the packet rule as an assumption (task claims), and the RTL's
+own assertions with them. packet_rule still proves that the aligner keeps
+that rule for packets between codewords. Each claim is checked on a bad
+input, and the script is now a step of ``make ci``.
+
+Assertions on bad copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each assertion was seen to fail in the testbench on a copy of the RTL in the
+build folder, with the fault switched on by a plusarg and
+``+verilator+error+limit+4`` so that later failures print too. Line numbers
+are those of the copy. With no fault switched on, the same build passed
+config (seed 1), reset (seeds 2 and 3 from random starts), workload (from
+all ones) and offsets (seed 5 from a random start), with no assertion
+failing.
+
+=============  =================================================  ===========
+fault          change                                             run
+=============  =================================================  ===========
+late_hold      ``late_valid <= late_take | late_valid``           offsets
+early_ready    ``page_in_final_next`` stuck at 1                  workload
+beat_inside    word 256 and above count as inside the page        workload
+config_count   the packet receiver counts configuration beats     config
+               as sense beats
+=============  =================================================  ===========
+
+::
+
+  late_hold     [1229000] %Error: llrc_page_store.sv:412: Assertion failed in llrc_tb.dut.u_aligner.u_page_store.late_bank_free: 'assert' failed.
+                ERROR at edge 1441 (offsets): codeword 4 beat 0 cell 0 entry 11: LLR 6, table held -5 at acceptance (edge 1428) and -5 before the transfer
+  early_ready   [8000] %Error: llrc_page_store.sv:418: Assertion failed in llrc_tb.dut.u_aligner.u_page_store.read_after_last_write: 'assert' failed.
+                [9000] %Error: llrc_page_store.sv:412: Assertion failed in llrc_tb.dut.u_aligner.u_page_store.late_bank_free: 'assert' failed.
+  beat_inside   [461000] %Error: llrc_page_store.sv:415: Assertion failed in llrc_tb.dut.u_aligner.u_page_store.one_read_address: 'assert' failed.
+  config_count  [8000] %Error: llrc_page_store.sv:421: Assertion failed in llrc_tb.dut.u_aligner.u_page_store.primed_in_codeword: 'assert' failed.
+
+A word held in a write register belongs to a page that is not full, so
+late_bank_free cannot fail without read_after_last_write failing in the
+same cycle, unless the register is never emptied, as in late_hold.
+
+Runs
+~~~~
+
+=========================================  ============================================================
+run                                        result
+=========================================  ============================================================
+scripts/page_store_proof.sh, 26 to 29 s    PASS: claims (14 s) and packet_rule proved; early_ready
+                                           fails at late_bank_free's claim in step 4, early_read at
+                                           read_after_last_write's in step 3, prime_twice at
+                                           one_read_address's in step 3, any_beat at the priming claim
+                                           in step 9, packet_anywhere in step 17
+the same script on a copy with late_hold   FAIL: claims UNKNOWN (the induction fails at
+                                           late_bank_free's claim)
+make ci-page_store_proof                   passed, 26 s
+signoff bench, llrc_aligner, 1b611af       PASS, 12 of 12 runs, 256 cycles a codeword, update loop 10
+signoff coverage, llrc_aligner, 1b611af    PASS, lines 251 of 251, branches 106 of 106
+signoff mutants, llrc_aligner, 1b611af     29 of 30 (bar 26) with 1 proved equivalent, control 16 of
+                                           20 (bar 14) with 1 proved equivalent; the check failed only
+                                           on the pending row, which nothing failed under any more
+signoff bench, llrc, 1b611af               PASS, 12 of 12 runs
+=========================================  ============================================================
+
+The bench runs took 44.2 s of simulation in all at the aligner and 46.2 s
+at the top, over the 40 s that the bench aims at, against 35.6 s in make
+signoff at 2c79358. The cycles are unchanged, and the machine was running
+other builds. Under the same load page_gaps alone took 6.9 s on the new
+build and 8.3 s on the build of make signoff at 2c79358.
+
+=======================================  ====================  =================
+figure                                   make signoff 2c79358  1b611af
+=======================================  ====================  =================
+mutants caught, all                      24 of 30              29 of 30
+mutants caught, control logic            16 of 20              16 of 20
+lines / branches covered                 252 / 112             251 / 106
+page_store_proof.sh                      37 s, not in CI       26 to 29 s, in CI
+=======================================  ====================  =================
+
+Survivors of the new draw
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 23, ``page_in_final`` stuck at 1, was proved equivalent by the
+mutants check itself. Once the write register has no final-word flag, the
+input register's held flag only matters while its set is full, when the
+page is ready anyway. The register stays, as it is outside this change.
+
+======  =====================================================  ========
+number  change                                                 draw
+======  =====================================================  ========
+5       reset term of page 4's neighbor clock gate stuck at 1  all
+91      ``ix_last`` without reset                              control
+92, 93  ``~in_busy`` stuck at 1 in ``direct_write``            control
+95      enable of page 2's set 0 bank stuck at 1               control
+======  =====================================================  ========
+
+- 5 keeps page 4's neighbor register loading in every cycle. The index
+  register loads only on a beat, one cycle after the neighbor register took
+  that beat's word in both designs, on a configuration beat, which it takes
+  from the configuration data, or in reset, when its clock gate is held
+  open. The mutant therefore shows only after a reset of a single edge
+  at the aligner, when the index register takes an index formed from the
+  neighbor register's older contents and holds it, with ``ix_valid`` low,
+  until the first beat. The RTL does not hold ``ix_data`` through a reset,
+  since reset opens that clock gate and loads whatever the shift stage
+  forms, so the interface specification gives no value for ``ix_data``
+  there and no check at the port can tell the two designs apart. The
+  slices use ``ix_data`` only with ``ix_valid``.
+- 91 differs in the cycle after a reset of a single edge, with ``ix_valid``
+  low. ``ix_last`` is not defined while ``ix_valid`` is low: the RTL passes
+  beat 255's flag down the pipeline whether or not a beat moves, so it is
+  high between beats at the end of every codeword that waits.
+- 92 and 93 write the input register's word into a bank that is being read,
+  at the read's address. That happens only at a set's release, when the
+  first word of the next fill meets the read for beat 255. The memory
+  returns the old word to the read, and the fill overwrites the address
+  later, since the beat-255 read is at word 252 or above. A reset before
+  then restarts the set from its beat 0.
+- 95 enables a bank in cycles with neither read nor write. The bank then
+  reads, and the word register ignores the result, because its clock gate
+  opens only for a read of that bank.
+
+None of these has a port test that can catch it, and the mutants check
+meets both bars with them, so signoff/pending has no row for them (sign-off
+rejects a row under which nothing fails).
+
+Not checked
+~~~~~~~~~~~
+
+- No gate-level run. The RTL change needs a new aligner build, and the
+  netlists and layout of make signoff at 2c79358 predate it. The
+  assertions lie in the page store and drop out with it in the aligner's
+  netlist, as ``port_gates_equal`` and the ring's write-buffer assertion do
+  in theirs. In the slice's and the top's gate-level runs the aligner stays
+  RTL with randomized flops, which the runs from random starts above
+  stand for.
+- The aligner's full sign-off, its layout and the top's levels check were
+  not rerun. Cell counts were not taken.
+- The two proofs still meet at the page store's ports by name, and neither
+  covers the banks or the data.
+- Survivors 5, 91, 92, 93 and 95 rest on reading the RTL, not on a proof.
+
+Before the page store change
+----------------------------
+
+This is the record as it stood at make signoff at 2c79358, on the RTL
+before commit 1b611af. Its proof tasks write_path, between_codewords and
+all_ready have since given way to those above.
+
 The mutants check at the aligner level catches 24 of 30 mutants, against a
 bar of 26. We worked through the six survivors against the RTL and the
 interface specification to find port traffic that reaches each one. None
@@ -14,7 +202,7 @@ a run that passes on the RTL cannot fail on any of them. The check stays
 open in signoff/pending.
 
 Survivors
----------
+~~~~~~~~~
 
 Numbers are those of the check's draw (mutants.csv).
 
@@ -36,7 +224,7 @@ number  change                                               acts only when     
 ======  ===================================================  =================================  =======================================
 
 Write registers never wait
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A word goes into its page's write register when its bank is read in the cycle
 the word is due, and it stays for a second cycle only if the bank is read
@@ -57,7 +245,7 @@ always high), and the held ``late_address`` and the hold term of
 neither can the ``late_busy`` term itself.
 
 Packets between codewords
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The read sequencer sets ``beat_word`` from the offsets at the first read of a
 codeword and steps it once a beat, so at beat 255 it reads word
@@ -73,7 +261,7 @@ before the next codeword's first read. The conflict guard (mutant 20) and
 short by a sense beat still starts between codewords and is no exception.
 
 Page ready in mid fill
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Mutant 26 sets the final-word flag of every word that passes through a write
 register, so a page that writes one cycle late counts as ready during the
@@ -114,7 +302,7 @@ first is the specification's, the second is the aligner's own wait for its
 pipeline to drain before a packet.
 
 Runs
-----
+~~~~
 
 =====================================  ==============================================================
 run                                    result
@@ -161,7 +349,7 @@ the page store, outside the repository, because the bench does not reach
 inside the design.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The two proofs meet at the page store's ports by name. That the page
   store in the aligner is driven by the signals that packet_rule checks

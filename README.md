@@ -45,7 +45,7 @@ partitions' Liberty abstracts.
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
 | channels between partitions | at most 12 um | 8.15 um at the widest of the three between partitions; the band, the top's own region, 17.28 um | floorplan check, make signoff at 2c79358 |
 | die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,787, 103,693 um2 | sign-off runs above |
-| mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | top and slice passed; aligner 24 of 30, the six survivors proved unreachable with legal traffic (scripts/page_store_proof.sh) | sign-off runs above |
+| mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | top and slice passed; aligner 29 of 30 and 16 of 20 after the page store change (24 of 30 at 2c79358) | top and slice: sign-off runs above; aligner: signoff --only bench,coverage,mutants at 1b611af (run record Aligner mutants) |
 | coverage, lines and branches | 90% | 100% and 100% at every level | sign-off runs above |
 | cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,087, 22,056, 7,736 | sign-off runs above |
 
@@ -60,7 +60,9 @@ make signoff at commit 2c79358):
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
 the ring release (210ed89); the simulation-only guards of its assertion
-(8ff012b, 490cfb4); and one register of "every reset stage high" for each
+(8ff012b, 490cfb4); the page store without the logic that no input sequence
+reaches, with its premises as assertions (1b611af; design review, Page store
+logic that legal traffic never uses); and one register of "every reset stage high" for each
 gated output (d370e45, design plan, Reset), which the top places by the
 output's pin; each register equals the AND of the three stages in every
 cycle (bench assertion ``port_gates_equal``, seen to fail with a stage left
@@ -90,10 +92,12 @@ with ``--record``; release 1.0, the hand-off of make signoff at 2c79358
 (release notes).
 
 Open (the sign-off misses stand in signoff/pending with their figures):
-- the top's levels check, open while the aligner is OPEN on its mutants;
-- mutants at the aligner level (24 of 30): the six survivors are proved
-  unreachable from the ports with legal traffic, and the logic behind five of
-  them is a review finding for the next RTL change;
+- the top's levels check, open while the aligner of make signoff at 2c79358
+  is OPEN on its mutants;
+- a build and sign-off of the aligner on the page store change (1b611af).
+  Its bench, coverage and mutants pass there (29 of 30 mutants, 16 of 20 in
+  control logic), but no netlist or layout of the new RTL exists yet, so
+  the runs above are still on the RTL before it;
 - flat timing: setup -82.3 ps at SS on the read-buffer inputs into the
   aligner, which the top's sign-off on the aligner's view meets (+2.2 ps).
   The farthest ``rb_page`` input crosses 270 um from its port buffer to the
@@ -113,8 +117,8 @@ Open (the sign-off misses stand in signoff/pending with their figures):
 - a generation change drops broadcasts already on their way (design review
   R22), now stated in the interface specification, open for a decision on
   the RTL;
-- SIGNOFF PASS at the aligner and the top, which waits on the two misses
-  above. Release 1.0 went ahead without it, as the specification allows
+- SIGNOFF PASS at the aligner and the top, which waits on the aligner's new
+  build and the flat timing miss above. Release 1.0 went ahead without it, as the specification allows
   while each miss stands in signoff/pending with its best figure and cause.
 
 The project's own checks and the floorplan check of make signoff at 2c79358:
@@ -153,8 +157,10 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
 `signoff run --only coverage` at the top, the slice flow through global
-placement, `signoff run --early` on every level and the floorplan check. On a
-clean clone of commit 2c79358 with an empty HOME it passed its 12 steps in
-1053 s (wall time of .ci/run, beside make signoff); the commits after it
-change only this README, documents and run records. Build results go to
+placement, `signoff run --early` on every level, the floorplan check and the
+page store proof (scripts/page_store_proof.sh, which needs sby and yices).
+On a clean clone of commit 2c79358 with an empty HOME it passed its 12 steps
+in 1053 s (wall time of .ci/run, beside make signoff). The proof step came
+later, and passed alone in 26 s (`make ci-page_store_proof`); the whole of
+`make ci` has not been run with it. Build results go to
 build/, which should be a link to a scratch folder.
