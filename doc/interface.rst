@@ -117,8 +117,7 @@ bits        field
 
 A packet starts between two codewords, after beat 255 of one and before beat
 0 of the next. Every codeword before a packet uses the old values and every
-codeword after it the new ones. A packet that starts inside a codeword is a
-protocol error, after which the outputs are undefined until the next reset. To make that so, ``rb_sense_ready`` stays low
+codeword after it the new ones. To make that so, ``rb_sense_ready`` stays low
 after the packet's last beat (the hold):
 
 - for a packet that writes aligner registers only, until the sense beats
@@ -135,7 +134,8 @@ that writes only ``SAMPLE_ENABLE``, has the hold of an aligner-only packet.
 
 Writes to an unknown address are ignored. A packet that is followed by a sense
 beat before its last beat is a protocol error: its writes take effect, with no
-hold.
+hold. A packet that starts inside a codeword is a protocol error too, after
+which the outputs are undefined until the next reset.
 
 Configuration registers
 -----------------------
