@@ -4,8 +4,9 @@ Aligner mutants
 The page store no longer holds a word in its write register, and its read
 sequencer no longer guards against offsets that change inside a codeword.
 That logic is removed at commit 1b611af (design review, Page store logic
-that legal traffic never uses), and the aligner's mutants check now catches
-29 of 30 against a bar of 26, and 16 of 20 in control logic against 14.
+that legal traffic never uses), and at that commit the aligner's mutants
+check catches 29 of 30 against a bar of 26, and 16 of 20 in control logic
+against 14.
 The section Before the page store change below is the record of the six
 survivors that led to it.
 
@@ -24,7 +25,10 @@ specification now makes a packet that starts inside a codeword a protocol
 error, after which the outputs are undefined until the next reset, so we
 removed these too. A page that writes late now counts as ready from its
 first late word. The aligner's drain before a packet keeps every read away
-from such a page until its word 255 is written.
+from such a page until its word 255 is written. Because of that early
+marking, the proof no longer shows the write register's claim for any input
+sequence. It assumes the packet rule for all four claims, and whether the
+claim still holds without it was not checked.
 
 The premises are four assertions in the page store. They are off until a
 reset after the first edge, as in the update route, because gate-level runs
