@@ -87,8 +87,10 @@ every ``rb_page`` beat at the pins, until the banks are free, with
 ``rb_page_ready`` low meanwhile, and one beat an edge follows.
 Between the input register and the banks, each page has a one-word write
 register. A word whose bank is being read is written one cycle late through
-it, and so is every later word of that page until a gap on ``rb_page``. Each
-page is read for its codeword only after its own word 255 is written, so
+it, and so is every later word of that page until a gap on ``rb_page``. A
+word stays in the write register for one cycle only, because its bank is not
+read in the next cycle. Each page is read for its codeword only after its
+own word 255 is written, so
 LLR beat 3 of codeword ``k+2``, the first beat that uses every page at any
 offset, leaves no earlier than 13 edges after the set's last beat. To sustain
 the rate, the next page set must arrive without gaps while the codeword
@@ -132,7 +134,8 @@ that writes only ``SAMPLE_ENABLE``, has the hold of an aligner-only packet.
 
 Writes to an unknown address are ignored. A packet that is followed by a sense
 beat before its last beat is a protocol error: its writes take effect, with no
-hold.
+hold. A packet that starts inside a codeword is a protocol error too, after
+which the outputs are undefined until the next reset.
 
 Configuration registers
 -----------------------
@@ -322,8 +325,10 @@ case                                    outcome
 page set write and read                 Each page is read only after its own last write. A
                                         word whose bank is being read is written one cycle late
                                         through the page's one-word register, and so are the
-                                        page's later words until a gap on ``rb_page``. A bank
-                                        never has a read and a write in one cycle.
+                                        page's later words until a gap on ``rb_page``. The
+                                        register's word is always written in the next cycle,
+                                        when its bank is not read. A bank never has a read and
+                                        a write in one cycle.
 index ring write and return read        The read goes first; the write waits one cycle in a
                                         one-entry buffer. Beat 0 of every codeword is held in
                                         registers and never meets a read.
