@@ -106,6 +106,13 @@ signoff mutants, llrc_aligner, 1b611af     29 of 30 (bar 26) with 1 proved equiv
                                            20 (bar 14) with 1 proved equivalent; the check failed only
                                            on the pending row, which nothing failed under any more
 signoff bench, llrc, 1b611af               PASS, 12 of 12 runs
+signoff mutants, llrc_aligner, 7f4a764     PASS, the same verdicts for every mutant, with the pending
+                                           row gone (the RTL is that of 1b611af)
+make llrc_aligner-synth, c8b8fad           21,941 standard cells and 4,249 flops, area 2,846.6 um2
+                                           (22,056, 4,250 and 2,854.2 um2 in make signoff at 2c79358)
+signoff gatesim, llrc_aligner, c8b8fad     ERROR: the synthesis netlist passes all 12 runs from three
+                                           random starts and from all ones (48 of 48); the final
+                                           netlist does not exist, as the new RTL has no layout
 =========================================  ============================================================
 
 The bench runs took 44.2 s of simulation in all at the aligner and 46.2 s
@@ -173,15 +180,16 @@ rejects a row under which nothing fails).
 Not checked
 ~~~~~~~~~~~
 
-- No gate-level run. The RTL change needs a new aligner build, and the
-  netlists and layout of make signoff at 2c79358 predate it. The
+- No gate-level run on a final netlist. The RTL change needs a new aligner
+  layout, and the layout of make signoff at 2c79358 predates it. The
   assertions lie in the page store and drop out with it in the aligner's
-  netlist, as ``port_gates_equal`` and the ring's write-buffer assertion do
-  in theirs. In the slice's and the top's gate-level runs the aligner stays
-  RTL with randomized flops, which the runs from random starts above
-  stand for.
+  netlists, as ``port_gates_equal`` and the ring's write-buffer assertion
+  do in theirs. In the slice's and the top's gate-level runs the aligner is
+  compiled from RTL with randomized flops, which the runs from random
+  starts above stand for. Those two gate-level checks were not run.
 - The aligner's full sign-off, its layout and the top's levels check were
-  not rerun. Cell counts were not taken.
+  not rerun. The SLVT share at synthesis rose from 15.2% to 17.4% (limit
+  25%, judged on the final layout).
 - The two proofs still meet at the page store's ports by name, and neither
   covers the banks or the data.
 - Survivors 5, 91, 92, 93 and 95 rest on reading the RTL, not on a proof.

@@ -96,8 +96,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   is OPEN on its mutants;
 - a build and sign-off of the aligner on the page store change (1b611af).
   Its bench, coverage and mutants pass there (29 of 30 mutants, 16 of 20 in
-  control logic), but no netlist or layout of the new RTL exists yet, so
-  the runs above are still on the RTL before it;
+  control logic), and so does gatesim on its synthesis netlist, but no
+  layout of the new RTL exists yet, so the runs above are still on the RTL
+  before it;
 - flat timing: setup -82.3 ps at SS on the read-buffer inputs into the
   aligner, which the top's sign-off on the aligner's view meets (+2.2 ps).
   The farthest ``rb_page`` input crosses 270 um from its port buffer to the
