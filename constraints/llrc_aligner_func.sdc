@@ -36,16 +36,24 @@ set_output_delay {*}$outside -max 528 [get_ports scan_out]
 set_output_delay {*}$outside -min -5 [get_ports scan_out]
 
 # hard pages
-# The top's crossing to the north-edge pins takes its measured path here, which leaves the page inputs short
-# inside (design plan, Port budgets).
-set_input_delay {*}$outside -max 683 [get_ports {rb_page_valid rb_page_data rb_page_last}]
-set_input_delay {*}$outside -min -11 [get_ports {rb_page_valid rb_page_data rb_page_last}]
+# Each handshake and framing input has its own budget, since its logic inside differs from the data's. Where the
+# flat path failed, the top's crossing takes its measured path (design plan, Port budgets).
+set_input_delay {*}$outside -max 567 [get_ports {rb_page_valid rb_page_last}]
+set_input_delay {*}$outside -min -2 [get_ports {rb_page_valid rb_page_last}]
+set_input_delay {*}$outside -max 683 [get_ports rb_page_data]
+set_input_delay {*}$outside -min -11 [get_ports rb_page_data]
 set_output_delay {*}$outside -max 646 [get_ports rb_page_ready]
 set_output_delay {*}$outside -min 11 [get_ports rb_page_ready]
 
 # sense beats and configuration
-set_input_delay {*}$outside -max 624 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
-set_input_delay {*}$outside -min -24 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
+set_input_delay {*}$outside -max 567 [get_ports rb_sense_valid]
+set_input_delay {*}$outside -min -24 [get_ports rb_sense_valid]
+set_input_delay {*}$outside -max 616 [get_ports rb_sense_cfg]
+set_input_delay {*}$outside -min -3 [get_ports rb_sense_cfg]
+set_input_delay {*}$outside -max 549 [get_ports rb_sense_last]
+set_input_delay {*}$outside -min -34 [get_ports rb_sense_last]
+set_input_delay {*}$outside -max 624 [get_ports rb_sense_data]
+set_input_delay {*}$outside -min -24 [get_ports rb_sense_data]
 set_output_delay {*}$outside -max 557 [get_ports rb_sense_ready]
 set_output_delay {*}$outside -min -36 [get_ports rb_sense_ready]
 

@@ -35,14 +35,22 @@ set_output_delay {*}$outside -max 3361 [get_ports scan_out]
 set_output_delay {*}$outside -min -5 [get_ports scan_out]
 
 # hard pages
-set_input_delay {*}$outside -max 3424 [get_ports {rb_page_valid rb_page_data rb_page_last}]
-set_input_delay {*}$outside -min -11 [get_ports {rb_page_valid rb_page_data rb_page_last}]
+set_input_delay {*}$outside -max 3367 [get_ports {rb_page_valid rb_page_last}]
+set_input_delay {*}$outside -min -2 [get_ports {rb_page_valid rb_page_last}]
+set_input_delay {*}$outside -max 3437 [get_ports rb_page_data]
+set_input_delay {*}$outside -min -11 [get_ports rb_page_data]
 set_output_delay {*}$outside -max 3479 [get_ports rb_page_ready]
 set_output_delay {*}$outside -min 11 [get_ports rb_page_ready]
 
 # sense beats and configuration
-set_input_delay {*}$outside -max 3392 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
-set_input_delay {*}$outside -min -24 [get_ports {rb_sense_valid rb_sense_data rb_sense_cfg rb_sense_last}]
+set_input_delay {*}$outside -max 3399 [get_ports rb_sense_valid]
+set_input_delay {*}$outside -min -24 [get_ports rb_sense_valid]
+set_input_delay {*}$outside -max 3434 [get_ports rb_sense_cfg]
+set_input_delay {*}$outside -min -3 [get_ports rb_sense_cfg]
+set_input_delay {*}$outside -max 3382 [get_ports rb_sense_last]
+set_input_delay {*}$outside -min -34 [get_ports rb_sense_last]
+set_input_delay {*}$outside -max 3392 [get_ports rb_sense_data]
+set_input_delay {*}$outside -min -24 [get_ports rb_sense_data]
 set_output_delay {*}$outside -max 3390 [get_ports rb_sense_ready]
 set_output_delay {*}$outside -min -36 [get_ports rb_sense_ready]
 

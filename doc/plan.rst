@@ -407,15 +407,27 @@ SS on the path above comes from the hold cells' scaling from FF to SS, not
 from the budget. The new minimum makes the aligner's own timing see the flat
 need, less half the window.
 
-The ``rb_page`` inputs get their measured top path. Their worst outside is
-O = -202.2 ps at SS on ``rb_page_data[326]``: the top's 445 ps, its port
-buffer, the 270 um crossing to the north-edge pin (115 ps of wire, a 345 ps
-slew that costs the aligner's input buffer about 53 ps) and the clock
-relation. The budget becomes 480 + 202.2 = 683 ps in place of the 35 ps of top
-wire that the first set assumed. The aligner keeps 888.8 - 683 - 27 =
-178.8 ps inside, and its own worst page input (``rb_page_valid``, P = 20.0 ps)
-falls to -183 ps. The crossing may be redesigned separately, and the redesign
-must fit this budget.
+The read-buffer inputs are budgeted port by port for the handshake and
+framing inputs, and as one group for each data bus. The data bits go straight
+into input registers at the pins, while ``rb_page_valid``, ``rb_sense_valid``,
+``rb_sense_cfg`` and ``rb_sense_last`` drive the handshake and packet logic,
+several gates deep. One budget over both kinds would give the data's long
+outside to the handshake's long inside: the worst outside of the ``rb_page``
+inputs is 682.2 ps at SS on ``rb_page_data[326]``, and with it
+``rb_page_valid`` would keep 178.8 ps inside, where its logic took 291 ps
+before repair on a first placement with that budget (``accept_count``).
+``rb_page_last`` is not read and takes the valid's budget.
+
+The data inputs get their measured top path. The worst outside of
+``rb_page_data`` is O = -202.2 ps at SS on bit 326: the top's 445 ps, its
+port buffer, the 270 um crossing to the north-edge pin (115 ps of wire, a 345
+ps slew that costs the aligner's input buffer about 53 ps) and the clock
+relation. The budget becomes 480 + 202.2 = 683 ps in place of the 35 ps of
+top wire that the first set assumed. The aligner keeps 888.8 - 683 - 27 =
+178.8 ps inside for a register at the pin and its hold delay, so the hold
+delay there must shrink (Clocking). ``rb_sense_data`` takes 624 ps the same
+way. The crossing may be redesigned separately, and the redesign must fit
+these budgets.
 
 The budgets in ps, input or output delay, maximum / minimum, with the
 figures that decided the functional mode's (F, O and P worst over the group
@@ -455,24 +467,30 @@ llrc_aligner ports                                first set    func after   shif
 ``scan_en``, in                                   489 / 0      489 / 0      3180 / 58     no path (case analysis)           pending
 ``scan_in``, in                                   489 / 0      489 / -25    3405 / -25    no setup path, 15 / -36 / 14      pending
 ``scan_out``, out                                 489 / 0      528 / -5     3361 / -5     73 / -3 / 76, 94 / 41 / 52        pending
-``rb_page_*`` inputs                              480 / 0      683 / -11    3424 / -11    -82 / -202 / 20, 15 / -14 / 9     pending
+``rb_page_valid``, ``rb_page_last``, in           480 / 0      567 / -2     3367 / -2     -67 / -87 / 20, 18 / 7 / 11       pending
+``rb_page_data``, in                              480 / 0      683 / -11    3437 / -11    -82 / -202 / 45, 15 / -14 / 9     pending
 ``rb_page_ready``, out                            480 / 0      646 / 11     3479 / 11     75 / -128 / 203, 189 / 106 / 83   pending
-``rb_sense_*`` inputs                             480 / 0      624 / -24    3392 / -24    -34 / -144 / 14, 13 / -38 / 11    pending
+``rb_sense_valid``, in                            480 / 0      567 / -24    3399 / -24    -4 / -87 / 84, 20 / -14 / 34      pending
+``rb_sense_cfg``, in                              480 / 0      616 / -3     3434 / -3     -30 / -136 / 106, 22 / 8 / 14     pending
+``rb_sense_last``, in                             480 / 0      549 / -34    3382 / -34    25 / -57 / 81, 13 / -27 / 40      pending
+``rb_sense_data``, in                             480 / 0      624 / -24    3392 / -24    -34 / -144 / 14, 13 / -38 / 11    pending
 ``rb_sense_ready``, out                           480 / 0      557 / -36    3390 / -36    76 / -39 / 115, 178 / 53 / 125    pending
 ``ix_*``, out                                     489 / 0      465 / -25    2521 / -25    329 / 175 / 128, 38 / -13 / 38    pending
 ``llr_credit``, ``ring_free``, in                 489 / 0      357 / -21    2413 / -21    396 / 330 / 66, 33 / -9 / 33      pending
 ================================================  ===========  ===========  ============  ================================  =========
 
 The top's ``rb_`` (445 ps) and ``dec_`` (310 ps) budgets are fixed and do
-not move. Two groups of the functional mode fail flat setup and take the
-measured path: ``rb_page_*`` (683 ps) and ``rb_sense_*`` (624 ps, whose
-worst outside, -143.8 ps on ``rb_sense_data[189]``, carries a hold buffer of
-the top's repair). The aligner's own setup at SS on them falls to -183 ps and
--130 ps, the flat misses themselves (-82.3 and -33.5 ps) unchanged. Four
-minimum budgets and one maximum have W below zero with every flat path
-passing: the slice's ``scan_out`` maximum (-4.6 ps), and the minima of the
-aligner's ``rb_page_*`` (-4.7), ``rb_sense_*`` (-27.6) and ``scan_in``
-(-22.5 ps).
+not move. Five read-buffer inputs of the functional mode fail flat setup and
+take their measured path: ``rb_page_valid`` (567 ps), ``rb_page_data`` (683
+ps), ``rb_sense_valid`` (567 ps), ``rb_sense_cfg`` (616 ps) and
+``rb_sense_data`` (624 ps, whose worst outside, -143.8 ps on
+``rb_sense_data[189]``, carries a hold buffer of the top's repair). Against
+the aligner of make signoff at 2c79358 its own setup at SS then falls short by
+the flat miss of each, to -183 ps on the page data with its present hold
+delay. Four minimum budgets and one maximum have W below zero with every flat
+path passing: the slice's ``scan_out`` maximum (-4.6 ps), and the minima of
+``rb_page_data`` (-4.7), ``rb_sense_data`` (-27.6) and the aligner's
+``scan_in`` (-22.5 ps).
 
 The 57 budget misses of the run all fall in these groups, against the first
 set: ``scan_en`` in shift (ten, up to -420.4 ps, against a shift budget

@@ -56,7 +56,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["rb_page_valid", "rb_page_data", "rb_page_last"]
+name = ["rb_page_valid", "rb_page_last"]
+modes = ["func"]
+input_ns = [-0.002, 0.567]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rb_page_data"]
 modes = ["func"]
 input_ns = [-0.011, 0.683]
 driver = "BUFx4_ASAP7_75t_R"
@@ -70,7 +77,28 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["rb_sense_valid", "rb_sense_data", "rb_sense_cfg", "rb_sense_last"]
+name = ["rb_sense_valid"]
+modes = ["func"]
+input_ns = [-0.024, 0.567]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rb_sense_cfg"]
+modes = ["func"]
+input_ns = [-0.003, 0.616]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rb_sense_last"]
+modes = ["func"]
+input_ns = [-0.034, 0.549]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rb_sense_data"]
 modes = ["func"]
 input_ns = [-0.024, 0.624]
 driver = "BUFx4_ASAP7_75t_R"
@@ -126,9 +154,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["rb_page_valid", "rb_page_data", "rb_page_last"]
+name = ["rb_page_valid", "rb_page_last"]
 modes = ["shift"]
-input_ns = [-0.011, 3.424]
+input_ns = [-0.002, 3.367]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rb_page_data"]
+modes = ["shift"]
+input_ns = [-0.011, 3.437]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -140,7 +175,28 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["rb_sense_valid", "rb_sense_data", "rb_sense_cfg", "rb_sense_last"]
+name = ["rb_sense_valid"]
+modes = ["shift"]
+input_ns = [-0.024, 3.399]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rb_sense_cfg"]
+modes = ["shift"]
+input_ns = [-0.003, 3.434]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rb_sense_last"]
+modes = ["shift"]
+input_ns = [-0.034, 3.382]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rb_sense_data"]
 modes = ["shift"]
 input_ns = [-0.024, 3.392]
 driver = "BUFx4_ASAP7_75t_R"
