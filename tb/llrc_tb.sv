@@ -476,7 +476,7 @@ module llrc_tb;
 
   // A packet that sets two counts goes in during a return, so some events that their owners picked just
   // before the new generation count and land in the tables after it. Their entries are not written again
-  // before the probe, and the counts are small, so each such event moves its entry's LLR.
+  // before the probe, and the counts are small, so most such events move their entry's LLR.
   function automatic void add_late_event_segment();
     begin_segment(2);
     begin_packet(1'b1);
