@@ -251,13 +251,17 @@ runs named in runs/ for the layout.
        slice 0's table inputs (not kept) counted 28 broadcasts dropped this
        way; no other run drops any.
      - low
-     - Open for a decision on the RTL. The interface specification now
-       gives this outcome (Update loop, Generation) and leaves the order
-       free for entries that the packet does not write (Requests that meet).
-       Entries that the packet writes hold exactly the written counts.
-     - generation, whose last segment sends a ``COUNT`` write of every entry
-       while a return is taken
-     - open; the specified outcome passed (generation)
+     - Only the owner's pick compares generations. Every update that an
+       owner makes, by an event or a ``COUNT`` write, is written into all
+       four tables, and the broadcast path carries no generation (RTL from
+       commit e780ea0). An entry's broadcasts land in pick order, so
+       entries that a packet writes still end with exactly the written
+       counts (interface specification, Update loop, Generation).
+     - generation, which reads every table at the end of each segment and
+       whose last segment sets two counts during a return
+     - passed (generation, bench at 6526577 on all three levels); failed
+       on the RTL of 2c79358 with 28 entries behind their counts (run
+       record Generation change and broadcasts)
    * - R23
      - ``scan_en`` was held by case analysis in both modes at every level,
        so its tree to about 23,400 scan flops and to every clock gate's test

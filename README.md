@@ -110,9 +110,10 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   input budget for the ``rb_`` ports would be a second rebudget, which the
   specification does not allow. Also 57 budget misses, most of them structural
   (the partitions' shift budget on ``scan_en`` equals the top's own);
-- a generation change drops broadcasts already on their way (design review
-  R22), now stated in the interface specification, open for a decision on
-  the RTL;
+- the fix of design review R22 (every event that counts reaches all four
+  tables after a generation change) is in the RTL from commit e780ea0 and
+  passes the bench at every level (run record Generation change and
+  broadcasts), but no partition or the top has been built with it;
 - SIGNOFF PASS at the aligner and the top, which waits on the two misses
   above. Release 1.0 went ahead without it, as the specification allows
   while each miss stands in signoff/pending with its best figure and cause.
