@@ -235,11 +235,13 @@ The one exception is the func mode's false setup path from ``scan_in``
 (Scan).
 
 The partitions' port budgets are the design plan's, Budgets before and after
-rebudget. The one rebudget moved the slice's ``free_count`` output to 640 ps
-and was decided by the first flat timing run, on the partitions' sign-off
-parasitics (slice flow d88de73, aligner flow 33ad4f8) and the top's
-global-route estimate at commit 40882a4 (run record Flat timing across the
-levels). Every other partition budget stayed as first set, by the same run.
+rebudget. The one rebudget was made from flat timing of make signoff at
+2c79358, on the sign-off netlists and SPEF of all three levels, and it moved
+every group of both partitions by the rule given there. The earlier change of
+the slice's ``free_count`` output to 640 ps was a correction of the first set,
+made on the top's global-route estimate, and the rebudget replaced it.
+Confirmation of the new budgets waits on the partitions and the top rebuilt
+with them.
 The hand-off carries that table beside the slice's constraint files.
 
 The rate and the decoder:
