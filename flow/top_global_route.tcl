@@ -29,6 +29,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/reports/global_route_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/global_route_electrical.rpt
 
+# The netlist and the router's estimate, one SPEF a corner, for flat timing at this stage (scripts/crossing_timing.sh).
+write_verilog $out_dir/global_route.v
+estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef
+
 # Worst setup slack at SS through each group of ports, and how many of the group's ports miss; every port's own
 # slack goes to global_route_ports.tsv.
 set port_table [open $out_dir/reports/global_route_ports.tsv w]
