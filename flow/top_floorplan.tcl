@@ -119,7 +119,9 @@ proc pin_on_horizontal_edge {name edge_y inward x} {
 }
 
 # Read-buffer pins face the aligner's pins of the same name, so that each runs straight across the margin.
-# A port whose aligner pin is not on its west edge goes to a free slot in the aligner's span.
+# A port whose aligner pin is not on its west edge goes to a free slot in the aligner's span, from the north
+# corner down in order of its aligner pin's distance east. The longest run over the aligner then has the
+# shortest run up the edge, and the pin at the far end of the longest route sees less of its slew.
 set aligner_west [microns [[$aligner getBBox] xMin]]
 set taken {}
 set spare {}
@@ -131,9 +133,10 @@ foreach name [ordered_ports rb_*] {
     pin_on_vertical_edge $name 0 1 $y
     lappend taken [track $y]
   } else {
-    lappend spare $name
+    lappend spare [list [expr {$box eq "" ? 0.0 : [microns [$box xMin]]}] $name]
   }
 }
+set spare [lmap entry [lsort -real -decreasing -index 0 $spare] {lindex $entry 1}]
 set y [expr {$aligner_y + $aligner_height - 2 * $pin_pitch}]
 foreach name $spare {
   while {[track $y] in $taken} {

@@ -5,6 +5,21 @@ source $::env(FLOW_DIR)/top_backend.tcl
 # one routes once before repair and once after.
 open_top_for_repair $out_dir/balance.odb
 
+# CROSSING MARGIN
+# The read-buffer nets run east along the margin north of the aligner to its page pins. Left open, M2 and M4
+# there took the longest runs whole (175 um of M2 to rb_page_data[377]) and the far pins saw slews over the
+# limit, so both layers are closed in that margin and the runs take M6. The closed area starts a micron inside
+# the aligner, whose own obstruction blocks both layers there anyway, because the gcells across its edge kept
+# the run on M2 when the area started at the edge.
+set aligner_box [lindex [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq "llrc_aligner" ? [$inst getBBox] : [continue]}
+}] 0]
+set margin [list [microns [$aligner_box xMin]] [expr {[microns [$aligner_box yMax]] - 1.0}] \
+  [microns [$aligner_box xMax]] [microns [[[ord::get_db_block] getDieArea] yMax]]]
+foreach layer {M2 M4} {
+  set_global_routing_region_adjustment $margin -layer $layer -adjustment 1.0
+}
+
 # GLOBAL ROUTE
 route_globally congestion
 estimate_parasitics -global_routing
