@@ -220,6 +220,12 @@ llrc_aligner, ``rb_sense``   west, from the south corner                196    5
 The densest edge, the top's west edge, uses one M4 track in four (M4 pitch
 0.048 um). Pin access limits no edge.
 
+The top's ``rb_sense`` pins face their aligner pins. The ``rb_page`` pins
+stand in the rest of the aligner's span, from the north corner down in order
+of their aligner pin's distance east, so that the longest run over the
+aligner has the shortest climb up the edge. From port buffer to aligner pin
+the nets then run 111 to 178 um, against 41 to 253 um in name order.
+
 The band
 ~~~~~~~~
 
@@ -280,6 +286,17 @@ The top brings the page buses over the aligner on its own M6, whose 0.064 um
 pitch gives 1,856 tracks over the aligner's 118.8 um for the 387 pins. The
 sense pins stay on the west edge, within 60 um of the south corner, next to
 the strip where their registers and the index former are.
+
+No top row lies between the west column and these pins, so each page net is
+one wire from the top's port buffer, and its length and layers set the slew
+at the aligner's pin. Left to itself, the global router ran the longest
+nets along the margin north of the aligner on M2, which has four times M6's
+resistance. The top's global route therefore closes M2 and M4 in that
+margin, from a micron inside the aligner's edge, and the runs take M6. With
+the ports ordered by reach (Pins), every aligner pin stays under the slew
+limit in flat timing at the top's global route of commit ab67029, the worst
+at 311.6 ps (run record Read-buffer crossing). Rows north of the aligner
+would hold repeaters, but no VSS strap of the top's mesh reaches them.
 
 The clock runs along the south strip, which gives 550 M4 tracks, with one
 tap at the mouth of each channel for each branch that has registers up it.
@@ -344,8 +361,8 @@ They get the top's budget plus the top's buffer and wire, 480 ps in both
 directions (445 + 35, for the port buffer, the reset gating AND on the ready
 outputs and a few microns of wire). The 35 ps is an estimate at SS, to be
 replaced by the top's placed figures. With the ``rb_page`` pins on the
-aligner's north edge the top's wire to them grows to 100 to 300 um of M6,
-more than the 35 ps covers, while the aligner's input registers now stand at
+aligner's north edge the top's wire to them grows to 111 to 178 um, mostly
+of M6, more than the 35 ps covers, while the aligner's input registers now stand at
 their pins and use little of their 381.8 ps. Flat timing decides whether
 this split moves.
 

@@ -62,3 +62,10 @@ make_signoff,llrc,full sign-off with the ECO stage's 3 ps setup margin: SIGNOFF 
 make_signoff,llrc_slice,full sign-off in one make signoff from a clean checkout: SIGNOFF PASS,16.2 (sign-off),0.0 (sign-off),9.3 (FF; sign-off),0,0,11694 (die),2c79358,2026-12-25
 make_signoff,llrc_aligner,full sign-off in one make signoff from a clean checkout: SIGNOFF OPEN (mutants),13.8 (sign-off),0.0 (sign-off),9.4 (FF; sign-off),0,0,22787 (die),2c79358,2026-12-25
 make_signoff,llrc,full sign-off in one make signoff from a clean checkout (release 1.0): SIGNOFF OPEN (levels),2.2 (sign-off),0.0 (sign-off),5.6 (FF; sign-off),0,0,103693 (L die),2c79358,2026-12-25
+crossing_wide_rule,llrc,global route (wide rule on 258 read-buffer crossings; GRT-0273 gave it up on 256; dropped),-81.4,-147.8,0.4 (FF),46,not run,103693 (L die),uncommitted trial on 9995ea8,2026-12-25
+crossing_column_repeaters,llrc,global route (156 crossing repeaters in the west column; dropped),-64.4,-1882.4,-5.2 (FF),103,not run,103693 (L die),uncommitted trial on 9995ea8,2026-12-25
+crossing_north_rows,llrc,global route (156 crossing repeaters in rows north of the aligner; M5 straps blocked there as no VSS strap reaches them; not landed),-36.5,-565.6,-8.7 (FF),123,not run,103693 (L die),uncommitted trial on 9995ea8,2026-12-25
+crossing_west_pins,llrc_aligner,global route (rb_page pins on the west edge with an 11.52 um corridor; dropped),-236.5,-2566.8,-11.4 (FF),0,not run,22787 (die),uncommitted trial on 9995ea8,2026-12-25
+crossing_ports_by_reach,llrc,global route (rb_page ports by reach alone),-9.6,-14.4,-4.1 (FF),179,not run,103693 (L die),ab67029 without the closed margin,2026-12-25
+crossing_margin_closed,llrc,global route (M2 and M4 closed north of the aligner alone; balance database of 2c79358),-17.3,-17.3,-15.8 (FF),59,not run,103693 (L die),ab67029 without the port order,2026-12-25
+crossing_chosen,llrc,global route (rb_page ports by reach and M2 and M4 closed north of the aligner; flat worst slew at an aligner pin 311.6 ps),-20.0,-89.1,1.9 (FF),177,not run,103693 (L die),ab67029,2026-12-25
