@@ -8,16 +8,18 @@ open_top_for_repair $out_dir/balance.odb
 # CROSSING MARGIN
 # The read-buffer nets run east along the margin north of the aligner to its page pins. Left open, M2 and M4
 # there took the longest runs whole (175 um of M2 to rb_page_data[377]) and the far pins saw slews over the
-# limit, so both layers are closed in that margin and the runs take M6. The closed area starts a micron inside
-# the aligner, whose own obstruction blocks both layers there anyway, because the gcells across its edge kept
-# the run on M2 when the area started at the edge.
-set aligner_box [lindex [lmap inst [[ord::get_db_block] getInsts] {
+# limit, so both layers are closed in that margin while the global router runs, and the runs take M6. They are
+# closed by obstructions, taken out again before the database is written, because a region adjustment left M2
+# open in the gcell row along the die edge. The area starts a micron inside the aligner, which blocks both
+# layers there anyway, so that the gcells across its edge close too.
+set block [ord::get_db_block]
+set aligner_box [lindex [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "llrc_aligner" ? [$inst getBBox] : [continue]}
 }] 0]
-set margin [list [microns [$aligner_box xMin]] [expr {[microns [$aligner_box yMax]] - 1.0}] \
-  [microns [$aligner_box xMax]] [microns [[[ord::get_db_block] getDieArea] yMax]]]
+set margin_closed {}
 foreach layer {M2 M4} {
-  set_global_routing_region_adjustment $margin -layer $layer -adjustment 1.0
+  lappend margin_closed [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$aligner_box xMin] \
+    [expr {[$aligner_box yMax] - [$block getDbUnitsPerMicron]}] [$aligner_box xMax] [[$block getDieArea] yMax]]
 }
 
 # GLOBAL ROUTE
@@ -96,4 +98,7 @@ foreach {label pattern} {
 close $handle
 close $port_table
 
+foreach obstruction $margin_closed {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db $out_dir/global_route.odb
