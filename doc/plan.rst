@@ -294,8 +294,8 @@ nets along the margin north of the aligner on M2, which has four times M6's
 resistance. The top's global route therefore closes M2 and M4 in that
 margin, from a micron inside the aligner's edge, and the runs take M6. With
 the ports ordered by reach (Pins), every aligner pin stays under the slew
-limit in flat timing at the top's global route of commit ab67029, the worst
-at 311.6 ps (run record Read-buffer crossing). Rows north of the aligner
+limit in flat timing at the top's global route of commit f31f219, the worst
+at 246.3 ps (run record Read-buffer crossing). Rows north of the aligner
 would hold repeaters, but no VSS strap of the top's mesh reaches them.
 
 The clock runs along the south strip, which gives 550 M4 tracks, with one

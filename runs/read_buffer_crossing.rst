@@ -49,7 +49,8 @@ repeaters in the west column    396.1 ps (14)    -146.0 ps (261)     -33.4 ps (1
 rows north of the aligner       226.4 ps (0)     -82.8 ps (281)      -23.9 ps (124)      -6.87 ns   +10.4 ps
 ports by reach                  356.1 ps (3)     -94.6 ps (104)      -22.2 ps (138)      -4.04 ns   +1.4 ps
 M2 and M4 closed in the margin  457.5 ps (4)     -134.2 ps (114)     -18.0 ps (84)       -2.75 ns   -6.5 ps
-ports by reach, margin closed   311.6 ps (0)     -87.9 ps (111)      -23.3 ps (151)      -3.12 ns   +8.7 ps
+ports by reach, margin (a)      311.6 ps (0)     -87.9 ps (111)      -23.3 ps (151)      -3.12 ns   +8.7 ps
+ports by reach, margin (b)      246.3 ps (0)     -74.8 ps (144)      -24.0 ps (165)      -3.94 ns   +3.5 ps
 ==============================  ===============  ==================  ==================  =========  ===============
 
 The top's own figures at the end of its global-route stage, where it times
@@ -65,7 +66,8 @@ repeaters in the west column    -64.4 ps             -5.2 ps          147 / 103
 rows north of the aligner       -36.5 ps             -8.7 ps          134 / 123
 ports by reach                  -9.6 ps              -4.1 ps          168 / 179
 M2 and M4 closed in the margin  -17.3 ps             -15.8 ps         61 / 59
-ports by reach, margin closed   -20.0 ps             +1.9 ps          124 / 177
+ports by reach, margin (a)      -20.0 ps             +1.9 ps          124 / 177
+ports by reach, margin (b)      +2.7 ps              +2.4 ps          227 / 270
 ==============================  ===================  ===============  ==============
 
 The aligner is unchanged in all of these, and its own global route (make
@@ -88,9 +90,14 @@ which its later stages repair. The runs:
 - ports by reach and margin closed: the two parts of commit ab67029, each
   alone, the first rebuilt from the floorplan and the second on the
   release's balance database.
-- ports by reach, margin closed: commit ab67029, top rebuilt from the
-  floorplan by make (floorplan to global route in 7 min 45 s). A run of the
-  same code before a comment edit gave the same figures, pin for pin.
+- ports by reach, margin (a): commit ab67029, M2 and M4 closed by a region
+  adjustment, top rebuilt from the floorplan by make (floorplan to global
+  route in 7 min 45 s). A run of the same code before a comment edit gave
+  the same figures, pin for pin.
+- ports by reach, margin (b): commit f31f219, M2 and M4 closed by
+  obstructions during the global route. make ran the global-route stage
+  again in the build folder of (a) (3 min 12 s), and a scratch run of the
+  same stage had given the same figures, pin for pin.
 
 Wide rule and the DRT-0255 stop
 -------------------------------
@@ -108,9 +115,9 @@ run in the top gcell row, y 273.60 to 274.32 um (net3939, to
 ``rb_page_data[175]``, from x 2.28 to 106.02 um), and the point where the
 maze router must enter each box is on M6's last track, y 274.256 um, 64 nm
 inside the die edge. A 0.16 um wire centred there reaches 80 nm to each
-side, 16 nm past the die edge, so no legal path exists. The
-global router counts tracks in a gcell and does not see that a wide wire
-cannot take the outermost one. The stop is therefore a placement of the
+side, 16 nm past the die edge, so no legal path exists. The global router
+counts tracks in a gcell and does not see that a wide wire cannot take the
+outermost one. The stop is therefore a placement of the
 wide nets' guides against the die edge, not a lack of tracks.
 
 At global route the rule fails in another way. The router gave it up net by
@@ -120,8 +127,8 @@ net to clear overflow, on 256 of the 258 nets::
 
 The rule takes about five tracks a net, and the overflow left lay in the
 north-west corner, over the column and the aligner's west 60 um, where all
-258 nets climb. The estimate still divides their
-resistance by the rule's width (net4072, to ``rb_page_data[295]``: 1.3 kohm
+258 nets climb. The estimate still divides their resistance by the rule's
+width (net4072, to ``rb_page_data[295]``: 1.3 kohm
 against 4.2 kohm before), so its flat figures above are optimistic, and they
 are already the worst of the table. Dropped.
 
@@ -187,55 +194,71 @@ bits of page 5, whose pins are farthest east, had the lowest ports and the
 longest climb, and the longest route ran about 250 um. The ports now stand
 from the north corner down in order of their aligner pin's distance east.
 The longest run east has the shortest climb, and the port buffer to pin
-distance falls from 41 to 253 um to 111 to 178 um. Alone, this left three pins over the limit. Their guides held
-the whole run on M2 along the margin north of the aligner
-(``rb_page_data[377]``: 175 um of M2), whose resistance is four times M6's.
+distance falls from 41 to 253 um to 111 to 178 um. Alone, this left three
+pins over the limit. Their guides held the whole run on M2 along the margin
+north of the aligner (``rb_page_data[377]``: 175 um of M2), whose
+resistance is four times M6's.
 
-The global-route stage therefore closes M2 and M4 (adjustment 1.0) in that
-margin, from a micron inside the aligner's north edge to the die edge. The
-micron matters: with the area starting at the edge, the gcells across the
-edge stayed open, and ``rb_page_data[377]`` kept 169 um of M2 and a 366.7 ps
-slew. Closed alone, on the release order, the margin still left four pins
-over the limit (457.5 ps at ``rb_page_data[361]``).
+The global-route stage therefore closes M2 and M4 in that margin, from a
+micron inside the aligner's north edge to the die edge. The micron matters:
+with the area starting at the edge, the gcells across the edge stayed open,
+and ``rb_page_data[377]`` kept 169 um of M2 and a 366.7 ps slew. Closed
+alone, on the release order, the margin still left four pins over the
+limit (457.5 ps at ``rb_page_data[361]``).
 
-Together they keep every aligner pin under the limit, with the worst at
-``rb_page_data[264]`` (311.6 ps at SS, 304.0 ps at FF), and take the flat
-setup TNS on the read-buffer inputs from -10.58 to -3.12 ns. The worst path
-left is the aligner's hold delay more than the wire::
+Closed first by a region adjustment (a), the margin kept every pin under
+the limit, but only by 8.4 ps. The worst pin, ``rb_page_data[264]``, still
+ran 70 um on M2 in the gcell row along the die edge (y 273.60 to 274.32 um),
+which the adjustment had not reached, and the router refuses an area that
+passes the die edge (GRT-0067). The stage now closes both layers with
+obstructions while it routes and takes them out before it writes the
+database (b). No crossing guide then holds M2 or M4 over the margin, and
+the worst pin is ``rb_page_data[179]`` at 246.3 ps at SS (234.0 ps at FF).
+The worst setup path left is the aligner's hold delay more than the wire::
 
   445.00  input external delay
-   24.27  input3976/Y, the top's port buffer (BUFx12f)
-  162.40  u_aligner/input6893/Y, the wire and the aligner's input buffer
-  181.97  three hold cells (HB4xp67, HB1xp67, HB1xp67)
-  slack -87.9 ps at rb_page_data[207]
+   25.34  input4018/Y, the top's port buffer (BUFx12f)
+  138.47  u_aligner/input6935/Y, the wire and the aligner's input buffer
+  190.97  two hold cells (HB4xp67, HB2xp67)
+  slack -74.8 ps at rb_page_data[245]
+
+The runs now take M6 along the gcell row across the aligner's north edge,
+where the global router halves M6 over the partition. Most of the 270
+overflowed edges lie there (142 gcells with a capacity of 8), and the rest
+on the M6 landings of the via stacks at the aligner's strap middle (y 210
+to 215 um).
 
 Chosen and why
 --------------
 
-We chose ports by reach with the margin closed (commit ab67029). It is the
-only option that keeps every aligner pin under the limit and lands in the
-top's own floorplan and global-route scripts. It adds no cell, needs no
-change to the grid and leaves the aligner as it is. The rows north of the
-aligner give a larger slew margin (226.4 ps) and a slightly better worst
-slack, but more than twice the TNS, and they wait for a grid change. They
-remain the option to take if the routed slew comes out over the limit.
+We chose ports by reach with the margin closed by obstructions (commit
+f31f219). It keeps every aligner pin 74 ps under the limit at global route,
+and it lands in the top's own floorplan and global-route scripts. It adds no
+cell, needs no change to the grid and leaves the aligner as it is. It also
+gives the best worst slack through the read-buffer inputs, and the top's
+own global route meets setup (+2.7 ps at SS on the aligner's view). The
+rows north of the aligner give a similar slew (226.4 ps) but wait for a grid
+change. The region adjustment (a) keeps less overflow and 5 ps more hold at
+FF, but only 8.4 ps of slew margin.
 
 The remaining flat setup miss is not the crossing's. The ``rb_sense`` inputs
-miss by 23.3 ps with a few microns of wire, and the page inputs carry up to
-182 ps of hold cells at SS. Both come from the 0 ps minimum input budget
+miss by 24.0 ps with a few microns of wire, and the page inputs carry up to
+191 ps of hold cells at SS. Both come from the 0 ps minimum input budget
 and the trunk derate (run record Top closure, What the short crossings
 show), which the port budgets' rework takes on.
 
 Not run and open
 ----------------
 
-- The chosen top was not routed. Its slew margin at global route is 8.4 ps.
-  The release crossing's worst slew was 411.8 ps on the estimate and 345 ps
-  once routed, but the chosen top's routed figure is not measured.
-- The top's overflow at the end of global route grows from 54 to 177, 160
+- The chosen top was not routed. The release crossing's worst slew was
+  411.8 ps on the estimate and 345 ps once routed, but the chosen top's
+  routed figure is not measured.
+- The top's overflow at the end of global route grows from 54 to 270, 261
   of it on M6, where the global router halves the capacity over the
   partitions. Whether detailed routing clears it, as it cleared the
   release's, was not checked.
+- Flat hold at FF through the page inputs is +3.5 ps at global route
+  (``rb_page_data[97]``), against +8.4 ps before.
 - make signoff, the top's sign-off, DRC, LVS, IR drop and the own checks
   were not run on the chosen flow. The shift mode was not timed.
 - The wide rule was not routed again with its guides kept off the die

@@ -68,4 +68,5 @@ crossing_north_rows,llrc,global route (156 crossing repeaters in rows north of t
 crossing_west_pins,llrc_aligner,global route (rb_page pins on the west edge with an 11.52 um corridor; dropped),-236.5,-2566.8,-11.4 (FF),0,not run,22787 (die),uncommitted trial on 9995ea8,2026-12-25
 crossing_ports_by_reach,llrc,global route (rb_page ports by reach alone),-9.6,-14.4,-4.1 (FF),179,not run,103693 (L die),ab67029 without the closed margin,2026-12-25
 crossing_margin_closed,llrc,global route (M2 and M4 closed north of the aligner alone; balance database of 2c79358),-17.3,-17.3,-15.8 (FF),59,not run,103693 (L die),ab67029 without the port order,2026-12-25
-crossing_chosen,llrc,global route (rb_page ports by reach and M2 and M4 closed north of the aligner; flat worst slew at an aligner pin 311.6 ps),-20.0,-89.1,1.9 (FF),177,not run,103693 (L die),ab67029,2026-12-25
+crossing_margin_region,llrc,global route (rb_page ports by reach and M2 and M4 closed north of the aligner by a region adjustment; flat worst slew at an aligner pin 311.6 ps),-20.0,-89.1,1.9 (FF),177,not run,103693 (L die),ab67029,2026-12-25
+crossing_chosen,llrc,global route (rb_page ports by reach and M2 and M4 closed north of the aligner by obstructions; flat worst slew at an aligner pin 246.3 ps),2.7,0.0,2.4 (FF),270,not run,103693 (L die),f31f219,2026-12-25
