@@ -1,5 +1,4 @@
-# RUN
-# The flat session of scripts/flat_timing.tcl, then the slew and slack at each of the aligner's read-buffer pins.
+# FLAT SESSION
 source [file dirname [info script]]/flat_timing.tcl
 
 set slew_limit 320.0                   ;# ps, max_transition of every cell, the limit at every level
