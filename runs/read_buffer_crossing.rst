@@ -226,7 +226,24 @@ The runs now take M6 along the gcell row across the aligner's north edge,
 where the global router halves M6 over the partition. Most of the 270
 overflowed edges lie there (142 gcells with a capacity of 8), and the rest
 on the M6 landings of the via stacks at the aligner's strap middle (y 210
-to 215 um).
+to 215 um). The detailed router has the full M6. We ran its first passes on
+this global route with 4 threads (the flow's stage, with the fill, stopped
+after two iterations) against the release's stage with 8:
+
+===========================  ======================  ==================
+detailed route, violations   make signoff 2c79358    margin (b)
+===========================  ======================  ==================
+after iteration 0            7,750                   7,608
+after iteration 1            1,818                   1,806
+===========================  ======================  ==================
+
+The two are alike, so the extra overflow at global route did not show in the
+first passes. The later iterations, which took the release from 1,818 to no
+violation, were not run.
+
+The floorplan check passes on the chosen top (``make check-floorplan`` on
+its tree database: 6 checks, 0 misses, the read-buffer pins on the west
+edge along the aligner).
 
 Chosen and why
 --------------
@@ -255,10 +272,13 @@ Not run and open
   routed figure is not measured.
 - The top's overflow at the end of global route grows from 54 to 270, 261
   of it on M6, where the global router halves the capacity over the
-  partitions. Whether detailed routing clears it, as it cleared the
-  release's, was not checked.
+  partitions. Detailed routing ran two passes only, so whether it ends
+  clean, as the release's did, is not known.
 - Flat hold at FF through the page inputs is +3.5 ps at global route
   (``rb_page_data[97]``), against +8.4 ps before.
+- The margin is closed in the global-route stage alone. The ECO stage's
+  incremental route does not close it, which matters only if a crossing net
+  is routed again there (these nets are kept from repair).
 - make signoff, the top's sign-off, DRC, LVS, IR drop and the own checks
   were not run on the chosen flow. The shift mode was not timed.
 - The wide rule was not routed again with its guides kept off the die
