@@ -254,7 +254,7 @@ and it lands in the top's own floorplan and global-route scripts. It adds no
 cell, needs no change to the grid and leaves the aligner as it is. It also
 gives the best worst slack through the read-buffer inputs, and the top's
 own global route meets setup (+2.7 ps at SS on the aligner's view). The
-rows north of the aligner give a similar slew (226.4 ps) but wait for a grid
+rows north of the aligner give a slightly lower slew (226.4 ps) but wait for a grid
 change. The region adjustment (a) keeps less overflow and 5 ps more hold at
 FF, but only 8.4 ps of slew margin.
 
