@@ -5,6 +5,23 @@ source $::env(FLOW_DIR)/top_backend.tcl
 # one routes once before repair and once after.
 open_top_for_repair $out_dir/balance.odb
 
+# CROSSING MARGIN
+# The read-buffer nets run east along the margin north of the aligner to its page pins. Left open, M2 and M4
+# there took the longest runs whole (175 um of M2 to rb_page_data[377]) and the far pins saw slews over the
+# limit, so both layers are closed in that margin while the global router runs, and the runs take M6. They are
+# closed by obstructions, taken out again before the database is written, because a region adjustment left M2
+# open in the gcell row along the die edge. The area starts a micron inside the aligner, which blocks both
+# layers there anyway, so that the gcells across its edge close too.
+set block [ord::get_db_block]
+set aligner_box [lindex [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "llrc_aligner" ? [$inst getBBox] : [continue]}
+}] 0]
+set margin_closed {}
+foreach layer {M2 M4} {
+  lappend margin_closed [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$aligner_box xMin] \
+    [expr {[$aligner_box yMax] - [$block getDbUnitsPerMicron]}] [$aligner_box xMax] [[$block getDieArea] yMax]]
+}
+
 # GLOBAL ROUTE
 route_globally congestion
 estimate_parasitics -global_routing
@@ -28,6 +45,10 @@ write_stage_report global_route
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/reports/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/reports/global_route_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/global_route_electrical.rpt
+
+# The netlist and the router's estimate, one SPEF a corner, for flat timing at this stage (scripts/crossing_timing.sh).
+write_verilog $out_dir/global_route.v
+estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef
 
 # Worst setup slack at SS through each group of ports, and how many of the group's ports miss; every port's own
 # slack goes to global_route_ports.tsv.
@@ -77,4 +98,7 @@ foreach {label pattern} {
 close $handle
 close $port_table
 
+foreach obstruction $margin_closed {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db $out_dir/global_route.odb
