@@ -146,8 +146,9 @@ proc place_above_taps {inst x y} {
 }
 
 # A net above the taps that spans more than clock_net_span along the band is split in halves, each half behind a
-# buffer at its middle, until no part spans more. A driver far from the middle of its loads reaches it through a
-# chain of buffers at most that far apart.
+# buffer at its middle, until no part spans more. A driver more than half that span from the middle of its loads
+# reaches it through a chain of buffers at most that far apart. A half with a single load keeps it on the parent net,
+# since a buffer there would stand beside the load and add a stage with no wire to drive.
 proc load_extent {iterms} {
   set xs {}
   foreach iterm $iterms {
@@ -179,7 +180,8 @@ proc split_clock_net {net} {
   lassign [load_extent $loads] low high
   set middle [expr {($low + $high) / 2}]
 
-  set steps [expr {int(ceil(abs($middle - $driver_x) / double($span)))}]
+  set reach [expr {abs($middle - $driver_x)}]
+  set steps [expr {$reach <= $span / 2 ? 0 : int(ceil($reach / double($span)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$driver_x + ($middle - $driver_x) * $step / double($steps)}]
     set buffer [add_clock_buffer ${base}_reach_$step $x $driver_y $net]
@@ -212,6 +214,10 @@ proc split_clock_net {net} {
         }
       }
       foreach half [list $west $east] side {west east} {
+        if {[llength $half] == 1} {
+          lappend next [list $group_net $half]
+          continue
+        }
         lassign [load_extent $half] half_low half_high
         set buffer [add_clock_buffer ${base}_${level}_[incr ::split_count]_$side [expr {($half_low + $half_high) / 2}] \
           $driver_y $group_net]
