@@ -116,6 +116,20 @@ proc clock_reachable {x0 y0 x1 y1} {
   return 0
 }
 
+# A gate named in balance_leads has its registers balanced that many ps ahead of the target, so that input
+# registers whose port budget counts from the registers' mean need less hold delay.
+proc balance_lead {root} {
+  if {![info exists ::balance_leads]} {
+    return 0.0
+  }
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $::balance_leads [[$iterm getInst] getName]]} {
+      return [dict get $::balance_leads [[$iterm getInst] getName]]
+    }
+  }
+  return 0.0
+}
+
 proc balance_clock_tree {} {
   global balance_passes balance_quantile balance_tolerance balance_buffers balance_step
   set ::balance_count 0
@@ -158,11 +172,12 @@ proc balance_clock_tree {} {
         if {$kind eq "leaf" && [dict exists $handled [[branch_root $net] getName]]} continue
         set input [unit_input $net]
         if {$input eq "" || ($kind eq "root" && ![string match ICG* [[[$input getInst] getMaster] getName]])} continue
-        if {$latest < $target - $balance_tolerance} {
-          lappend early [list $input [expr {max(1, min($balance_buffers, int(($target - $latest) / $balance_step)))}]]
+        set unit_target [expr {$target - [balance_lead [branch_root $net]]}]
+        if {$latest < $unit_target - $balance_tolerance} {
+          lappend early [list $input [expr {max(1, min($balance_buffers, int(($unit_target - $latest) / $balance_step)))}]]
           dict set handled $name 1
-        } elseif {$earliest > $target + $balance_tolerance} {
-          lappend late [list $input [expr {$earliest - $target}]]
+        } elseif {$earliest > $unit_target + $balance_tolerance} {
+          lappend late [list $input [expr {$earliest - $unit_target}]]
           dict set handled $name 1
         }
       }

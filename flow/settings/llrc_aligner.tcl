@@ -28,6 +28,12 @@ set balance_quantile 0.95              ;# of the registers' arrivals at SS, whic
 set balance_tolerance 10               ;# ps
 set balance_buffers 6                  ;# at most, in front of an early unit in one pass
 set balance_step 17                    ;# ps, one clock buffer's delay at SS
+# The page and sense data input registers are balanced ahead of the target, so that their hold need at FF falls
+# by more than their setup at SS. Their spread from the mean must stay within 44.4 ps at every corner.
+set balance_leads {
+  u_page_store.u_page_in_gate.u_icg 45
+  u_packet_rx.u_pin_gate.u_icg 30
+}
 set memory_clock_chain 1               ;# a buffer chain up each channel, as the north row's pins lie far from the band
 set memory_clock_lead 100              ;# ps ahead of the registers' mean at SS, within the read data's 196 ps
 set memory_clock_reach 20              ;# um from the chain's mouth to the feeding net's driver
