@@ -62,3 +62,4 @@ make_signoff,llrc,full sign-off with the ECO stage's 3 ps setup margin: SIGNOFF 
 make_signoff,llrc_slice,full sign-off in one make signoff from a clean checkout: SIGNOFF PASS,16.2 (sign-off),0.0 (sign-off),9.3 (FF; sign-off),0,0,11694 (die),2c79358,2026-12-25
 make_signoff,llrc_aligner,full sign-off in one make signoff from a clean checkout: SIGNOFF OPEN (mutants),13.8 (sign-off),0.0 (sign-off),9.4 (FF; sign-off),0,0,22787 (die),2c79358,2026-12-25
 make_signoff,llrc,full sign-off in one make signoff from a clean checkout (release 1.0): SIGNOFF OPEN (levels),2.2 (sign-off),0.0 (sign-off),5.6 (FF; sign-off),0,0,103693 (L die),2c79358,2026-12-25
+aligner_input_clock,llrc_aligner,global_route (tree splits and input register leads),-106.8,-32170.2,-45.4 (SS),0,not run,22787 (die),e4b9567,2026-12-25
