@@ -59,15 +59,64 @@ The clock changes that followed (run record Aligner clock for the
 read-buffer inputs) took the aligner's global route to -106.8 ps of setup at
 SS with a mean clock of 406.8 ps. They close neither window.
 
+The top on these partitions
+---------------------------
+
+The top was built by make from the same folder at commit 41821e2, which adds
+the new read-buffer crossing (run record Read-buffer crossing), on the views
+of these two partitions with their pin limits. Its repair stages met the pin
+limits at most pins, inserting 2,342 buffers at placement (748 slew and 272
+capacitance violations found) and 510 after the clock tree. After the tree
+438 partition pins still missed their limits:
+
+============================================  =====
+pins                                          count
+============================================  =====
+u_aligner ``rb_page_data`` (25 ps)            384
+u_aligner ``rb_sense_data`` (20 ps)           32
+slices' ``scan_in`` and ``scan_out``          16
+slices' ``slice_id`` (tied)                   3
+slices' ``ix_data``                           4
+aligner's handshake and ``rb_page_last``      5
+============================================  =====
+
+The page data pins lie on the aligner's north edge, where the top has no row
+for a buffer, so their crossings stay at 230 to 250 ps of slew. At global
+route the top missed setup at SS by 247.6 ps on ``rb_page_data[255]``. The
+top's hold repair met the hold constraint that the aligner's view puts on
+that pin (244.4 ps after the aligner's clock pin at FF) with four BUFx2 at
+the port, each driving part of the crossing at 92 to 161 ps. Global route ended
+with 1,310 overflowed gcell edges, against 270 in the crossing's own trial on
+the views of 2c79358, which had no pin limits. The top's result therefore
+follows the aligner's and the pin buffers, and was not judged further. Its
+detailed routing was stopped after 25 minutes, to leave the machine to the
+partitions' sign-off runs, so the top was not routed.
+
 Sign-off
 --------
 
-======================  ============================================================
-level                   verdict
-======================  ============================================================
-llrc_slice              see below
-llrc_aligner            see below
-======================  ============================================================
+The sign-off command ran on both partitions of this build, each in a folder
+of its own, with 3 or 4 jobs.
+
+============  ===========================================================================
+level         verdict
+============  ===========================================================================
+llrc_slice    SLICE_VERDICT
+llrc_aligner  SIGNOFF FAIL on slack and record, 27 checks passed (mutants, gatesim, DRC,
+              LVS and IR among them)
+============  ===========================================================================
+
+The aligner's slack items::
+
+  setup/func/SS  -0.10169 ns, rb_page_data[315] to u_page_store.page_in_data[315]_reg/D;
+                 22 of 9426 endpoints miss, by 1.435 ns in all
+  hold/func/SS   -0.05295 ns, rb_sense_data[183] to u_packet_rx.pin_data[183]_reg/D;
+                 562 of 9426 endpoints miss, by 18.71 ns in all
+  hold/func/FF   -0.047131 ns, rb_sense_data[183] to u_packet_rx.pin_data[183]_reg/D;
+                 566 of 9426 endpoints miss, by 18.36 ns in all
+
+The record item fails because those figures moved from the ones recorded at
+2c79358. Both stand in signoff/pending.
 
 Not run
 -------

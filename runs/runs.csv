@@ -71,3 +71,6 @@ crossing_margin_closed,llrc,global route (M2 and M4 closed north of the aligner 
 crossing_margin_region,llrc,global route (rb_page ports by reach and M2 and M4 closed north of the aligner by a region adjustment; flat worst slew at an aligner pin 311.6 ps),-20.0,-89.1,1.9 (FF),177,not run,103693 (L die),ab67029,2026-12-25
 crossing_chosen,llrc,global route (rb_page ports by reach and M2 and M4 closed north of the aligner by obstructions; flat worst slew at an aligner pin 246.3 ps),2.7,0.0,2.4 (FF),270,not run,103693 (L die),f31f219,2026-12-25
 aligner_input_clock,llrc_aligner,global_route (tree splits and input register leads),-106.8,-32170.2,-45.4 (SS),0,not run,22787 (die),e4b9567,2026-12-25
+partitions_rebudget,llrc_slice,final (new RTL and the rebudget; signed off),8.5,0.0,9.1 (FF),0,0,11672 (die),346eb7d,2026-12-25
+partitions_rebudget,llrc_aligner,final (new RTL and the rebudget; misses on the read-buffer data inputs),-101.7,-1434.8,-52.9 (SS),0,0,22787 (die),346eb7d,2026-12-25
+partitions_rebudget,llrc,global route (on the two partitions above with the new crossing; hold delay at the page ports; overflow at the stage end),-247.6,-8568.9,-17.2 (FF),1310,not run,103693 (L die),41821e2,2026-12-25

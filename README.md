@@ -19,113 +19,119 @@ the west edge and on the notch's two inner edges, where the decoder sits.
 
 ## Targets and results
 
-The design is not signed off. Figures marked as estimates rest on the
-memories' typical-only timing view, on their fixed power figures, or on the
+The design is not signed off. Two builds stand on record. Make signoff at
+2c79358 built and signed off every level with the RTL before this round's
+two changes and the first budget set, and release 1.0 is its hand-off. This
+round built both partitions again at 346eb7d, with the RTL after the fix of
+design review R22 and the page store change and with the one rebudget (run
+record Partitions on the new RTL and the rebudget). The top and flat timing
+have not been run on it. Figures marked as estimates rest on the memories'
+typical-only timing view, on their fixed power figures, or on the
 partitions' Liberty abstracts.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 256 cycles a codeword | 256 | bench workload, 559e208; every level's sign-off bench, make signoff at 2c79358 |
-| update-loop latency | 14 cycles | 10 | bench workload; gate level on every level's sign-off netlist (own update_loop), make signoff at 2c79358 |
-| decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, 559e208 |
-| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +16.2 ps / +9.3 ps (estimate where a path meets a memory), shift mode included | slice sign-off, make signoff at 2c79358 |
-| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | +13.8 ps / +9.4 ps, shift mode included | aligner sign-off, make signoff at 2c79358 |
-| routed setup at SS / hold at FF, llrc | 0 ps or better | +2.2 ps (``rb_page_data[31]`` into the aligner) / +5.6 ps, output setup met, shift mode +2,226 ps (on the partitions' views) | top sign-off, make signoff at 2c79358 |
-| flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | setup -82.3 ps at SS on the read-buffer inputs into the aligner, met in every slice context; hold met (+2.7 ps at FF, +12.6 ps at SS); shift setup +1,577.3 ps; 57 budget misses | own flat_timing, make signoff at 2c79358 |
-| read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; every read-buffer and decoder port met on the aligner's view (flat timing: the read-buffer inputs into the aligner miss, above) | top sign-off, make signoff at 2c79358 |
-| skew between levels at SS | 30 ps (aim) | 18.6 ps in both modes (32.1 ps at d0e640a, before the level balance) | own flat_timing, as above |
+| throughput | 256 cycles a codeword | 256 | every level's sign-off bench, make ci at eb2252f |
+| update-loop latency | 14 cycles | 10 | bench, make ci at eb2252f; gate level on every level's sign-off netlist (own update_loop), make signoff at 2c79358 |
+| decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, make ci at eb2252f |
+| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +8.5 ps / +9.1 ps (estimate where a path meets a memory), shift mode included | slice final report and sign-off, 346eb7d |
+| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -101.7 ps (``rb_page_data``) / -47.1 ps (``rb_sense_data``, -52.9 ps at SS); met elsewhere | aligner final report, 346eb7d; +13.8 / +9.4 ps with the first budget set at 2c79358 |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | +2.2 ps / +5.6 ps on the partitions' views; not rebuilt on the new RTL | top sign-off, make signoff at 2c79358 |
+| flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | setup -82.3 ps at SS on the read-buffer inputs into the aligner, met in every slice context; hold +2.7 ps at FF; not run on the new partitions | own flat_timing, make signoff at 2c79358 |
+| read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; met on the aligner's view at 2c79358, missed in flat timing (above) | top sign-off, make signoff at 2c79358 |
+| partition pin slew in flat timing | 320 ps | 368.6 ps at u_slice3 ``ix_data`` and 348.3 ps at the aligner's ``rb_page_data``; 246.3 ps at most at the aligner's pins with the new crossing at global route | own flat_timing of 5cdfac5 on make signoff at 2c79358; run record Read-buffer crossing |
+| skew between levels at SS | 30 ps (aim) | 18.6 ps in both modes | own flat_timing, make signoff at 2c79358 |
 | port skew | 44.4 ps | slice 14.5 ps, aligner 19.7 ps, top 30.5 ps | sign-off runs of make signoff at 2c79358 |
-| slew | 320 ps | met at every level | sign-off runs above |
+| slew | 320 ps | met at every level | sign-off runs of make signoff at 2c79358, and the slice's at 346eb7d |
 | clock slew | 60 ps | slice 32.3 ps, aligner 21.7 ps, top 22.4 ps | sign-off runs of make signoff at 2c79358 |
-| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.231%, aligner 0.241%, top 2.37% on the worst rail (estimates) | sign-off runs above |
-| power at SS, workload | not limited | slice 20.11 mW each, aligner 76.04 mW, top 167.77 mW with the partitions (estimates) | sign-off runs above; aligner breakdown in the run record Aligner power against the slice |
-| DRC and LVS | clean | clean at every level | sign-off runs above |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.231%, aligner 0.241%, top 2.37% on the worst rail (estimates) | sign-off runs of make signoff at 2c79358 |
+| power at SS, workload | not limited | slice 20.12 mW each, aligner 76.04 mW, top 167.77 mW with the partitions (estimates) | slice sign-off at 346eb7d; the others make signoff at 2c79358 |
+| DRC and LVS | clean | clean at every level | sign-off runs of make signoff at 2c79358, and the slice's at 346eb7d |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
-| SLVT share | at most 25% | slice 4.2%, aligner 10.3%, top 8.2% (final) | own check_slvt, as above |
+| SLVT share | at most 25% | slice 4.2%, aligner 10.3%, top 8.2% (final) | own check_slvt, make signoff at 2c79358 |
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
 | channels between partitions | at most 12 um | 8.15 um at the widest of the three between partitions; the band, the top's own region, 17.28 um | floorplan check, make signoff at 2c79358 |
-| die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,787, 103,693 um2 | sign-off runs above |
-| mutants caught, top / slice / aligner | 26 of 30 and 14 of 20 | top and slice passed; aligner 29 of 30 and 16 of 20 after the page store change (24 of 30 at 2c79358) | top and slice: sign-off runs above; aligner: signoff --only bench,coverage,mutants at 1b611af (run record Aligner mutants) |
-| coverage, lines and branches | 90% | 100% and 100% at every level | sign-off runs above |
-| cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,087, 22,056, 7,736 | sign-off runs above |
+| die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,787, 103,693 um2 | sign-off runs of make signoff at 2c79358 |
+| mutants caught | 85% of 30 and 70% of 20 in control logic | 29 of 30 at every level; control 19, 16 and 20 of 20 (slice, aligner, top) | make ci at eb2252f (run record Mutants on the new RTL) |
+| coverage, lines and branches | 90% | 100% and 100% (670 lines, 258 branches) | make ci at eb2252f |
+| cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,027, 21,953, 7,736 | slice and aligner 346eb7d; top make signoff at 2c79358 |
 
-The sign-off runs on record, all from make signoff at 2c79358 (run record
-make signoff at commit 2c79358):
+The sign-off runs on record:
 
 | level | sign-off |
 |---|---|
-| llrc_slice | SIGNOFF PASS, 27 checks passed |
-| llrc_aligner | SIGNOFF OPEN: mutants alone (24 of 30, pending row); 26 checks passed |
-| llrc | SIGNOFF OPEN: levels alone, on the aligner's OPEN; 27 checks passed (setup +2.2 ps at SS, hold +5.6 ps at FF) |
+| llrc_slice | 346eb7d: SIGNOFF_SLICE_VERDICT |
+| llrc_aligner | 346eb7d: SIGNOFF FAIL on slack (setup -101.7 ps at SS on ``rb_page_data``, hold -52.9 ps at SS on the read-buffer inputs) and on record (those figures moved from 2c79358); 27 checks passed, mutants, gatesim, DRC, LVS and IR among them. Both misses now stand in signoff/pending |
+| llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; not run on the new RTL |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
 the ring release (210ed89); the simulation-only guards of its assertion
-(8ff012b, 490cfb4); the page store without the logic that no input sequence
-reaches, with its premises as assertions (1b611af; design review, Page store
-logic that legal traffic never uses); and one register of "every reset stage high" for each
+(8ff012b, 490cfb4); one register of "every reset stage high" for each
 gated output (d370e45, design plan, Reset), which the top places by the
-output's pin; each register equals the AND of the three stages in every
-cycle (bench assertion ``port_gates_equal``, seen to fail with a stage left
-out).
+output's pin, with the bench assertion ``port_gates_equal``; and the two
+changes of this round, each for a finding of the design review: the page
+store without the logic that no input sequence reaches, with the proof's
+premises as assertions (1b611af; Page store logic that legal traffic never
+uses), and every update written into all four tables whatever the
+generation, with ``bc_gen`` and ``bc_in_gen`` gone from the slice (e780ea0;
+R22).
 
-`make signoff` ran in one run, with nothing restarted or rebuilt by hand,
-from a clean checkout of 2c79358 with an empty build folder and an empty
-HOME, in 3 h 53 min. It repeated the runs before it exactly: every
-partition view and the top's final database and netlist are byte for byte
-those of make signoff at 2f7345f, and the three sign-off reports agree item
-for item. Release 1.0 is the hand-off of this run (release notes).
+`make signoff` last ran at 2c79358, in one run from a clean checkout with an
+empty build folder and an empty HOME (3 h 53 min), and repeated the build
+before it byte for byte. Release 1.0 is its hand-off (release notes). It has
+not been run on the new RTL.
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64; the bench with its
-twelve runs, from the interface specification and the reference model;
-coverage at every level; mutants at the top and slice levels; one `make
-signoff` from a clean checkout at one commit, which repeats the build
-before it byte for byte; the slice signed off in it; the aligner's setup,
-hold, port skew, slew and gatesim (SIGNOFF OPEN on mutants alone); every
-check of the top's sign-off but levels (setup +2.2 ps at SS, hold +5.6 ps
-at FF), the shift mode, the clock slew, the IR drop, DRC, LVS, gatesim and
-mutants; flat hold in both modes; the skew between levels in flat timing
-(18.6 ps at SS, balanced in the top's ECO stage on the extracted clock);
-the func mode's ``scan_in`` setup exception with its proof (own check
-scan_inputs); an abstract of ``llrc`` as a whole (LEF and Liberty at SS, TT
-and FF) in the hand-off; runs/signoff.csv, written by the sign-off runs
-with ``--record``; release 1.0, the hand-off of make signoff at 2c79358
-(release notes).
+twelve runs, from the interface specification and the reference model, now
+with a check at the end of every segment of the generation run that every
+table entry equals the LLR of its owner's counts (fails on the RTL of
+2c79358 with 28 entries behind, run record Generation change and
+broadcasts); coverage and mutants at every level on the new RTL; design
+review R22 and the page store finding, fixed in the RTL; the page store
+proof as a step of ``make ci``; the one rebudget, from flat timing of make
+signoff at 2c79358, with every budget before and after in the design plan
+(Port budgets) and the earlier ``free_count`` change recorded as a
+correction of the first set; the partition views' pin limits
+(``max_transition`` and ``max_capacitance``), which the top's repair meets
+after its clock tree at all but 438 of the partitions' pins (run record
+Partitions on the new RTL and the rebudget); flat timing's slew check at every partition
+pin and its view slack beside the flat slack; the ECO stage's congestion
+report under one fixed name in every round; each level's clock insertion
+and the derate lost on each crossing (run record Clock insertion and
+derate), and the aligner's memory clock lead timed on its routed layout;
+the slice built and signed off on the new RTL and the rebudget; from make
+signoff at 2c79358, every check of the top's sign-off but levels, flat hold,
+the skew between levels, the func mode's ``scan_in`` exception with its
+proof, the whole-block abstract and release 1.0.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
-- the top's levels check, open while the aligner of make signoff at 2c79358
-  is OPEN on its mutants;
-- a build and sign-off of the aligner on the page store change (1b611af).
-  Its bench, coverage and mutants pass there (29 of 30 mutants, 16 of 20 in
-  control logic), and so does gatesim on its synthesis netlist, but no
-  layout of the new RTL exists yet, so the runs above are still on the RTL
-  before it;
-- flat timing: setup -82.3 ps at SS on the read-buffer inputs into the
-  aligner, which the top's sign-off on the aligner's view meets (+2.2 ps).
-  The farthest ``rb_page`` input crosses 270 um from its port buffer to the
-  aligner's north-edge pin with no row on the way for a repeater, so the wire
-  takes 115 ps and leaves a 345 ps slew at the pin. But the ``rb_sense``
-  inputs, whose pins are a few microns from their ports, miss too (-33.5 ps,
-  all 192 data bits): 34.1 ps of derate on the shared clock trunk, which
-  OpenSTA does not credit against a port's reference clock, and 247 ps at SS
-  of hold cells (top and aligner), which these paths need at FF (+24.7 ps of
-  flat hold there) and which take three times their FF delay at SS. Six trials at
-  the top did not close it (run record Top closure; the sixth, a wide rule on
-  the long crossings, stopped in detailed routing). Moving the ``rb_page``
-  pins back to the aligner's west edge would not close it alone. The
-  rebudget made from this run (design plan, Port budgets; run record The
-  rebudget) gives the ``rb_page`` inputs their measured top path (683 ps) and
-  the ``rb_`` inputs minimum budgets of -11 and -24 ps, so the miss will show
-  in the aligner's own sign-off once the partitions are rebuilt with it. The
-  run's 57 budget misses (most of them structural: the partitions' shift
-  budget on ``scan_en`` equalled the top's own) are the figures that the
-  rebudget was made from, and they stand until that rebuild;
-- the fix of design review R22 (every event that counts reaches all four
-  tables after a generation change) is in the RTL from commit e780ea0 and
-  passes the bench at every level (run record Generation change and
-  broadcasts), but no partition or the top has been built with it;
-- SIGNOFF PASS at the aligner and the top, which waits on the aligner's new
-  build and the flat timing miss above. Release 1.0 went ahead without it, as the specification allows
-  while each miss stands in signoff/pending with its best figure and cause.
+- the aligner's read-buffer data windows. The rebudget gives each data bus
+  its measured top path, since its flat path fails, so the aligner keeps
+  178.8 ps inside at SS for ``rb_page_data`` and 237.8 ps for
+  ``rb_sense_data`` against minimum budgets of -11 and -24 ps at FF. The
+  hold delay that FF needs takes three times as long at SS, so no delay
+  cell fits either window, and the aligner at 346eb7d misses setup by 101.7
+  ps and hold by 52.9 ps there. The aligner's clock changes that came after
+  (shorter insertion, input registers balanced ahead) took its global route
+  from -211.4 to -106.8 ps (run record Aligner clock for the read-buffer
+  inputs). Closing the windows needs a shorter outside path or an earlier
+  clock at the input registers at FF as well as SS;
+- flat timing and the top on the new RTL and budgets: the top's build of
+  this round was stopped in detailed routing; the flat miss of 2c79358 (-82.3
+  ps at SS on the read-buffer inputs) and its pin slew misses stand. The new
+  crossing (page ports ordered by reach, the north margin closed to M2 and
+  M4) keeps every aligner pin under 320 ps at global route (246.3 ps) with
+  270 overflowed gcell edges left on M6 (run record Read-buffer crossing),
+  and the 20 to 25 ps pin limits of the views cannot be met at the
+  north-edge page pins, where the top has no row for a buffer. After the
+  top's clock tree 438 partition pins still miss their limits: all 384
+  ``rb_page_data`` pins, 32 ``rb_sense_data`` pins, the slices' scan links
+  and slice numbers, and four ``ix_data`` pins;
+- the top's sign-off on the views reads 8 to 87 ps more slack than flat
+  timing on most pin groups; the causes are not yet traced (run record Flat
+  timing: pin slew and the views);
+- SIGNOFF PASS at the aligner and the top, make signoff on the new RTL, and
+  release 1.1.
 
 The project's own checks and the floorplan check of make signoff at 2c79358:
 flat_timing FAIL (figures above), check_slvt PASS, scan_shift PASS (22
@@ -148,8 +154,8 @@ and the release notes what each release holds and leaves open.
 
 The flow needs the tools installed on the build machine: Yosys with
 read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, the
-OpenROAD flow's ASAP7 platform files in `$FLOW_HOME/platforms/asap7`, Python 3
-and GNU make. Sign-off is the machine's `signoff` command, configured in
+OpenROAD flow's ASAP7 platform files in `$FLOW_HOME/platforms/asap7`, Python 3,
+GNU make, and SymbiYosys (sby) with Yices for the page store proof. Sign-off is the machine's `signoff` command, configured in
 signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 
 ## Use
@@ -165,8 +171,7 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level, the floorplan check and the
 page store proof (scripts/page_store_proof.sh, which needs sby and yices).
-On a clean clone of commit 2c79358 with an empty HOME it passed its 12 steps
-in 1053 s (wall time of .ci/run, beside make signoff). The proof step came
-later, and passed alone in 26 s (`make ci-page_store_proof`); the whole of
-`make ci` has not been run with it. Build results go to
+On a clean clone of commit eb2252f with an empty HOME it passed its 13 steps
+in 1727 s (wall time of .ci/run, on a machine busy with two partition
+builds; 1053 s for 12 steps at 2c79358 on a quieter one). Build results go to
 build/, which should be a link to a scratch folder.
