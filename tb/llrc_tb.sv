@@ -117,6 +117,7 @@ module llrc_tb;
   int           pause_beat [MAX_CODEWORDS];  // sense beat held back for pause_cycles, or -1
   int           pause_cycles [MAX_CODEWORDS];
   int           page_lead [MAX_CODEWORDS];   // page beats sent ahead of the accepted sense beats, or -1
+  int           return_after [MAX_CODEWORDS]; // last item that goes in before the return may start, or -1
   int           first_return_edge [MAX_CODEWORDS];
   bit           packet_before [MAX_CODEWORDS];
   bit           rate_counted [MAX_CODEWORDS];
@@ -130,6 +131,7 @@ module llrc_tb;
   int           item_index [MAX_ITEMS];     // sense beat (codeword * 256 + beat) or configuration record
   bit           item_first [MAX_ITEMS];     // first beat of a packet
   bit           item_drain [MAX_ITEMS];     // packet waits until every return is done
+  int           item_held [MAX_ITEMS];      // codewords ahead of the packet whose returns wait until after its hold
   int           item_stray [MAX_ITEMS];     // beats sent with no codeword outstanding ahead of the packet
   int           item_check_case [MAX_ITEMS]; // case whose table the mirror must hold at this packet
   int           items;
@@ -312,6 +314,7 @@ module llrc_tb;
   int           last_write_edge;
   int           events_sent;
   int           events_dropped;
+  int           stale_dropped;              // of those, events older than the generation before
   bit           trained [128];              // updated since reset
 
   // generation change
@@ -491,6 +494,36 @@ module llrc_tb;
     end_segment();
   endfunction
 
+  // The return of a codeword is held back over two packets that advance the generation, so that its events are
+  // picked two generations after their own and must be dropped. The first packet sets every count to zero and
+  // advances the generation from 0, so the held codeword's generation is 1 and the owners' is 3 when its return
+  // comes back. From zero counts every event that counted would move its entry's LLR at the probe.
+  function automatic void add_held_return_segment();
+    int held;
+    begin_segment(2);
+    begin_packet(1'b1);
+    add_mixing_maps();
+    end_packet();
+    void'(add_random_codeword());
+    begin_packet(1'b1);
+    for (int e = 0; e < ENTRIES; e++)
+      add_record(ADDR_COUNT + 16'(e), 32'h0);
+    end_packet();
+    held = add_random_codeword();
+    begin_packet(1'b0);
+    add_record(ADDR_COUNT + 16'd1, 32'h0);
+    end_packet();
+    void'(add_random_codeword());
+    // The second packet waits for neither return, and the held one starts after its hold.
+    begin_packet(1'b0);
+    add_record(ADDR_COUNT + 16'd2, 32'h0);
+    item_held[packet_start] = 2;
+    end_packet();
+    return_after[held] = items - 1;
+    add_final_probe();
+    end_segment();
+  endfunction
+
   function automatic void mark_final_probe(int codeword);
     final_probe[codeword] = 1'b1;
     final_probes++;
@@ -528,6 +561,8 @@ module llrc_tb;
       "generation": begin
         if (meets == 0)
           fail_check("no packet met a return");
+        if (stale_dropped == 0)
+          fail_check("no event of a return two generations old was picked");
       end
       default: ;
     endcase
@@ -675,6 +710,7 @@ module llrc_tb;
     pause_beat[codeword] = -1;
     pause_cycles[codeword] = 0;
     page_lead[codeword] = -1;
+    return_after[codeword] = -1;
     first_return_edge[codeword] = -1;
     packet_before[codeword] = 1'b0;
     rate_counted[codeword] = 1'b0;
@@ -689,6 +725,7 @@ module llrc_tb;
       item_last[items] = 1'b0;
       item_first[items] = 1'b0;
       item_drain[items] = 1'b0;
+      item_held[items] = 0;
       item_stray[items] = 0;
       item_check_case[items] = -1;
       item_index[items] = codeword * WORDS + j;
@@ -722,6 +759,7 @@ module llrc_tb;
     item_last[items] = 1'b0;
     item_first[items] = (items == packet_start);
     item_drain[items] = packet_drain;
+    item_held[items] = packet_drain ? 0 : 1;
     item_stray[items] = 0;
     item_check_case[items] = -1;
     item_index[items] = records;
@@ -1226,6 +1264,7 @@ module llrc_tb;
         end_segment();
         add_meet_segment();
         add_late_event_segment();
+        add_held_return_segment();
       end
 
       "random": begin
@@ -1928,6 +1967,15 @@ module llrc_tb;
         end
   endfunction
 
+  // The ring holds two codewords, so the new generation must differ from that of every codeword whose return
+  // is still outstanding, or the stimulus breaks the interface specification.
+  function automatic void check_generation_free();
+    for (int k = segment_base + return_codeword; k < segment_base + (sense_count + WORDS - 1) / WORDS; k++)
+      if (codeword_generation[k] == generation)
+        fail_check($sformatf("bench: generation %0d again while the return of codeword %0d of that generation is outstanding",
+                             generation, k - segment_base));
+  endfunction
+
   // configuration beat accepted at edge a
   function automatic void mirror_config(logic [191:0] data, bit last, int edge_number);
     logic [15:0] address;
@@ -1965,6 +2013,7 @@ module llrc_tb;
           old_generation = generation;
           generation = (generation + 1) % 4;
           change_edge = edge_number;
+          check_generation_free();
         end
         sense_since_advance = 1'b0;
         epoch++;
@@ -2149,8 +2198,10 @@ module llrc_tb;
                         edge_number + 7, epoch);
         else if (old_event && in_window)
           add_doubt(entry, queue_bit[o][picked][0], edge_number);
-        else
+        else begin
           events_dropped++;
+          stale_dropped += int'(!old_event);
+        end
         for (int i = 0; i < EVENT_CREDITS - 1; i++) begin
           queue_entry[o][picked][i] = queue_entry[o][picked][i + 1];
           queue_bit[o][picked][i] = queue_bit[o][picked][i + 1];
@@ -2277,7 +2328,7 @@ module llrc_tb;
     if (offer && item_cfg[item_pointer] && item_first[item_pointer] && !packet_cleared) begin
       if (!packet_waiting) begin
         packet_waiting = 1'b1;
-        pause_limit = codewords_ahead() - (item_drain[item_pointer] ? 0 : 1);
+        pause_limit = codewords_ahead() - item_held[item_pointer];
       end
       // A packet goes in only while the update loop is idle, and the return of the
       // codeword just ahead of it waits until after the hold. The ports do not fix
@@ -2420,7 +2471,8 @@ module llrc_tb;
       dec_bit_last = (stray_left == 1);
       return;
     end
-    if (!dec_active && dec_codeword < ready_count && !(pause_active && dec_codeword >= pause_limit)) begin
+    if (!dec_active && dec_codeword < ready_count && !(pause_active && dec_codeword >= pause_limit) &&
+        item_pointer > return_after[segment_base + dec_codeword]) begin
       codeword = segment_base + dec_codeword;
       if ((last_llr_edge[codeword] >= 0 ? last_llr_edge[codeword] : edge_number) + latency_of[codeword] <= edge_number &&
           edge_number > dec_end_edge + segment_return_gap[segment]) begin
@@ -2761,8 +2813,8 @@ module llrc_tb;
         if (interval > worst)
           worst = interval;
       end
-    $display("checked %0d LLRs, %0d events sampled, %0d dropped by generation, shortest acceptance to LLR transfer %0d",
-             checked_lookups, events_sent, events_dropped, shortest_llr_delay);
+    $display("checked %0d LLRs, %0d events sampled, %0d dropped by generation (%0d older than the generation before), shortest acceptance to LLR transfer %0d",
+             checked_lookups, events_sent, events_dropped, stale_dropped, shortest_llr_delay);
     if (packets_sent > 0)
       $display("%0d packets, %0d with the next page set already sent; longest ready low after a packet: %0d (COUNT), %0d (other)",
                packets_sent, packets_page_ready, longest_hold_slice, longest_hold_aligner);
@@ -2870,6 +2922,7 @@ module llrc_tb;
     run_finished = 1'b0;
     events_sent = 0;
     events_dropped = 0;
+    stale_dropped = 0;
     final_probes = 0;
     final_checks = 0;
     pause_limit = 0;
