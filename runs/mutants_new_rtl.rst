@@ -120,19 +120,21 @@ Sign-off runs on 811aa81
 Each run had its own output folder, with ``-j 3``. The draw is the sign-off
 command's own, as before.
 
-============  ====================  ==============  =============================  ======
+============  ====================  ==============  =============================  ==============
 level         checks                bench           mutants, all / control         time
-============  ====================  ==============  =============================  ======
-llrc_slice    bench, mutants        PASS, 12 of 12  29 of 30 / 20 of 20            2151 s
-llrc          bench                 TOP_BENCH
-llrc_aligner  bench                 ALIGNER_BENCH
-============  ====================  ==============  =============================  ======
+============  ====================  ==============  =============================  ==============
+llrc_slice    bench, mutants        PASS, 12 of 12  29 of 30 / 20 of 20            1039 s, 1112 s
+llrc          bench                 PASS, 12 of 12  not run                        568 s
+llrc_aligner  bench                 PASS, 12 of 12  not run                        584 s
+============  ====================  ==============  =============================  ==============
 
 At the slice, mutant 102 is caught by the generation run and slice 8 is the
 one survivor. One control mutant was proved equivalent and replaced. The
-twelve runs took 37.6 s in all, under the 40 s asked. The generation run
-took 3.5 s, against 2.8 s in the release build. Its figures are 256 cycles
-per codeword, an update loop of 10 cycles and a decoder allowance of 238.
+twelve runs took 37.6 s in all at the slice, 34.9 s at the top and 38.1 s at
+the aligner, under the 40 s asked. The generation run took 3.5, 2.8 and 3.1
+s. The machine was loaded by other jobs meanwhile. The figures are
+unchanged, 256 cycles per codeword, an update loop of 10 cycles and a
+decoder allowance of 238.
 
 The longest hold after a packet with a ``COUNT`` write in the generation run
 is now 9 cycles, against 5 before. HOLD_SLICE is 9, so the bench's hold
@@ -146,5 +148,8 @@ Not run
 - Coverage, gatesim and every layout check on 811aa81. The mutants were run
   at the slice only. The top's and the aligner's mutants were not rerun.
 - The failing runs above are scratch Verilator builds, not sign-off runs.
+- After the sign-off runs, a comment in the held-return segment of the
+  bench was corrected. The bench's code is unchanged.
+- The hold of 9 cycles was not traced to its packet.
 - The argument for slice 8 is not a proof, and no test at the slice's ports
   looks at ``ev_entry`` while ``ev_valid`` is low.

@@ -495,9 +495,9 @@ module llrc_tb;
   endfunction
 
   // The return of a codeword is held back over two packets that advance the generation, so that its events are
-  // picked two generations after their own and must be dropped. The first packet sets every count to zero and
-  // advances the generation from 0, so the held codeword's generation is 1 and the owners' is 3 when its return
-  // comes back. From zero counts every event that counted would move its entry's LLR at the probe.
+  // picked two generations after their own and must be dropped. The packet after the first codeword sets every
+  // count to zero and advances the generation from 0, so the held codeword's generation is 1 and the owners' is 3
+  // when its return comes back. From zero counts every event that counted would move its entry's LLR at the probe.
   function automatic void add_held_return_segment();
     int held;
     begin_segment(2);
