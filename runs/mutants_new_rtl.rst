@@ -138,9 +138,11 @@ decoder allowance of 238.
 
 The longest hold after a packet with a ``COUNT`` write in the generation run
 is now 9 cycles, against 5 before. HOLD_SLICE is 9, so the bench's hold
-check still passes, with no margin. The new packets are single ``COUNT``
-writes, and we have not yet found which one is held 9 cycles or whether the
-aligner stalled in it.
+check still passes, with no margin. A scratch build that printed every such
+hold shows 9 cycles for both new single-write packets and 5 for every other.
+These two go in straight behind a codeword's last sense beat with the next
+page set already sent, and no packet with a ``COUNT`` write did so before in
+a run whose holds are checked. We did not look for the cause in the RTL.
 
 Not run
 ~~~~~~~
@@ -150,6 +152,6 @@ Not run
 - The failing runs above are scratch Verilator builds, not sign-off runs.
 - After the sign-off runs, a comment in the held-return segment of the
   bench was corrected. The bench's code is unchanged.
-- The hold of 9 cycles was not traced to its packet.
+- The cause of the 9-cycle holds in the RTL.
 - The argument for slice 8 is not a proof, and no test at the slice's ports
   looks at ``ev_entry`` while ``ev_valid`` is low.
