@@ -141,7 +141,7 @@ is now 9 cycles, against 5 before. HOLD_SLICE is 9, so the bench's hold
 check still passes, with no margin. A scratch build that printed every such
 hold shows 9 cycles for both new single-write packets and 5 for every other.
 These two go in straight behind a codeword's last sense beat with the next
-page set already sent, Every other run whose holds are checked has 5 cycles
+page set already sent. Every other run whose holds are checked has 5 cycles
 at most. We did not look for the cause in the RTL.
 
 Not run
