@@ -1,6 +1,19 @@
 Douai-LLRC release notes
 ========================
 
+Towards release 1.1
+-------------------
+
+Release 1.1 has not been made. Since 1.0 the RTL carries the fix of design
+review R22 and the page store without its unreachable logic, the partition
+budgets have had their one rebudget from flat timing of make signoff at
+2c79358 (the earlier ``free_count`` change was a correction of the first
+set, not that rebudget), and the views declare pin limits. The slice builds
+and meets its budgets on this, and the aligner misses on its read-buffer data
+inputs (run record Partitions on the new RTL and the rebudget). Release 1.1
+waits on that miss, the top and flat timing on the new partitions, and one
+make signoff from a clean checkout.
+
 Release 1.0
 -----------
 
@@ -46,9 +59,9 @@ Open for the next release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A minimum input budget for the ``rb_`` ports that counts the top's own
-  path, with the ``rb_page`` pins back on the aligner's west edge. It is a
-  change of the design plan's port budgets, which have had their one
-  rebudget.
+  path, with the ``rb_page`` pins back on the aligner's west edge. (These
+  notes took the ``free_count`` change for the one rebudget. It was a
+  correction of the first set, and the rebudget came after this release.)
 - A decision on the RTL for the design review's R22 (a generation change
   drops broadcasts already on their way) and for the page store logic that
   legal traffic never uses, which keeps the aligner's mutants open.

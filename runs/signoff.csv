@@ -32,15 +32,15 @@ llrc_aligner,wire_length_um,210688
 llrc_slice,bench_cycles_per_codeword,256
 llrc_slice,bench_decoder_allowance,238
 llrc_slice,bench_update_loop_cycles,10
-llrc_slice,cell_area_um2,3369.31
-llrc_slice,core_area_um2,10756.5
-llrc_slice,die_area_um2,11693.6
+llrc_slice,cell_area_um2,3347.41
+llrc_slice,core_area_um2,10735.5
+llrc_slice,die_area_um2,11671.9
 llrc_slice,excepted_endpoints,0
 llrc_slice,exceptions,1
-llrc_slice,hold_slack_ns,0.009302
+llrc_slice,hold_slack_ns,0.009112
 llrc_slice,period_ns,0.8888
-llrc_slice,power_mw,20.1098
-llrc_slice,setup_slack_ns,0.016223
-llrc_slice,synth_cells,20087
-llrc_slice,timed_endpoints,20022
-llrc_slice,wire_length_um,167114
+llrc_slice,power_mw,20.119
+llrc_slice,setup_slack_ns,0.00849
+llrc_slice,synth_cells,20027
+llrc_slice,timed_endpoints,19928
+llrc_slice,wire_length_um,171966

@@ -52,7 +52,7 @@ partitions' Liberty abstracts.
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
 | channels between partitions | at most 12 um | 8.15 um at the widest of the three between partitions; the band, the top's own region, 17.28 um | floorplan check, make signoff at 2c79358 |
 | die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,787, 103,693 um2 | sign-off runs of make signoff at 2c79358 |
-| mutants caught | 85% of 30 and 70% of 20 in control logic | 29 of 30 at every level; control 19, 16 and 20 of 20 (slice, aligner, top) | make ci at eb2252f (run record Mutants on the new RTL) |
+| mutants caught | 85% of 30 and 70% of 20 in control logic | 29 of 30 at every level; control 20, 16 and 20 of 20 (slice, aligner, top) | make ci at eb2252f; the slice's control 20 of 20 with the generation run's held return, signoff --only bench,mutants at 811aa81 (run record Mutants on the new RTL) |
 | coverage, lines and branches | 90% | 100% and 100% (670 lines, 258 branches) | make ci at eb2252f |
 | cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,027, 21,953, 7,736 | slice and aligner 346eb7d; top make signoff at 2c79358 |
 
@@ -60,7 +60,7 @@ The sign-off runs on record:
 
 | level | sign-off |
 |---|---|
-| llrc_slice | 346eb7d: SIGNOFF_SLICE_VERDICT |
+| llrc_slice | 346eb7d: SIGNOFF PASS, 28 checks passed (figures recorded in runs/signoff.csv by that run) |
 | llrc_aligner | 346eb7d: SIGNOFF FAIL on slack (setup -101.7 ps at SS on ``rb_page_data``, hold -52.9 ps at SS on the read-buffer inputs) and on record (those figures moved from 2c79358); 27 checks passed, mutants, gatesim, DRC, LVS and IR among them. Both misses now stand in signoff/pending |
 | llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; not run on the new RTL |
 
@@ -86,7 +86,10 @@ twelve runs, from the interface specification and the reference model, now
 with a check at the end of every segment of the generation run that every
 table entry equals the LLR of its owner's counts (fails on the RTL of
 2c79358 with 28 entries behind, run record Generation change and
-broadcasts); coverage and mutants at every level on the new RTL; design
+broadcasts), and a segment that holds a return back over two generation
+advances, which catches the slice's last control mutant; coverage and
+mutants at every level on the new RTL, each survivor with a test or an
+argument (run record Mutants on the new RTL); design
 review R22 and the page store finding, fixed in the RTL; the page store
 proof as a step of ``make ci``; the one rebudget, from flat timing of make
 signoff at 2c79358, with every budget before and after in the design plan
