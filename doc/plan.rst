@@ -444,7 +444,7 @@ ps slew that costs the aligner's input buffer about 53 ps) and the clock
 relation. The budget becomes 480 + 202.2 = 683 ps in place of the 35 ps of
 top wire that the first set assumed. The aligner keeps 888.8 - 683 - 27 =
 178.8 ps inside for a register at the pin and its hold delay, so the hold
-delay there must shrink (Clocking). ``rb_sense_data`` takes 624 ps the same
+delay there must shrink (Clocking, below). ``rb_sense_data`` takes 624 ps the same
 way. The crossing may be redesigned separately, and the redesign must fit
 these budgets.
 
@@ -821,6 +821,16 @@ The figures are for the views of slice flow d88de73 and aligner flow 33ad4f8.
 The aligner's tree is dominated by wire and scales less from SS to FF than the
 top's buffers, so at FF it arrives about 45 ps after the top when the two
 agree at SS. Only SS is balanced.
+
+That lateness at FF sets the hold need of the aligner's read-buffer data
+inputs, whose rebudgeted windows (Port budgets) leave less setup room at SS
+than three times that need, the ratio of a hold cell's SS to FF delay. The
+aligner's tree therefore drives no reach or split buffer that drives no wire,
+and its page and sense data input registers are balanced 45 and 30 ps ahead
+of the other registers (``balance_leads``), within the 44.4 ps that a port
+register may lie from the mean (run record Aligner clock for the read-buffer
+inputs). At global route the lead set at SS shrinks at FF, because the channel wire
+up to the page registers does not scale, and the windows are not yet closed.
 
 Clock gates (llrc_clock_gate) sit on the page-bank control and write
 registers, the index and LLR pipeline groups, the table entry groups, the LLR
