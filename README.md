@@ -174,7 +174,7 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level, the floorplan check and the
 page store proof (scripts/page_store_proof.sh, which needs sby and yices).
-On a clean clone of commit eb2252f with an empty HOME it passed its 13 steps
-in 1727 s (wall time of .ci/run, on a machine busy with two partition
-builds; 1053 s for 12 steps at 2c79358 on a quieter one). Build results go to
+On a clean clone with an empty HOME it passed its 13 steps in 1231 s (wall
+time of .ci/run) on the tree of commit 2bfcad3, and in 1727 s at eb2252f on
+a machine busy with two partition builds. Build results go to
 build/, which should be a link to a scratch folder.
