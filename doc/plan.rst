@@ -300,6 +300,11 @@ would hold repeaters, but no VSS strap of the top's mesh reaches them.
 
 The clock runs along the south strip, which gives 550 M4 tracks, with one
 tap at the mouth of each channel for each branch that has registers up it.
+The tap drives a head buffer at the middle of the branch's registers in the
+channel, and the tree builder grows the branch's tree from the head, so that
+the tree spans the registers only. The clock pin stands in the middle of the
+south edge, among the index pins, so that the root buffer drives both halves
+of the strip without a chain of buffers to reach their middle.
 Nothing above the strip needs a horizontal clock wire. The memories' clock pins lie at the north end of each bank, so the
 north row's pins are 90 um up the channel from the strip, far from any net of
 the free clock. Each pair channel therefore gets a memory clock of its own: a
@@ -313,22 +318,18 @@ clock delays are about 0.6 of their SS figure. The read data leaves the bank
 at least 196 ps after its clock (218 ps less the 10% early derate), so a lead
 of more than about 175 ps at SS would break the word registers' hold.
 
-Every read-buffer input needs hold delay, because its budget counts from the
-registers' mean arrival taken early while its own register is timed late, 5%
-each way on about 270 ps of insertion at FF and 450 ps at SS, and the page
-input registers' clock arrives 10 to 21 ps after the mean at FF once routed.
-On the repair database of make signoff at commit 07264c3, before any delay
-cell, the page data inputs fell short of the 10 ps hold margin by 51 to 60 ps
-at FF and by 66 to 81 ps at SS, where the placement estimate of their clock
-is about 30 ps later than the routed one. Chains of five BUFx2 at each of the
-576 inputs crowded the pins and overflowed the global route there, so the
-aligner uses the HB delay cells for this repair. repair_timing -hold chains
-HB4xp67 until the margin is met, which left two on every page input (82 ps
-at FF, 243 ps at SS), and the surplus is setup margin that the top's wire
-across the aligner needs. So the repair stage first gives each endpoint of
-the page inputs the smallest HB cell that covers its shortfall at both
-corners (HB1xp67 to HB4xp67, 14 to 36 ps at FF and 40 to 105 ps at SS on a
-short net), or HB4xp67 while none does, a cell a round.
+Every read-buffer input needs hold delay at FF, because its minimum budget
+is below zero and the derate acts on both its reference register's clock and
+its own (Port budgets). A cell's delay at SS then costs setup there. Plain
+SLVT buffers give the most delay at FF for their delay at SS (BUFx2, about 18
+ps at SS and 10 ps at FF, 1.8 times, against about three times for the HB
+delay cells), so every endpoint of the read-buffer inputs takes its hold
+delay as BUFx2 SLVT cells, a cell a round while it falls short of a 3 ps
+margin at either corner. The repair stage sizes them on the placement
+estimate and the global route stage again. Nets of new cells have no route
+while they are sized, so once every net is routed the cells whose delay the
+hold slack still covers go, and the ECO stage does the same on the extracted
+layout (run record Aligner read-buffer windows at sign-off).
 
 Port budgets
 ------------
@@ -822,15 +823,17 @@ The aligner's tree is dominated by wire and scales less from SS to FF than the
 top's buffers, so at FF it arrives about 45 ps after the top when the two
 agree at SS. Only SS is balanced.
 
-That lateness at FF sets the hold need of the aligner's read-buffer data
-inputs, whose rebudgeted windows (Port budgets) leave less setup room at SS
-than three times that need, the ratio of a hold cell's SS to FF delay. The
-aligner's tree therefore drives no reach or split buffer that drives no wire,
-and its page and sense data input registers are balanced 45 and 30 ps ahead
-of the other registers (``balance_leads``), within the 44.4 ps that a port
-register may lie from the mean (run record Aligner clock for the read-buffer
-inputs). At global route the lead set at SS shrinks at FF, because the channel wire
-up to the page registers does not scale, and the windows are not yet closed.
+The aligner's insertion also sets the window of its read-buffer data inputs.
+Their input delay counts from a reference register, and the derate acts on
+the whole of both clock paths, so at SS the early and late halves of the
+two take about 0.3 ps of the window for each picosecond of insertion (run
+record Aligner read-buffer windows at sign-off). The aligner's tree
+therefore drives no reach or split buffer that drives no wire, its clock pin
+stands in the middle of its south edge and each channel's registers get a
+head buffer (Aligner floorplan), which took the mean at SS from 406.8 to
+366.3 ps at global route. Its page and sense data input registers are
+balanced 45 and 30 ps ahead of the other registers (``balance_leads``),
+within the 44.4 ps that a port register may lie from the mean.
 
 Clock gates (llrc_clock_gate) sit on the page-bank control and write
 registers, the index and LLR pipeline groups, the table entry groups, the LLR

@@ -404,6 +404,72 @@ proc write_stage_report {stage} {
   puts [join $lines \n]
 }
 
+# A sized delay cell leaves the netlist with its output net, its loads moved to its input net. remove_buffers
+# refuses these cells (RSZ-0097) and reports no error.
+proc remove_delay_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no delay cell $name"
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# SURPLUS PORT HOLD DELAY
+# Each round takes out every sized cell whose delay the hold slack through it covers at every corner with
+# port_hold_margin left, one cell an endpoint a round.
+proc trim_surplus_port_hold {parasitics} {
+  global corner_names
+  if {![info exists ::port_hold_ports]} return
+  set margin $::port_hold_margin
+  set total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set names {}
+    set endpoints [dict create]
+    foreach cell [get_cells -quiet port_hold_*] {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set input [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+      set fits 1
+      foreach corner $corner_names {
+        set path [lindex [find_timing_paths -through $output -path_delay min -scenes $corner] 0]
+        if {$path eq ""} {
+          set fits 0
+          break
+        }
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set arrivals [dict create]
+        foreach point [get_property $path points] {
+          dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals $input]}]
+        if {[get_property $path slack] - $delay < $margin || [dict exists $endpoints $endpoint]} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        dict set endpoints $endpoint 1
+        lappend names [get_full_name $cell]
+      }
+    }
+    if {![llength $names]} break
+    foreach name $names {
+      remove_delay_cell $name
+    }
+    estimate_parasitics $parasitics
+    incr total [llength $names]
+  }
+  puts "surplus port hold delay: $total cells removed"
+}
+
 # SIZED HOLD DELAY AT PORTS
 # Where the settings name port_hold_ports, each endpoint of those inputs gets its hold delay here, one delay cell a
 # round in front of the endpoint while the path from the input falls short: the smallest cell that covers the
@@ -416,6 +482,8 @@ proc write_stage_report {stage} {
 proc size_port_hold {stage parasitics} {
   global port_hold_ports port_hold_cells hold_margin corner_names
   if {![info exists port_hold_ports]} return
+  set margin [expr {[info exists ::port_hold_margin] ? $::port_hold_margin : $hold_margin}]
+  set rounds [expr {[info exists ::port_hold_rounds] ? $::port_hold_rounds : 4}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set targets {}
   foreach port [get_ports $port_hold_ports] {
@@ -425,7 +493,7 @@ proc size_port_hold {stage parasitics} {
     }
   }
   set sized_cells [dict create]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
     foreach target $targets {
       lassign $target port pin_name
@@ -437,7 +505,7 @@ proc size_port_hold {stage parasitics} {
         if {![llength $paths]} {
           error "no hold path from [get_full_name $port] to $pin_name at $corner"
         }
-        set need [expr {$hold_margin - [get_property [lindex $paths 0] slack]}]
+        set need [expr {$margin - [get_property [lindex $paths 0] slack]}]
         dict set needs $corner $need
         if {$need > 0.0} {
           set short 1

@@ -116,12 +116,39 @@ proc tap_branch {net name} {
       set y [expr {$y / [llength $sinks]}]
     }
     set tap [add_clock_buffer channel_tap_${name}_${channel}_$part $x $y $net]
-    foreach iterm $sinks {
-      $iterm connect [[$tap findITerm Y] getNet]
+    set tree_net [[$tap findITerm Y] getNet]
+    # A channel's registers get their tree from a head buffer at their middle, which the tap at the mouth drives
+    # up the channel, so that the tree spans the registers only.
+    if {$part eq "channel"} {
+      set head_x 0
+      set head_y 0
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set head_x [expr {$head_x + $sink_x}]
+        set head_y [expr {$head_y + $sink_y}]
+      }
+      set head_x [expr {$head_x / [llength $sinks]}]
+      set head_y [expr {$head_y / [llength $sinks]}]
+      if {$head_y - $y > $::channel_head_rise * $::dbu} {
+        set head [add_clock_buffer channel_head_${name}_$channel $head_x $head_y $tree_net]
+        set tree_net [[$head findITerm Y] getNet]
+      }
     }
-    lappend tap_nets [[$tap findITerm Y] getNet]
+    foreach iterm $sinks {
+      $iterm connect $tree_net
+    }
+    lappend tap_nets $tree_net
   }
   return $tap_nets
+}
+
+# The buffer that a tap net's chain starts from: the tap at the mouth where the net is a head's.
+proc tap_entry {net} {
+  set driver [net_driver $net]
+  if {[string match channel_head_* [$driver getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
 }
 
 proc add_clock_buffer {name x y input_net} {
@@ -251,29 +278,22 @@ foreach gate $gates {
     continue
   }
   if {[llength $taps] == 1} {
-    lassign [[net_driver [lindex $taps 0]] getLocation] tap_x tap_y
+    lassign [[tap_entry [lindex $taps 0]] getLocation] tap_x tap_y
     place_above_taps $gate $tap_x [expr {$mouth_y - round(3.0 * $dbu)}]
     lappend tree_nets {*}$taps
     continue
   }
   set x 0
-  foreach tap_net $taps {
-    foreach iterm [$tap_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found tap_x tap_y
-        set x [expr {$x + $tap_x}]
-      }
-    }
+  set entries [lmap tap_net $taps {tap_entry $tap_net}]
+  foreach entry $entries {
+    lassign [[$entry findITerm Y] getAvgXY] found tap_x tap_y
+    set x [expr {$x + $tap_x}]
   }
   set x [expr {round($x / [llength $taps])}]
   place_above_taps $gate $x [expr {$mouth_y - round(3.0 * $dbu)}]
   set driver [add_clock_buffer channel_driver_$name $x [expr {$mouth_y - round(4.0 * $dbu)}] $gated_net]
-  foreach tap_net $taps {
-    foreach iterm [$tap_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [[$iterm getInst] findITerm A] connect [[$driver findITerm Y] getNet]
-      }
-    }
+  foreach entry $entries {
+    [$entry findITerm A] connect [[$driver findITerm Y] getNet]
   }
   lappend tree_nets {*}$taps
 }

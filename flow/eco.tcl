@@ -270,6 +270,59 @@ set route_session {
   exit 0
 }
 
+# The incremental global route gives no guide to a new net whose pins share a gcell, such as a hold cell placed
+# against its register, and the router then leaves it without a wire (18 nets of the aligner's ECO at 8d06a97,
+# each an HB1xp67 beside the D pin of a page input register). Each such net gets guides on M1 to M3 over the gcells
+# of its pins.
+proc guide_local_nets {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  set guided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength [$net getBTerms]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set low_x [gcell_edge $grid_x [tcl::mathfunc::min {*}$xs] [$die xMin] [$die xMax] 0]
+    set high_x [gcell_edge $grid_x [tcl::mathfunc::max {*}$xs] [$die xMin] [$die xMax] 1]
+    set low_y [gcell_edge $grid_y [tcl::mathfunc::min {*}$ys] [$die yMin] [$die yMax] 0]
+    set high_y [gcell_edge $grid_y [tcl::mathfunc::max {*}$ys] [$die yMin] [$die yMax] 1]
+    foreach name {M1 M2 M3} {
+      set layer [$tech findLayer $name]
+      set guide [odb::dbGuide_create $net $layer $layer [odb::new_Rect $low_x $low_y $high_x $high_y] 0]
+      if {$name eq "M1"} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    lappend guided [$net getName]
+  }
+  return $guided
+}
+
+# The gcell edge at or below a coordinate (upper 0), or above it (upper 1).
+proc gcell_edge {edges value low high upper} {
+  set below $low
+  set above $high
+  foreach edge $edges {
+    if {$edge <= $value} {
+      set below $edge
+    } elseif {$edge < $above} {
+      set above $edge
+    }
+  }
+  return [expr {int($upper ? $above : $below)}]
+}
+
 proc route_eco {round} {
   global out_dir min_routing_layer max_routing_layer route_session
   set input $out_dir/eco_unrouted.odb
@@ -317,15 +370,10 @@ proc drc_count {file} {
 
 # SURPLUS HOLD DELAY
 # The sized cells are chosen on the estimates of the repair and global-route stages, and on the routed block some
-# page inputs keep far more hold slack than the margin (rb_page_data[363] of make signoff at e616e0a: 144.5 ps at
-# SS and 57.9 ps at FF behind an HB4xp67 and two HB1xp67). The top pays that surplus as setup on its wire to
-# the north pins. So each delay cell on the shortest paths from a page input whose pin lies at least
-# port_hold_trim_reach from the block's west edge steps down the ladder, and then goes, while every path through
-# it keeps hold_margin at every corner. The top's read-buffer ports are on its west edge, and its wire to these
-# pins covered the top's clock offset to the block at FF at global route (run record Top closure, Surplus hold
-# delay at the page inputs). Nearer pins keep their cells.
-set port_hold_trim_reach 140   ;# um from the block's west edge
-
+# inputs keep far more hold slack than the margin (rb_page_data[363] of make signoff at e616e0a: 144.5 ps at SS
+# and 57.9 ps at FF behind an HB4xp67 and two HB1xp67), which their setup at SS pays for. So each delay cell on
+# the shortest paths from an input of port_hold_ports steps down the ladder, and then goes, while every path
+# through it keeps the port hold margin at every corner.
 proc worst_hold_through {pin} {
   set worst ""
   foreach corner $::corner_names {
@@ -342,15 +390,11 @@ proc worst_hold_through {pin} {
 proc trim_port_hold {round} {
   global port_hold_ports port_hold_cells hold_margin block
   if {![info exists port_hold_ports]} return
+  set margin [expr {[info exists ::port_hold_margin] ? $::port_hold_margin : $hold_margin}]
   set ladder [lmap entry $port_hold_cells {lindex $entry 0}]
-  set dbu [$block getDbUnitsPerMicron]
-  set west [[$block getDieArea] xMin]
   set names {}
   foreach port [get_ports $port_hold_ports] {
     if {[get_property $port direction] ne "input"} continue
-    set bterm [$block findBTerm [get_full_name $port]]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[$box xMin] - $west < $::port_hold_trim_reach * $dbu} continue
     foreach load [sta::get_fanout -from $port -endpoints_only -flat] {
       set paths [find_timing_paths -through $port -to $load -path_delay min]
       foreach point [get_property [lindex $paths 0] points] {
@@ -371,7 +415,7 @@ proc trim_port_hold {round} {
     while {$index > 0} {
       set master [lindex $ladder $index]
       replace_cell $name [lindex $ladder [expr {$index - 1}]]
-      if {[tcl::mathfunc::min {*}[dict values [worst_hold_through $output]]] < $hold_margin} {
+      if {[tcl::mathfunc::min {*}[dict values [worst_hold_through $output]]] < $margin} {
         replace_cell $name $master
         break
       }
@@ -389,16 +433,16 @@ proc trim_port_hold {round} {
       }
       set input [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == input"]]
       set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals $input]}]
-      if {$slack - $delay < $hold_margin + 1.0} {
+      if {$slack - $delay < $margin + 1.0} {
         set fits 0
       }
     }
     if {$fits} {
-      remove_buffers $name
+      remove_delay_cell $name
       incr removed
     }
   }
-  report_line "round $round: surplus hold delay at [llength $names] cells of the far page inputs,\
+  report_line "round $round: surplus hold delay at [llength $names] cells of the sized inputs,\
     $downsized steps down the ladder, $removed cells removed"
 }
 
@@ -447,7 +491,7 @@ proc repair_round {round} {
     set delays [lindex $::port_hold_cells [lsearch -index 0 $::port_hold_cells $master] 1]
     set name [get_full_name $cell]
     set endpoint_name [get_full_name $endpoint]
-    remove_buffers $name
+    remove_delay_cell $name
     set endpoint [get_pins $endpoint_name]
     set points [get_property [lindex [find_timing_paths -to $endpoint -path_delay min] 0] points]
     set placed 0
@@ -520,6 +564,9 @@ proc repair_round {round} {
   global_route -end_incremental -congestion_report_file $::eco_congestion_report
   report_line "round $round: wires of $destroyed changed nets and [llength $stale] nets ending on pins at the gcell grid\
     destroyed, incremental global route [elapsed $start]"
+  set guided [guide_local_nets]
+  report_line "round $round: guides made for [llength $guided] nets that the global route left without\
+    [expr {[llength $guided] ? " ([lrange $guided 0 4])" : ""}]"
 
   # FILL
   filler_placement $filler_cells

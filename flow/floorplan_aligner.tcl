@@ -73,11 +73,15 @@ for {set pair 0} {$pair < 3} {incr pair} {
 pins_along_edge left [expr {$y0 + 1}] [expr {$y0 + $sense_pin_span}] {
   {rb_sense_valid rb_sense_ready rb_sense_data rb_sense_cfg rb_sense_last}
 }
-pins_along_edge bottom [expr {$x0 + 1}] [expr {$x1 - 1}] {
-  {rst_n scan_en scan_in scan_out}
-  {clk}
-  {ix_valid ix_last ix_kind ix_data}
-}
+# The clock pin stands in the middle of the index beats, under the middle of the band that the tree spreads along.
+set index_ports [lsort -dictionary [lmap port [get_ports {ix_valid ix_last ix_kind ix_data}] {get_full_name $port}]]
+set half [expr {[llength $index_ports] / 2}]
+pins_along_edge bottom [expr {$x0 + 1}] [expr {$x1 - 1}] [list \
+  {rst_n scan_en scan_in scan_out} \
+  [lrange $index_ports 0 [expr {$half - 1}]] \
+  {clk} \
+  [lrange $index_ports $half end] \
+]
 pins_along_edge right [expr {$y0 + 1}] [expr {$logic_top - 1}] {
   {llr_credit ring_free}
 }

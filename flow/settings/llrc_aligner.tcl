@@ -23,6 +23,7 @@ set place_density 0.62
 # CLOCK TREE AND REPAIR
 set channel_taps 1                     ;# a tap per channel and stretch of band, as the memories block M1 to M4
 set clock_net_span 40                  ;# um along the band, widest spread of one net above the taps
+set channel_head_rise 20               ;# um above the mouth, from which a channel's registers get a head buffer
 set balance_passes 6
 set balance_quantile 0.95              ;# of the registers' arrivals at SS, which early branches are raised to
 set balance_tolerance 10               ;# ps
@@ -41,10 +42,7 @@ set hold_margin 10                     ;# ps over the SDC's hold uncertainty
 set slew_margin 25                     ;# percent below the Liberty limit, as extraction gives more than estimates
 
 # HOLD CELLS
-# Every read-buffer input needs about 75 ps of hold delay at SS, since its budget counts from the registers' early
-# mean arrival while its own register is timed late, 5% apart on 450 ps of insertion. Chains of five BUFx2 each
-# crowded the pins and overflowed the global route there, so the HB delay cells, which the *xp* pattern bars, are
-# freed here.
+# The HB delay cells, which the *xp* pattern bars, are freed for the general hold repair.
 # The floorplan check reads this file without the cell settings.
 if {[info exists dont_use_cells]} {
   set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *xp*_ASAP7*]
@@ -52,15 +50,15 @@ if {[info exists dont_use_cells]} {
 }
 
 # SIZED HOLD DELAY
-# The page inputs take their hold delay from this ladder in the repair stage, each cell with its delay in ps
-# at each corner on a short net (early, on the low side of the Liberty tables), smallest first.
-set port_hold_ports {rb_page_*}
+# The read-buffer inputs take their hold delay one cell a round, sized in the repair stage and again on the global
+# routes. Plain SLVT buffers give the most delay at FF for their delay at SS (1.8 times, against about 3 for
+# HB4xp67), which the inputs' setup at SS needs.
+set port_hold_ports {rb_page_* rb_sense_*}
 set port_hold_cells {
-  {HB1xp67_ASAP7_75t_R {SS 40 FF 14}}
-  {HB2xp67_ASAP7_75t_R {SS 60 FF 21}}
-  {HB3xp67_ASAP7_75t_R {SS 82 FF 28}}
-  {HB4xp67_ASAP7_75t_R {SS 105 FF 36}}
+  {BUFx2_ASAP7_75t_SL {SS 18 FF 10}}
 }
+set port_hold_margin 3                 ;# ps, as each cell costs about 18 ps of setup at SS
+set port_hold_rounds 6
 
 # GLOBAL ROUTE
 set routing_layer_adjustment 0.25
