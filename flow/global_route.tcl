@@ -26,11 +26,13 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 # SURPLUS PORT HOLD DELAY
 # The new cells' nets had no route while the port hold delay was sized, so it was sized short of wire. With every
 # net routed, the cells that are no longer needed go.
-estimate_parasitics -global_routing
-global_route -start_incremental
-trim_surplus_port_hold -global_routing
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_trim.rpt
+if {[info exists port_hold_ports]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  trim_surplus_port_hold -global_routing
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_trim.rpt
+}
 
 # ANTENNAS
 repair_antennas
