@@ -479,12 +479,14 @@ proc repair_round {round} {
   # endpoints, which then missed setup by up to 26.8 ps.
   set moved 0
   set unplaced {}
+  set unguarded {}
   foreach cell [get_cells -quiet port_hold_eco_${round}_*] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set endpoint [lindex [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] 0]
     set paths [find_timing_paths -to $endpoint -path_delay max]
     if {![llength $paths]} {
-      error "no setup path to the load of [get_full_name $cell]"
+      lappend unguarded "[get_full_name $cell] ([get_full_name $endpoint])"
+      continue
     }
     if {[get_property [lindex $paths 0] slack] >= $::port_hold_setup_guard} continue
     set master [get_property $cell ref_name]
@@ -523,6 +525,8 @@ proc repair_round {round} {
   }
   report_line "round $round: $moved sized hold cells moved for setup; no place found for\
     [expr {[llength $unplaced] ? [join $unplaced {, }] : "none"}]"
+  report_line "round $round: sized hold cells whose load has no setup check:\
+    [expr {[llength $unguarded] ? [join $unguarded {, }] : "none"}]"
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
 
