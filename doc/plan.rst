@@ -832,8 +832,9 @@ therefore drives no reach or split buffer that drives no wire, its clock pin
 stands in the middle of its south edge and each channel's registers get a
 head buffer (Aligner floorplan), which took the mean at SS from 406.8 to
 366.3 ps at global route. Its page and sense data input registers are
-balanced 45 and 30 ps ahead of the other registers (``balance_leads``),
-within the 44.4 ps that a port register may lie from the mean.
+balanced 40 and 30 ps ahead of the other registers (``balance_leads``),
+within the 44.4 ps that a port register may lie from the mean. With 45 ps
+the page registers lay 46.3 ps ahead at SS once extracted.
 
 Clock gates (llrc_clock_gate) sit on the page-bank control and write
 registers, the index and LLR pipeline groups, the table entry groups, the LLR

@@ -9,10 +9,17 @@ review R22 and the page store without its unreachable logic, the partition
 budgets have had their one rebudget from flat timing of make signoff at
 2c79358 (the earlier ``free_count`` change was a correction of the first
 set, not that rebudget), and the views declare pin limits. The slice builds
-and meets its budgets on this, and the aligner misses on its read-buffer data
-inputs (run record Partitions on the new RTL and the rebudget). Release 1.1
-waits on that miss, the top and flat timing on the new partitions, and one
-make signoff from a clean checkout.
+and meets its budgets on this. The aligner now has a shorter clock tree and
+plain hold delay at its read-buffer inputs, and misses only on its page data
+inputs (-29.4 ps at SS against their budget), the lead of their registers
+(46.3 ps against 44.4) and one scan link's hold (run record Aligner
+read-buffer windows at sign-off). On that aligner the read-buffer crossing
+meets setup and hold in flat timing at the top's global route. A make signoff
+from a clean checkout at 8d06a97 stopped in the aligner's finish stage, whose
+cause the ECO stage now mends (run record make signoff at commit 8d06a97).
+Release 1.1 waits on the aligner's misses, the top and flat timing on
+extracted parasitics of the new partitions, and one make signoff that runs
+to its end.
 
 Release 1.0
 -----------

@@ -74,3 +74,11 @@ aligner_input_clock,llrc_aligner,global_route (tree splits and input register le
 partitions_rebudget,llrc_slice,final (new RTL and the rebudget; signed off),8.5,0.0,9.1 (FF),0,0,11672 (die),346eb7d,2026-12-25
 partitions_rebudget,llrc_aligner,final (new RTL and the rebudget; misses on the read-buffer data inputs),-101.7,-1434.8,-52.9 (SS),0,0,22787 (die),346eb7d,2026-12-25
 partitions_rebudget,llrc,global route (on the two partitions above with the new crossing; hold delay at the page ports; overflow at the stage end),-247.6,-8568.9,-17.2 (FF),1310,not run,103693 (L die),41821e2,2026-12-25
+aligner_input_gate_delay,llrc_aligner,global route (input gates clocked through an HB4xp67 each from an early net; BUFx2 SLVT hold delay at every read-buffer input; SLVT share 25.5%; dropped),-65.9,-13392.6,-11.1 (FF),0,not run,22787 (die),uncommitted trial on 8d06a97,2026-12-25
+aligner_balance_quantile,llrc_aligner,global route (balance target at the 0.75 quantile of the arrivals in place of 0.95; dropped),-238.0,-65233.0,-29.0 (FF),0,not run,22787 (die),uncommitted trial on 8d06a97,2026-12-25
+aligner_clock_pin_heads,llrc_aligner,global route (clock pin in the middle of the south edge and a head buffer for each channel's registers; HB ladder at the page inputs),-87.0,-23061.6,-39.2 (FF),0,not run,22787 (die),uncommitted trial on 8d06a97,2026-12-25
+aligner_hold_slvt,llrc_aligner,global route (as above with BUFx2 SLVT hold delay at every read-buffer input and a 3 ps margin),-40.7,-6868.4,-2.3 (FF),0,not run,22787 (die),uncommitted trial on 8d06a97,2026-12-25
+aligner_read_buffer_windows,llrc_aligner,final (shorter tree and BUFx2 SLVT hold delay at the read-buffer inputs; ECO stage of 39a8505),-29.4,-3510.8,-7.8 (SS),0,0,22787 (die),39a8505,2026-12-25
+top_on_new_aligner,llrc,global route (on the aligner above and the slice of 346eb7d; flat read-buffer crossing: page data +41.1 ps setup at SS and +2.6 ps hold at FF),-3.4,-3.4,-5.9 (FF),273,not run,103693 (L die),87828af,2026-12-25
+make_signoff,llrc_slice,ECO stage of make signoff at 8d06a97 (run stopped; no sign-off),6.5,0.0,9.1 (FF),0,0,11672 (die),8d06a97,2026-12-25
+make_signoff,llrc_aligner,ECO stage of make signoff at 8d06a97; finish stopped on 18 nets without wires,-60.4,-5421.6,-36.0 (FF),0,0,22787 (die),8d06a97,2026-12-25

@@ -31,7 +31,7 @@ for corner in SS FF; do
   rm -f "$folder"/*
   (
     env SDC_DIR=constraints BUDGET_DIR=constraints FLAT_MODE=func FLAT_CORNER=$corner FLAT_OUT="$folder" \
-      FLAT_TOP_NETLIST="$TOP_PREFIX.v" FLAT_SLICE_NETLIST="$SLICE_VIEWS/llrc_slice.v" \
+      FLAT_DESIGN=flat FLAT_SLICE_LIMITS= FLAT_ALIGNER_LIMITS= FLAT_TOP_NETLIST="$TOP_PREFIX.v" FLAT_SLICE_NETLIST="$SLICE_VIEWS/llrc_slice.v" \
       FLAT_ALIGNER_NETLIST="$ALIGNER_VIEWS/llrc_aligner.v" FLAT_TOP_SPEF="${TOP_PREFIX}_$corner.spef" \
       FLAT_SLICE_SPEF="$SLICE_VIEWS/llrc_slice_$lower.spef" FLAT_ALIGNER_SPEF="$ALIGNER_VIEWS/llrc_aligner_$lower.spef" \
       FLAT_PROPAGATED=1 timeout 3600 sta -no_init -exit scripts/crossing_timing.tcl > "$folder/sta.log" 2>&1

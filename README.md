@@ -19,15 +19,18 @@ the west edge and on the notch's two inner edges, where the decoder sits.
 
 ## Targets and results
 
-The design is not signed off. Two builds stand on record. Make signoff at
-2c79358 built and signed off every level with the RTL before this round's
-two changes and the first budget set, and release 1.0 is its hand-off. This
-round built both partitions again at 346eb7d, with the RTL after the fix of
-design review R22 and the page store change and with the one rebudget (run
-record Partitions on the new RTL and the rebudget). The top and flat timing
-have not been run on it. Figures marked as estimates rest on the memories'
-typical-only timing view, on their fixed power figures, or on the
-partitions' Liberty abstracts.
+The design is not signed off. Three builds stand on record. Make signoff at
+2c79358 built and signed off every level with the RTL before the fix of
+design review R22 and the page store change and with the first budget set,
+and release 1.0 is its hand-off. Both partitions were built again at
+346eb7d, with that RTL change and the one rebudget (run record Partitions on
+the new RTL and the rebudget). The aligner was built a third time at
+39a8505, with a shorter clock tree and plain hold delay at its read-buffer
+inputs (run record Aligner read-buffer windows at sign-off). Make signoff at
+8d06a97 stopped on the aligner's finish stage (run record make signoff at
+commit 8d06a97), so the top and flat timing have not been run on the new
+RTL. Figures marked as estimates rest on the memories' typical-only timing
+view, on their fixed power figures, or on the partitions' Liberty abstracts.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -35,23 +38,23 @@ partitions' Liberty abstracts.
 | update-loop latency | 14 cycles | 10 | bench, make ci at eb2252f; gate level on every level's sign-off netlist (own update_loop), make signoff at 2c79358 |
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, make ci at eb2252f |
 | routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +8.5 ps / +9.1 ps (estimate where a path meets a memory), shift mode included | slice final report and sign-off, 346eb7d |
-| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -101.7 ps (``rb_page_data``) / -47.1 ps (``rb_sense_data``, -52.9 ps at SS); met elsewhere | aligner final report, 346eb7d; +13.8 / +9.4 ps with the first budget set at 2c79358 |
+| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -29.4 ps (``rb_page_data``) / -7.0 ps (-7.8 ps at SS, one scan link); met elsewhere | aligner sign-off, 39a8505 (346eb7d: -101.7 / -47.1 ps); +13.8 / +9.4 ps with the first budget set at 2c79358 |
 | routed setup at SS / hold at FF, llrc | 0 ps or better | +2.2 ps / +5.6 ps on the partitions' views; not rebuilt on the new RTL | top sign-off, make signoff at 2c79358 |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | setup -82.3 ps at SS on the read-buffer inputs into the aligner, met in every slice context; hold +2.7 ps at FF; not run on the new partitions | own flat_timing, make signoff at 2c79358 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; met on the aligner's view at 2c79358, missed in flat timing (above) | top sign-off, make signoff at 2c79358 |
 | partition pin slew in flat timing | 320 ps | 368.6 ps at u_slice3 ``ix_data`` and 348.3 ps at the aligner's ``rb_page_data``; 246.3 ps at most at the aligner's pins with the new crossing at global route | own flat_timing of 5cdfac5 on make signoff at 2c79358; run record Read-buffer crossing |
 | skew between levels at SS | 30 ps (aim) | 18.6 ps in both modes | own flat_timing, make signoff at 2c79358 |
-| port skew | 44.4 ps | slice 14.5 ps, aligner 19.7 ps, top 30.5 ps | sign-off runs of make signoff at 2c79358 |
+| port skew | 44.4 ps | slice 14.5 ps, aligner 46.3 ps (19.7 ps at 2c79358), top 30.5 ps | sign-off runs of make signoff at 2c79358; the aligner's at 39a8505 |
 | slew | 320 ps | met at every level | sign-off runs of make signoff at 2c79358, and the slice's at 346eb7d |
-| clock slew | 60 ps | slice 32.3 ps, aligner 21.7 ps, top 22.4 ps | sign-off runs of make signoff at 2c79358 |
-| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.231%, aligner 0.241%, top 2.37% on the worst rail (estimates) | sign-off runs of make signoff at 2c79358 |
-| power at SS, workload | not limited | slice 20.12 mW each, aligner 76.04 mW, top 167.77 mW with the partitions (estimates) | slice sign-off at 346eb7d; the others make signoff at 2c79358 |
-| DRC and LVS | clean | clean at every level | sign-off runs of make signoff at 2c79358, and the slice's at 346eb7d |
+| clock slew | 60 ps | slice 32.3 ps, aligner 20.6 ps, top 22.4 ps | sign-off runs of make signoff at 2c79358; the aligner's at 39a8505 |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.231%, aligner 0.264%, top 2.37% on the worst rail (estimates) | sign-off runs of make signoff at 2c79358; the aligner's at 39a8505 |
+| power at SS, workload | not limited | slice 20.12 mW each, aligner 77.39 mW, top 167.77 mW with the partitions (estimates) | slice sign-off at 346eb7d, the aligner's at 39a8505, the top's make signoff at 2c79358 |
+| DRC and LVS | clean | clean at every level | sign-off runs of make signoff at 2c79358, the slice's at 346eb7d and the aligner's at 39a8505 |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
-| SLVT share | at most 25% | slice 4.2%, aligner 10.3%, top 8.2% (final) | own check_slvt, make signoff at 2c79358 |
+| SLVT share | at most 25% | slice 4.2%, aligner 20.9%, top 8.2% (final) | own check_slvt; the aligner's at 39a8505 (5,871 of 28,152 cells), the others make signoff at 2c79358 |
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
 | channels between partitions | at most 12 um | 8.15 um at the widest of the three between partitions; the band, the top's own region, 17.28 um | floorplan check, make signoff at 2c79358 |
-| die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,787, 103,693 um2 | sign-off runs of make signoff at 2c79358 |
+| die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,774, 103,693 um2 | sign-off runs of make signoff at 2c79358; the aligner's at 39a8505 |
 | mutants caught | 85% of 30 and 70% of 20 in control logic | 29 of 30 at every level; control 20, 16 and 20 of 20 (slice, aligner, top) | make ci at eb2252f; the slice's control 20 of 20 with the generation run's held return, signoff --only bench,mutants at 811aa81 (run record Mutants on the new RTL) |
 | coverage, lines and branches | 90% | 100% and 100% (670 lines, 258 branches) | make ci at eb2252f |
 | cells (synthesis) | about 20,000 a slice, 19,000 aligner, 10,000 top | 20,027, 21,953, 7,736 | slice and aligner 346eb7d; top make signoff at 2c79358 |
@@ -61,7 +64,7 @@ The sign-off runs on record:
 | level | sign-off |
 |---|---|
 | llrc_slice | 346eb7d: SIGNOFF PASS, 28 checks passed (figures recorded in runs/signoff.csv by that run) |
-| llrc_aligner | 346eb7d: SIGNOFF FAIL on slack (setup -101.7 ps at SS on ``rb_page_data``, hold -52.9 ps at SS on the read-buffer inputs) and on record (those figures moved from 2c79358); 27 checks passed, mutants, gatesim, DRC, LVS and IR among them. Both misses now stand in signoff/pending |
+| llrc_aligner | build of 39a8505: SIGNOFF FAIL on clocks (page input registers 46.3 ps ahead of the mean at SS, against 44.4) and on record (the pending row of the record was no longer needed and is gone), OPEN on slack (setup -29.4 ps at SS on ``rb_page_data``, hold -7.8 ps at SS on one scan link); 25 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
 | llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; not run on the new RTL |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
@@ -76,10 +79,14 @@ uses), and every update written into all four tables whatever the
 generation, with ``bc_gen`` and ``bc_in_gen`` gone from the slice (e780ea0;
 R22).
 
-`make signoff` last ran at 2c79358, in one run from a clean checkout with an
-empty build folder and an empty HOME (3 h 53 min), and repeated the build
-before it byte for byte. Release 1.0 is its hand-off (release notes). It has
-not been run on the new RTL.
+`make signoff` last ran to its end at 2c79358, in one run from a clean
+checkout with an empty build folder and an empty HOME (3 h 53 min), and
+repeated the build before it byte for byte. Release 1.0 is its hand-off
+(release notes). It ran again from a clean checkout at 8d06a97 and was
+stopped when the aligner's finish stage found 18 nets without wires after the
+ECO round, each a hold cell beside a page input register that the
+incremental global route had left without a guide (run record make signoff
+at commit 8d06a97). The ECO stage now guides such nets.
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64; the bench with its
 twelve runs, from the interface specification and the reference model, now
@@ -89,52 +96,49 @@ table entry equals the LLR of its owner's counts (fails on the RTL of
 broadcasts), and a segment that holds a return back over two generation
 advances, which catches the slice's last control mutant; coverage and
 mutants at every level on the new RTL, each survivor with a test or an
-argument (run record Mutants on the new RTL); design
-review R22 and the page store finding, fixed in the RTL; the page store
-proof as a step of ``make ci``; the one rebudget, from flat timing of make
-signoff at 2c79358, with every budget before and after in the design plan
-(Port budgets) and the earlier ``free_count`` change recorded as a
-correction of the first set; the partition views' pin limits
-(``max_transition`` and ``max_capacitance``), which the top's repair meets
-after its clock tree at all but 438 of the partitions' pins (run record
-Partitions on the new RTL and the rebudget); flat timing's slew check at every partition
-pin and its view slack beside the flat slack; the ECO stage's congestion
-report under one fixed name in every round; each level's clock insertion
-and the derate lost on each crossing (run record Clock insertion and
-derate), and the aligner's memory clock lead timed on its routed layout;
-the slice built and signed off on the new RTL and the rebudget; from make
-signoff at 2c79358, every check of the top's sign-off but levels, flat hold,
-the skew between levels, the func mode's ``scan_in`` exception with its
-proof, the whole-block abstract and release 1.0.
+argument (run record Mutants on the new RTL); design review R22 and the page
+store finding, fixed in the RTL; the page store proof as a step of ``make
+ci``; the one rebudget, from flat timing of make signoff at 2c79358, with
+every budget before and after in the design plan (Port budgets) and the
+earlier ``free_count`` change recorded as a correction of the first set; the
+partition views' pin limits (``max_transition`` and ``max_capacitance``);
+flat timing's slew check at every partition pin and its view slack beside
+the flat slack; the ECO stage's congestion report under one fixed name in
+every round; each level's clock insertion and the derate lost on each
+crossing (run record Clock insertion and derate), and the aligner's memory
+clock lead timed on its routed layout; the slice built and signed off on the
+new RTL and the rebudget; the aligner's clock tree 40 ps shorter at SS (its
+clock pin in the middle of its south edge, a head buffer for each channel's
+registers) and plain SLVT hold delay at its read-buffer inputs, which close
+the sense inputs and take the page inputs from -101.7 to -29.4 ps (run record
+Aligner read-buffer windows at sign-off); with that aligner, the read-buffer
+crossing meets setup and hold in flat timing at the top's global route (page
+data +41.1 ps at SS, worst aligner pin slew 297.6 ps); the ECO stage's guide
+for local nets and its removal of sized delay cells, which ``remove_buffers``
+had refused without an error; from make signoff at 2c79358, every check of
+the top's sign-off but levels, flat hold, the skew between levels, the func
+mode's ``scan_in`` exception with its proof, the whole-block abstract and
+release 1.0.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
-- the aligner's read-buffer data windows. The rebudget gives each data bus
-  its measured top path, since its flat path fails, so the aligner keeps
-  178.8 ps inside at SS for ``rb_page_data`` and 237.8 ps for
-  ``rb_sense_data`` against minimum budgets of -11 and -24 ps at FF. The
-  hold delay that FF needs takes three times as long at SS, so no delay
-  cell fits either window, and the aligner at 346eb7d misses setup by 101.7
-  ps and hold by 52.9 ps there. The aligner's clock changes that came after
-  (shorter insertion, input registers balanced ahead) took its global route
-  from -211.4 to -106.8 ps (run record Aligner clock for the read-buffer
-  inputs). Closing the windows needs a shorter outside path or an earlier
-  clock at the input registers at FF as well as SS;
-- flat timing and the top on the new RTL and budgets: the top's build of
-  this round was stopped in detailed routing; the flat miss of 2c79358 (-82.3
-  ps at SS on the read-buffer inputs) and its pin slew misses stand. The new
-  crossing (page ports ordered by reach, the north margin closed to M2 and
-  M4) keeps every aligner pin under 320 ps at global route (246.3 ps) with
-  270 overflowed gcell edges left on M6 (run record Read-buffer crossing),
-  and the 20 to 25 ps pin limits of the views cannot be met at the
-  north-edge page pins, where the top has no row for a buffer. After the
-  top's clock tree 438 partition pins still miss their limits: all 384
-  ``rb_page_data`` pins, 32 ``rb_sense_data`` pins, the slices' scan links
-  and slice numbers, and four ``ix_data`` pins;
+- the aligner's own timing of its page data inputs. Its window at SS is
+  open again with the shorter tree, but their budget, the outside path
+  measured at 2c79358 (683 ps), leaves them short by 29.4 ps at SS in its
+  final report, and their registers lie 46.3 ps ahead of the mean at SS,
+  over the 44.4 ps a port register may. The settings now lead the page gate
+  by 40 ps in place of 45; that was not yet built. Flat timing on the new
+  layout leaves these inputs 41.1 ps, and the budgets do not move again;
+- the top and flat timing on the new RTL and budgets, on extracted
+  parasitics: the top was built through global route on the new aligner
+  only (setup -3.4 ps at SS, hold -5.9 ps at FF, 273 overflowed gcell edges),
+  so no budget of the rebudget is confirmed by an extracted flat run. The 20
+  to 25 ps pin limits of the views cannot be met at the north-edge page pins,
+  where the top has no row for a buffer;
 - the top's sign-off on the views reads 8 to 87 ps more slack than flat
-  timing on most pin groups; the causes are not yet traced (run record Flat
-  timing: pin slew and the views);
-- SIGNOFF PASS at the aligner and the top, make signoff on the new RTL, and
-  release 1.1.
+  timing on most pin groups at 2c79358; the causes are not yet traced (run
+  record Flat timing: pin slew and the views);
+- SIGNOFF PASS at the aligner and the top, a make signoff that ends on the
+  new RTL, and release 1.1.
 
 The project's own checks and the floorplan check of make signoff at 2c79358:
 flat_timing FAIL (figures above), check_slvt PASS, scan_shift PASS (22
