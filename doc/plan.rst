@@ -833,8 +833,11 @@ stands in the middle of its south edge and each channel's registers get a
 head buffer (Aligner floorplan), which took the mean at SS from 406.8 to
 366.3 ps at global route. Its page and sense data input registers are
 balanced 40 and 30 ps ahead of the other registers (``balance_leads``),
-within the 44.4 ps that a port register may lie from the mean. With 45 ps
-the page registers lay 46.3 ps ahead at SS once extracted.
+within the 44.4 ps that a port register may lie from the mean. Once
+extracted, the page registers of the build at 39a8505 lay 46.3 ps ahead at
+SS. The page branch arrives early of itself and lies within the balance's
+10 ps tolerance of the target less 45 ps, and of the target less 40 ps too,
+so a smaller lead leaves the tree as it is.
 
 Clock gates (llrc_clock_gate) sit on the page-bank control and write
 registers, the index and LLR pipeline groups, the table entry groups, the LLR

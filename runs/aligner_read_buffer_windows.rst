@@ -303,9 +303,13 @@ signed off). The last closes the sense inputs and takes the page inputs from
 at SS, which the shorter tree opened by about 40 ps but which still leaves
 little once a delay cell's 10 ps step at FF is paid for twice at SS, and
 their registers' lead, 46.3 ps ahead of the mean at SS once extracted, over
-the 44.4 ps that a port register may lie from it. The settings now give the
-page gate a lead of 40 ps in place of 45, which was not yet built. The rest
-of the tree is to be made shorter where it is still late.
+the 44.4 ps that a port register may lie from it. A lead of 40 ps in place
+of 45, built through the tree from the same placed database, gave a tree
+identical to this one (the same report at the end of the tree stage),
+because the page branch arrives early of itself and lies within the
+balance's 10 ps tolerance of either target; it was dropped. The lead has to
+be taken back at the page branch itself, and the rest of the tree made
+shorter where it is still late.
 
 Not run
 -------

@@ -82,3 +82,4 @@ aligner_read_buffer_windows,llrc_aligner,final (shorter tree and BUFx2 SLVT hold
 top_on_new_aligner,llrc,global route (on the aligner above and the slice of 346eb7d; flat read-buffer crossing: page data +41.1 ps setup at SS and +2.6 ps hold at FF),-3.4,-3.4,-5.9 (FF),273,not run,103693 (L die),87828af,2026-12-25
 make_signoff,llrc_slice,ECO stage of make signoff at 8d06a97 (run stopped; no sign-off),6.5,0.0,9.1 (FF),0,0,11672 (die),8d06a97,2026-12-25
 make_signoff,llrc_aligner,ECO stage of make signoff at 8d06a97; finish stopped on 18 nets without wires,-60.4,-5421.6,-36.0 (FF),0,0,22787 (die),8d06a97,2026-12-25
+aligner_page_lead_40,llrc_aligner,tree (page gate lead 40 ps in place of 45: the same tree and report as with 45; dropped),-58.1,-192.3,-47.8 (FF),not run,not run,22774 (die),uncommitted trial on c6d67bf,2026-12-25

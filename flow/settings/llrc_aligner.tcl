@@ -30,10 +30,9 @@ set balance_tolerance 10               ;# ps
 set balance_buffers 6                  ;# at most, in front of an early unit in one pass
 set balance_step 17                    ;# ps, one clock buffer's delay at SS
 # The page and sense data input registers are balanced ahead of the target, so that their hold need at FF falls
-# by more than their setup at SS. Their spread from the mean must stay within 44.4 ps at every corner: with 45 ps
-# for the page gate the page registers lay 46.3 ps ahead at SS once extracted, so that lead is 40 ps.
+# by more than their setup at SS. Their spread from the mean must stay within 44.4 ps at every corner.
 set balance_leads {
-  u_page_store.u_page_in_gate.u_icg 40
+  u_page_store.u_page_in_gate.u_icg 45
   u_packet_rx.u_pin_gate.u_icg 30
 }
 set memory_clock_chain 1               ;# a buffer chain up each channel, as the north row's pins lie far from the band

@@ -125,8 +125,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   open again with the shorter tree, but their budget, the outside path
   measured at 2c79358 (683 ps), leaves them short by 29.4 ps at SS in its
   final report, and their registers lie 46.3 ps ahead of the mean at SS,
-  over the 44.4 ps a port register may. The settings now lead the page gate
-  by 40 ps in place of 45; that was not yet built. Flat timing on the new
+  over the 44.4 ps a port register may. A lead of 40 ps in place of 45 gives
+  the same tree, since the page branch lies within the balance's tolerance
+  of either target, so that lead has to come from elsewhere. Flat timing on the new
   layout leaves these inputs 41.1 ps, and the budgets do not move again;
 - the top and flat timing on the new RTL and budgets, on extracted
   parasitics: the top was built through global route on the new aligner
@@ -178,7 +179,6 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level, the floorplan check and the
 page store proof (scripts/page_store_proof.sh, which needs sby and yices).
-On a clean clone with an empty HOME it passed its 13 steps in 1231 s (wall
-time of .ci/run) on the tree of commit 2bfcad3, and in 1727 s at eb2252f on
-a machine busy with two partition builds. Build results go to
+On a clean clone with an empty HOME it passed its 13 steps in 1144 s (wall
+time of make ci; 19 min 4 s for .ci/run) at commit c6d67bf. Build results go to
 build/, which should be a link to a scratch folder.
