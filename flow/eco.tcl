@@ -5,7 +5,6 @@ set block_start [clock seconds]
 read_db $out_dir/route.odb
 read_corner_views $corner_names
 set ::clock_tree_built 1
-read_constraints $::env(SDC_DIR)/${level}_func.sdc
 set_partition_parasitics
 set_wire_rc -clock -layer M5
 apply_dont_use
@@ -100,11 +99,17 @@ proc measure {label} {
 # NET PINS
 # A net is routed again when any of its pins changed: a new, removed, resized, moved or flipped cell, or a pin
 # moved to another net.
+# The threshold-voltage twins of a cell (_SL, _L, _R) differ only in their implant layers: same size, same pin
+# shapes and obstructions. A cell swapped for its twin keeps its nets' wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master {_ASAP7_75t}]
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
       {*}[$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] {
@@ -446,6 +451,367 @@ proc trim_port_hold {round} {
     $downsized steps down the ladder, $removed cells removed"
 }
 
+# PORT REGISTERS
+# The twin of a cell with the next threshold voltage, slower or faster; empty where the library has none.
+proc vt_twin {master direction} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $order $vt] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin $stem[lindex $order $index]
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Sign-off holds every register on a port path within port_skew_limit of the mean clock arrival at every corner.
+# Where one lies beyond that limit less port_skew_margin, the clock buffer that drives its clock pin takes its
+# twin of the next threshold voltage, slower for an early register and faster for a late one: same footprint and
+# pins, so the clock net's wires stay, and about 5 ps at SS and 2 ps at FF for a BUFx12f from L to R. At 39a8505
+# the 27 page registers over the limit (46.3 ps early at SS) all hung from leaf buffers of one channel's page
+# branch. Up to three passes; a buffer that drives anything but registers is left alone.
+set port_skew_limit [expr {0.05 * $::env(CLOCK_PERIOD_PS)}]
+set port_skew_margin 2.0
+
+proc port_register_clock {round} {
+  global port_skew_limit port_skew_margin
+  set port_registers [dict create]
+  foreach inst [concat [sta::get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+    [sta::get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    dict set port_registers [get_full_name $inst] 1
+  }
+  set ::register_clock_pins [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+      dict set ::register_clock_pins [get_full_name $pin] 1
+    }
+  }
+  set bound [expr {($port_skew_limit - $port_skew_margin) * 1e-12}]
+  set swapped {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set moves [dict create]
+    set worst 0.0
+    dict for {clock pins} $latencies {
+      set sums [dict create]
+      dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+          dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+        }
+      }
+      dict for {pin corners} $pins {
+        if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+        dict for {corner time} $corners {
+          set offset [expr {$time - [dict get $sums $corner] / [dict size $pins]}]
+          set worst [expr {max($worst, abs($offset))}]
+          if {abs($offset) <= $bound} continue
+          set driver [get_pins -of_objects [get_nets -of_objects [get_pins [sta::get_full_name $pin]]] \
+            -filter "direction == output"]
+          set cell [get_cells -of_objects $driver]
+          set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+          set other 0
+          foreach load $loads {
+            if {![dict exists $::register_clock_pins [get_full_name $load]]} {
+              set other 1
+            }
+          }
+          if {$other} continue
+          dict set moves [get_full_name $cell] [expr {$offset < 0 ? "slower" : "faster"}]
+        }
+      }
+    }
+    report_line [format "round %d, pass %d: worst port register %.1f ps from the mean clock arrival (limit %.1f ps)" \
+      $round $pass [expr {$worst * 1e12}] $port_skew_limit]
+    set changed 0
+    dict for {name direction} $moves {
+      set twin [vt_twin [get_property [get_cells $name] ref_name] $direction]
+      if {$twin eq ""} continue
+      replace_cell $name $twin
+      lappend swapped "$name $twin"
+      incr changed
+    }
+    if {!$changed} break
+  }
+  report_line "round $round: [llength $swapped] clock buffers of port registers swapped to a twin\
+    [expr {[llength $swapped] ? "([join [lrange $swapped 0 5] {, }])" : ""}]"
+}
+
+# The registers that capture the inputs of port_hold_ports take the SLVT twin of their flop where their setup slack
+# falls below port_hold_setup_guard. Their setup at SS plus 1.8 times their hold at FF, which the read-buffer
+# inputs' window pays, is 32.9 ps for SDFHx1 LVT and 26.1 ps for SDFHx1 SLVT (the libraries' tables at 10 ps
+# slews), and the twin keeps the footprint and pins.
+proc port_register_vt {round} {
+  if {![info exists ::port_hold_ports]} return
+  set names {}
+  foreach port [get_ports $::port_hold_ports] {
+    if {[get_property $port direction] ne "input"} continue
+    foreach load [sta::get_fanout -from $port -endpoints_only -flat] {
+      set cell [get_cells -of_objects [get_pins [get_full_name $load]]]
+      set master [get_property $cell ref_name]
+      if {![string match DFF* $master] && ![string match SDF* $master]} continue
+      set paths [find_timing_paths -through $port -to [get_pins [get_full_name $load]] -path_delay max]
+      if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $::port_hold_setup_guard} continue
+      lappend names [get_full_name $cell]
+    }
+  }
+  set swapped 0
+  foreach name [lsort -unique $names] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![string match *_ASAP7_75t_L $master] && ![string match *_ASAP7_75t_R $master]} continue
+    set twin [regsub {_(L|R)$} $master {_SL}]
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+    replace_cell $name $twin
+    incr swapped
+  }
+  report_line "round $round: $swapped registers of the sized inputs swapped to their SLVT twin"
+}
+
+# READ-BUFFER WINDOWS
+# A register behind a sized input has a window at SS and at FF: its setup slack at SS and its hold slack at each
+# corner, which one delay chain serves. The ladder's step (about 18 ps at SS and 10 ps at FF for a BUFx2 SLVT)
+# is coarser than that window (17 to 21 ps at SS, and 0 to 18 ps of setup at SS plus 1.8 times the hold at FF at
+# 39a8505), so an endpoint that misses setup at SS may still hold more hold slack than the margin. For each such
+# endpoint, worst setup first, with the delay chain on its shortest path (single-load buffers between the input's
+# own buffer and the register), the fit takes out a cell whose delay the hold slack covers at every corner with
+# port_hold_margin and 1 ps left; failing that, it swaps a chain cell for its faster threshold-voltage twin where
+# the timed result keeps that margin; failing that, it takes out a cell and swaps the cells left for slower twins
+# until the hold margin is back, and keeps the change only where setup gained at least 2 ps. Each change is timed
+# before the next.
+proc endpoint_slacks {pin} {
+  set result [dict create]
+  foreach corner $::corner_names {
+    # A path's object lasts until the next search, so each slack is read at once.
+    foreach {kind side} {setup max hold min} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $side -scenes $corner] 0]
+      if {$path eq ""} {
+        error "no $kind path to [get_full_name $pin] at $corner"
+      }
+      dict set result $kind $corner [get_property $path slack]
+    }
+  }
+  return $result
+}
+
+proc worst_of {slacks kind} {
+  return [tcl::mathfunc::min {*}[dict values [dict get $slacks $kind]]]
+}
+
+# {cell {corner delay}} for the chain cells on the shortest path to pin at each corner, in path order.
+proc delay_chain {pin} {
+  set chain [dict create]
+  foreach corner $::corner_names {
+    set points [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $corner] 0] points]
+    set previous ""
+    foreach point $points {
+      set name [get_full_name [get_property $point pin]]
+      set arrival [get_property $point arrival]
+      if {[string match */Y $name] && $previous ne ""} {
+        set cell [get_cells -of_objects [get_pins $name]]
+        set master [get_property $cell ref_name]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+        if {([string match BUF* $master] || [string match HB* $master]) && [llength $loads] == 1 &&
+          ![string match input* [get_full_name $cell]]} {
+          dict set chain [get_full_name $cell] $corner [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  # A cell seen at one corner only is left out.
+  return [dict filter $chain script {cell delays} {expr {[dict size $delays] == [llength $::corner_names]}}]
+}
+
+proc holds_margin {slacks margin} {
+  return [expr {[worst_of $slacks hold] >= $margin}]
+}
+
+proc fit_port_windows {round} {
+  global port_hold_ports corner_names
+  if {![info exists port_hold_ports]} return
+  set margin $::port_hold_margin
+  set endpoints {}
+  foreach port [get_ports $port_hold_ports] {
+    if {[get_property $port direction] ne "input"} continue
+    foreach load [sta::get_fanout -from $port -endpoints_only -flat] {
+      set pin [get_pins [get_full_name $load]]
+      set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+      if {$path ne "" && [get_property $path slack] < 0} {
+        lappend endpoints [list [get_property $path slack] [get_full_name $pin]]
+      }
+    }
+  }
+  set removed 0
+  set faster 0
+  set traded 0
+  set gained 0.0
+  foreach entry [lsort -real -index 0 $endpoints] {
+    set pin_name [lindex $entry 1]
+    set start [worst_of [endpoint_slacks [get_pins $pin_name]] setup]
+    for {set step 0} {$step < 6} {incr step} {
+      set pin [get_pins $pin_name]
+      set slacks [endpoint_slacks $pin]
+      set setup [worst_of $slacks setup]
+      if {$setup >= 0} break
+      set chain [delay_chain $pin]
+      if {![dict size $chain]} break
+      # A cell out, where the hold slack covers its delay.
+      set best ""
+      dict for {cell delays} $chain {
+        set fits 1
+        dict for {corner delay} $delays {
+          if {[dict get $slacks hold $corner] - $delay < $margin + 1.0} {
+            set fits 0
+          }
+        }
+        if {$fits && ($best eq "" || [dict get $delays SS] > [dict get $chain $best SS])} {
+          set best $cell
+        }
+      }
+      if {$best ne ""} {
+        remove_delay_cell $best
+        incr removed
+        continue
+      }
+      # A faster twin, timed.
+      set best ""
+      set best_setup $setup
+      dict for {cell delays} $chain {
+        set master [get_property [get_cells $cell] ref_name]
+        set twin [vt_twin $master faster]
+        if {$twin eq ""} continue
+        replace_cell $cell $twin
+        set trial [endpoint_slacks [get_pins $pin_name]]
+        replace_cell $cell $master
+        if {[holds_margin $trial $margin] && [worst_of $trial setup] > $best_setup + 0.5} {
+          set best $cell
+          set best_setup [worst_of $trial setup]
+        }
+      }
+      if {$best ne ""} {
+        replace_cell $best [vt_twin [get_property [get_cells $best] ref_name] faster]
+        incr faster
+        continue
+      }
+      # A cell out and slower twins for the rest: the cell with the least delay at FF goes, and the others step
+      # to slower twins, one at a time and timed, until the hold margin is back.
+      set out ""
+      dict for {cell delays} $chain {
+        if {$out eq "" || [dict get $delays FF] < [dict get $chain $out FF]} {
+          set out $cell
+        }
+      }
+      if {[dict size $chain] < 2} break
+      set before [dict create]
+      dict for {cell delays} $chain {
+        if {$cell ne $out} {
+          dict set before $cell [get_property [get_cells $cell] ref_name]
+        }
+      }
+      # The slower twins first, timed with the cell still in, so that the removal is taken only where they can
+      # carry the hold: each twin's gain at every corner, then the cell's delay against the sum.
+      set gains [dict create]
+      dict for {cell master} $before {
+        set twin $master
+        while {[set next [vt_twin $twin slower]] ne ""} {
+          set twin $next
+        }
+        if {$twin eq $master} continue
+        replace_cell $cell $twin
+        set trial [endpoint_slacks [get_pins $pin_name]]
+        replace_cell $cell $master
+        foreach corner $corner_names {
+          dict set gains $cell $corner [expr {[dict get $slacks hold $corner] - [dict get $trial hold $corner]}]
+        }
+      }
+      set feasible 1
+      foreach corner $corner_names {
+        set recover 0.0
+        dict for {cell corners} $gains {
+          set recover [expr {$recover - [dict get $corners $corner]}]
+        }
+        if {[dict get $slacks hold $corner] - [dict get $chain $out $corner] + $recover < $margin + 1.0} {
+          set feasible 0
+        }
+      }
+      if {!$feasible} break
+      set out_master [get_property [get_cells $out] ref_name]
+      set out_output [get_pins -of_objects [get_cells $out] -filter "direction == output"]
+      set out_load [get_full_name [get_pins -of_objects [get_nets -of_objects $out_output] \
+        -filter "direction == input"]]
+      set out_input [get_pins -of_objects [get_cells $out] -filter "direction == input"]
+      set out_net [get_full_name [get_nets -of_objects $out_input]]
+      lassign [[[ord::get_db_block] findInst $out] getLocation] out_x out_y
+      remove_delay_cell $out
+      set trial [endpoint_slacks [get_pins $pin_name]]
+      foreach cell [dict keys $before] {
+        while {![holds_margin $trial $margin]} {
+          set twin [vt_twin [get_property [get_cells $cell] ref_name] slower]
+          if {$twin eq ""} break
+          replace_cell $cell $twin
+          set trial [endpoint_slacks [get_pins $pin_name]]
+        }
+      }
+      if {![holds_margin $trial $margin] || [worst_of $trial setup] < $setup + 2.0} {
+        # Undone: the twins back and the cell back in its place.
+        dict for {cell master} $before {
+          replace_cell $cell $master
+        }
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $out_master -net $out_net -load_pins [list $out_load] \
+          -location [list [expr {double($out_x) / $dbu}] [expr {double($out_y) / $dbu}]] -buffer_name ${out}_back
+        set trial [endpoint_slacks [get_pins $pin_name]]
+        report_line [format "round %d: %s: trade undone, setup %.1f ps, hold %.1f ps" $round $pin_name \
+          [worst_of $trial setup] [worst_of $trial hold]]
+        break
+      }
+      incr traded
+    }
+    set gained [expr {$gained + [worst_of [endpoint_slacks [get_pins $pin_name]] setup] - $start}]
+  }
+  set summary [format "%d endpoints short of setup, %d cells out, %d faster twins, %d trades" \
+    [llength $endpoints] $removed $faster $traded]
+  report_line [format "round %d: read-buffer windows: %s, %.1f ps of setup gained in all" $round $summary $gained]
+}
+
+# SCAN INPUT HOLD
+# A scan input whose hold slack is still under the port hold margin (3 ps where unset) after the general hold
+# repair takes a sized cell at its pin, up to three passes. At 39a8505 the repair left the scan link from
+# u_page_store.g_set[1].g_page[4].u_word_gate.enable_reg/QN to g_shifter[3].u_shifter.word0[35]_reg/SI at -7.8 ps
+# (SS) and -7.0 ps (FF), in two builds: a 0.1 ps wire between registers whose clocks arrive 70 ps apart. A scan
+# input captures only in shift, which sign-off times at 5 ns, so the cell costs no functional path.
+proc scan_input_hold {round} {
+  set cell [expr {[info exists ::port_hold_cells] ? [lindex $::port_hold_cells 0 0] : "BUFx2_ASAP7_75t_SL"}]
+  set margin [expr {[info exists ::port_hold_margin] ? $::port_hold_margin : 3.0}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+      -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path_end endpoint]]
+      if {[string match */SI $pin] && [lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} break
+    foreach name $pins {
+      set pin [get_pins $name]
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_hold_${round}_[llength $inserted]
+      lappend inserted $name
+    }
+  }
+  report_line "round $round: [llength $inserted] cells at scan inputs short of the hold margin\
+    [expr {[llength $inserted] ? "([join [lrange $inserted 0 4] {, }])" : ""}]"
+}
+
 # REPAIR ROUND
 set port_hold_setup_guard 10   ;# ps of setup slack that an endpoint keeps with its sized hold cell
 
@@ -464,6 +830,8 @@ proc repair_round {round} {
   # As in the repair stage, with the scan enable free so that shift paths get hold repair too.
   free_scan_enable
   set cells_before [llength [$block getInsts]]
+  port_register_clock $round
+  port_register_vt $round
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -repair_tns 100
   # The page inputs take their hold delay from the sized ladder, as in the repair and global-route stages, before
@@ -495,10 +863,11 @@ proc repair_round {round} {
     set endpoint_name [get_full_name $endpoint]
     remove_delay_cell $name
     set endpoint [get_pins $endpoint_name]
+    # The path's points last until the next search, so their pins are taken first.
     set points [get_property [lindex [find_timing_paths -to $endpoint -path_delay min] 0] points]
+    set path_pins [lmap point [lrange $points 0 end-1] {get_property $point pin}]
     set placed 0
-    foreach point [lreverse [lrange $points 0 end-1]] {
-      set pin [get_property $point pin]
+    foreach pin [lreverse $path_pins] {
       if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} continue
       set net [get_nets -of_objects $pin]
       if {![llength [get_pins -quiet -of_objects $net -filter "direction == output"]]} continue
@@ -527,7 +896,9 @@ proc repair_round {round} {
     [expr {[llength $unplaced] ? [join $unplaced {, }] : "none"}]"
   report_line "round $round: sized hold cells whose load has no setup check:\
     [expr {[llength $unguarded] ? [join $unguarded {, }] : "none"}]"
+  fit_port_windows $round
   repair_timing -hold -hold_margin $hold_margin
+  scan_input_hold $round
   set_case_analysis 0 [get_ports scan_en]
 
   # LEGALIZE NEW AND RESIZED CELLS
@@ -586,9 +957,18 @@ proc repair_round {round} {
 }
 
 # BEFORE
+# The constraints are read once the extracted parasitics are in, as sign-off reads them: the port budgets take the
+# register nearest the mean clock arrival as their reference, and without the parasitics another register is
+# chosen: on the aligner's sign-off database of 39a8505, timed with the constraints read first, rb_page_data[100]
+# read 7.8 ps worse in setup at SS than sign-off's -29.4 ps, and the same with the parasitics read first. The
+# reference stays for the session, as an input delay with a reference pin can't be set again.
 set start [clock seconds]
 read_extracted $out_dir/route.odb
 report_line "extraction of route.odb: [elapsed $start]"
+read_constraints $::env(SDC_DIR)/${level}_func.sdc
+report_line "port budget reference: [join [lmap key [array names ::clock_arrival::chosen] {
+  lindex [split $key ,] 1
+}] {, }]"
 set figures [measure route]
 
 # ROUNDS
