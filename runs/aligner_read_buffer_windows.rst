@@ -13,9 +13,14 @@ tree with plain hold delay, routed and signed off, and the top on it.
 Windows on the sign-off netlist
 -------------------------------
 
-We timed the routed aligner of 346eb7d in OpenROAD as the sign-off command
-does (its final database and SPEF, the functional SDC read before the SPEF,
-propagated clocks, on-chip variation), once at SS and once at FF. For every
+We timed the routed aligner of 346eb7d in OpenROAD on the sign-off command's
+final database and SPEF (the functional SDC read before the SPEF, propagated
+clocks, on-chip variation), once at SS and once at FF. The sign-off command
+reads the SPEF first; read the other way round, the port budgets take
+another reference register, which at 39a8505 put the page inputs 7.8 ps
+worse in setup at SS than sign-off (run record Aligner ECO: read-buffer
+windows, port registers and the budget reference), so the figures below
+carry a shift of that kind. For every
 endpoint of a read-buffer input we took the setup and hold slack and
 subtracted the delay of the sized hold cells on each path, which gives the
 slack that the input would have with no hold delay at all. S is the setup
