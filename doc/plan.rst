@@ -331,6 +331,21 @@ while they are sized, so once every net is routed the cells whose delay the
 hold slack still covers go, and the ECO stage does the same on the extracted
 layout (run record Aligner read-buffer windows at sign-off).
 
+On the routed layout each page data endpoint has a window of 17 to 21 ps at
+SS (setup plus hold slack) and, across the corners, its setup at SS plus 1.8
+times its hold at FF, from -0.1 to 18.4 ps at 39a8505: narrower than one
+BUFx2's step. The ECO stage therefore fits each endpoint short of setup
+on its own: a chain cell out where the hold slack covers it, else a chain
+cell swapped for a faster or slower threshold-voltage twin (same footprint,
+so the wires stay), each change timed. The registers behind the read-buffer
+inputs take the SLVT twin of their scan flop, whose setup at SS plus 1.8
+times its hold at FF is 26.1 ps against the LVT flop's 32.9 ps, and a port
+register that lies more than 42.4 ps from the registers' mean gets the
+slower (or faster) twin of its leaf clock buffer. The stage reads its
+constraints after the extracted parasitics, so that the port budgets'
+reference register is chosen on the extracted clock (run record Aligner ECO:
+read-buffer windows, port registers and the budget reference).
+
 Port budgets
 ------------
 
