@@ -158,16 +158,46 @@ other 6.5 ps are not traced.
 Each round thus leaves fewer endpoints to the next, and the misses it
 leaves are of a few ps either way.
 
+Three rounds in one session
+---------------------------
+
+The ECO stage of f159a55 with ``eco_rounds 3`` (the settings changed in a
+separate worktree), run by hand on the aligner's ``route.odb`` of 39a8505
+with four route threads, in 6752 s; the reference register is the first
+round's (``ring_credits[4]_reg``) throughout::
+
+  round 1 SS: setup WNS -12.2 ps, TNS -163.2 ps, hold WNS -7.9 ps, TNS -7.9 ps
+  round 1 FF: setup WNS 67.8 ps, TNS 0.0 ps, hold WNS -7.1 ps, TNS -7.1 ps
+  round 2: read-buffer windows: 36 endpoints short of setup, 24 cells out,
+    0 faster twins, 9 trades, 526.2 ps of setup gained in all
+  round 2 SS: setup WNS -4.9 ps, TNS -15.0 ps, hold WNS -2.1 ps, TNS -2.1 ps
+  round 2 FF: setup WNS 70.1 ps, TNS 0.0 ps, hold WNS -3.9 ps, TNS -4.7 ps
+  round 3: read-buffer windows: 8 endpoints short of setup, 4 cells out,
+    0 faster twins, 2 trades, 86.4 ps of setup gained in all
+  round 3 SS: setup WNS -4.7 ps, TNS -7.1 ps, hold WNS 5.8 ps, TNS 0.0 ps
+  round 3 FF: setup WNS 70.3 ps, TNS 0.0 ps, hold WNS -1.2 ps, TNS -1.2 ps
+
+Timed in sessions of ours as the sign-off command times, one corner each
+with the SPEF read first (reference ``g_shifter[5].u_shifter.word0[10]_reg``
+at SS, ``read_region[28]_reg`` at FF): setup -6.9 ps at SS with 70 endpoints
+below zero (-94.5 ps in all), hold +3.3 ps at SS and -1.7 ps at FF (two
+endpoints). The aligner's settings now ask for three rounds. No sign-off run
+was made on this database.
+
 Not closed
 ----------
 
 - Within a round, a net that the repair changes keeps the SPEF of its old
   route, so the round's own checks after the repair time it on stale
   parasitics.
-- The page data inputs still miss setup at SS after one ECO round, by about
-  12 ps at worst in our timing. A second round fits the chains again on the
-  routed, extracted result; the aligner's settings keep one round
-  (``eco_rounds 1``), and changing the settings rebuilds the aligner from its
-  floorplan, so it was not changed in this round.
+- The page data inputs still miss setup at SS after three rounds, by 6.9 ps
+  in our timing, and two page inputs miss hold at FF by up to 1.7 ps. The
+  stage's reference register, chosen at both corners, lies about 2 ps from
+  sign-off's at SS, which reads setup that much worse than the stage; the fit
+  aims at 0 ps of setup and so leaves that much short.
+- The sign-off run of make signoff at f159a55 took the aligner with one
+  round (its settings then): setup -14.6 ps at SS (124 endpoints), hold on
+  the scan link -7.9 ps at SS, -9.1 ps at TT and -7.1 ps at FF, port
+  register skew 41.9 ps (met).
 - The top's ECO stage reads its constraints before its SPEF in the same way
   (``flow/top_eco.tcl``); not changed.

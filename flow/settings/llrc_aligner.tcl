@@ -64,7 +64,10 @@ set port_hold_rounds 6
 set routing_layer_adjustment 0.25
 
 # ECO
-set eco_rounds 1                       ;# repair and reroute rounds on the routed block, each a full detailed route
+# The read-buffer windows close over rounds, each fitted on the last round's extracted layout: on the route of
+# 39a8505, setup at SS -12.2, -4.9 and -4.7 ps and hold -7.9, -3.9 and -1.2 ps after rounds one to three (run record
+# Aligner ECO: read-buffer windows, port registers and the budget reference).
+set eco_rounds 3                       ;# repair and reroute rounds on the routed block, each a full detailed route
 
 # VIEWS
 # Pin limits for the views, {glob-pattern value} with the first match winning, in ps and fF. They are the slews and
