@@ -83,3 +83,6 @@ top_on_new_aligner,llrc,global route (on the aligner above and the slice of 346e
 make_signoff,llrc_slice,ECO stage of make signoff at 8d06a97 (run stopped; no sign-off),6.5,0.0,9.1 (FF),0,0,11672 (die),8d06a97,2026-12-25
 make_signoff,llrc_aligner,ECO stage of make signoff at 8d06a97; finish stopped on 18 nets without wires,-60.4,-5421.6,-36.0 (FF),0,0,22787 (die),8d06a97,2026-12-25
 aligner_page_lead_40,llrc_aligner,tree (page gate lead 40 ps in place of 45: the same tree and report as with 45; dropped),-58.1,-192.3,-47.8 (FF),not run,not run,22774 (die),uncommitted trial on c6d67bf,2026-12-25
+make_signoff,llrc_slice,sign-off of make signoff at f159a55 (SIGNOFF PASS),5.9,0.0,9.1 (FF),0,0,11672 (die),f159a55,2026-12-26
+make_signoff,llrc_aligner,sign-off of make signoff at f159a55 (ECO stage with the read-buffer window fit; one round; SIGNOFF FAIL on a stale pending row and OPEN on slack),-14.6,-397.8,-9.1 (TT),0,0,22774 (die),f159a55,2026-12-26
+aligner_eco_three_rounds,llrc_aligner,ECO stage with three rounds on the route of 39a8505 (by hand; own timing as sign-off times; no sign-off run),-6.9,-94.5,-1.7 (FF),0,0,22774 (die),f159a55 with the settings of 2dd2762,2026-12-26

@@ -17,30 +17,30 @@ llrc,wire_length_um,255527
 llrc_aligner,bench_cycles_per_codeword,256
 llrc_aligner,bench_decoder_allowance,238
 llrc_aligner,bench_update_loop_cycles,10
-llrc_aligner,cell_area_um2,4155.99
+llrc_aligner,cell_area_um2,4113.4
 llrc_aligner,core_area_um2,21451.3
 llrc_aligner,die_area_um2,22774
 llrc_aligner,excepted_endpoints,0
 llrc_aligner,exceptions,1
-llrc_aligner,hold_slack_ns,-0.008955
+llrc_aligner,hold_slack_ns,-0.009054
 llrc_aligner,period_ns,0.8888
-llrc_aligner,power_mw,77.3882
-llrc_aligner,setup_slack_ns,-0.029364
+llrc_aligner,power_mw,77.2129
+llrc_aligner,setup_slack_ns,-0.014588
 llrc_aligner,synth_cells,21941
 llrc_aligner,timed_endpoints,23927
-llrc_aligner,wire_length_um,222299
+llrc_aligner,wire_length_um,219687
 llrc_slice,bench_cycles_per_codeword,256
 llrc_slice,bench_decoder_allowance,238
 llrc_slice,bench_update_loop_cycles,10
-llrc_slice,cell_area_um2,3347.41
+llrc_slice,cell_area_um2,3345.8
 llrc_slice,core_area_um2,10735.5
 llrc_slice,die_area_um2,11671.9
 llrc_slice,excepted_endpoints,0
 llrc_slice,exceptions,1
-llrc_slice,hold_slack_ns,0.009112
+llrc_slice,hold_slack_ns,0.00907
 llrc_slice,period_ns,0.8888
-llrc_slice,power_mw,20.119
-llrc_slice,setup_slack_ns,0.00849
+llrc_slice,power_mw,20.114
+llrc_slice,setup_slack_ns,0.005902
 llrc_slice,synth_cells,20027
 llrc_slice,timed_endpoints,19928
-llrc_slice,wire_length_um,171966
+llrc_slice,wire_length_um,171908

@@ -1,0 +1,62 @@
+make signoff at commit f159a55
+==============================
+
+``make signoff ROUTE_THREADS=6`` started from a clean checkout of commit
+ed25cac with an empty build folder and an empty HOME at 22:25 UTC. Once the
+partitions were routed, the ECO stage's change of f159a55 landed (run record
+Aligner ECO: read-buffer windows, port registers and the budget reference),
+and the run was restarted on that commit in the same folder at 00:01 UTC, as
+the stamps rerun only what a change reaches: both partitions' ECO stages
+and all after them. The stages before the ECO had not changed between the
+two commits. The record was written while the top's ECO stage was still
+running, so it has no top sign-off, no flat timing and no own checks.
+
+Stage times (s; the partitions to their detailed route from the first start,
+the rest from the restart)::
+
+  llrc_slice    synth 20, place 41, cts 59, repair 33, global route 216, detailed route 2592, eco 1491
+  llrc_aligner  synth 18, place 47, cts 59, repair 108, global route 474, detailed route 1903, eco 1536
+  llrc          synth 11, place 29, cts 58, balance 50, global route 216, detailed route 4398
+
+The aligner's detailed route at six threads gave the same ECO result as the
+build at 39a8505 with eight (the same ``route`` figures in both ECO logs).
+
+Partitions
+----------
+
+``llrc_slice``: SIGNOFF PASS, 27 checks passed. Setup +5.9 ps at SS, hold
++9.1 ps at FF, port register skew 23.2 ps, clock slew 41.3 ps, IR drop
+0.220%, 20.11 mW; mutants 29 of 30, control 20 of 20.
+
+``llrc_aligner``: SIGNOFF FAIL on clocks and OPEN on slack, 25 checks
+passed. The clocks check failed only on its pending row, since the port
+register skew is now met (41.9 ps at SS, 33.4 ps at TT, 30.2 ps at FF,
+against 44.4). The slack check: setup -14.6 ps at SS on
+``rb_page_data[150]`` (124 endpoints, -397.8 ps in all; was -29.4 ps with
+370 endpoints), hold -7.9 ps at SS, -9.1 ps at TT and -7.1 ps at FF on the
+one scan link of the build before, which the ECO round's slew repair opened
+(run record above). Power 77.21 mW, IR drop 0.269%, DRC and LVS clean,
+mutants 29 of 30 and control 16 of 20.
+
+The top
+-------
+
+Built on these partitions' views. Its ECO stage, from its log::
+
+  route SS: setup WNS 10.3 ps, TNS 0.0 ps, hold WNS 6.9 ps, TNS 0.0 ps
+  route FF: setup WNS 155.6 ps, TNS 0.0 ps, hold WNS -5.4 ps, TNS -14.0 ps
+  route scan enable free: hold WNS -5.4 ps; max slew violations 410, max capacitance violations 9
+  round 1 SS: setup WNS 3.0 ps, TNS 0.0 ps, hold WNS 17.7 ps, TNS 0.0 ps
+  round 1 FF: setup WNS 156.0 ps, TNS 0.0 ps, hold WNS 0.8 ps, TNS 0.0 ps
+  round 1 scan enable free: hold WNS 0.8 ps; max slew violations 421, max capacitance violations 9
+
+and a second round for the slew and capacitance was routing when this was
+written.
+
+Not run
+-------
+
+- The top's sign-off, flat timing on the extracted parasitics of all three
+  levels, the project's own checks and the floorplan check: the run had not
+  reached them. The rebudget is therefore still not confirmed by an
+  extracted flat run.

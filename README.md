@@ -28,8 +28,13 @@ the new RTL and the rebudget). The aligner was built a third time at
 39a8505, with a shorter clock tree and plain hold delay at its read-buffer
 inputs (run record Aligner read-buffer windows at sign-off). Make signoff at
 8d06a97 stopped on the aligner's finish stage (run record make signoff at
-commit 8d06a97), so the top and flat timing have not been run on the new
-RTL. Figures marked as estimates rest on the memories' typical-only timing
+commit 8d06a97). Make signoff at f159a55, with the ECO stage's fit of the
+read-buffer windows, signed off both partitions (run record make signoff at
+commit f159a55) and had not finished the top when these figures were
+written, so the top and flat timing have still not been run to sign-off on
+the new RTL. Three ECO rounds, which the aligner's settings now ask for
+(2dd2762), were run on the aligner by hand only (run record Aligner ECO:
+read-buffer windows, port registers and the budget reference). Figures marked as estimates rest on the memories' typical-only timing
 view, on their fixed power figures, or on the partitions' Liberty abstracts.
 
 | target | specification | measured | run, commit |
@@ -37,21 +42,21 @@ view, on their fixed power figures, or on the partitions' Liberty abstracts.
 | throughput | 256 cycles a codeword | 256 | every level's sign-off bench, make ci at eb2252f |
 | update-loop latency | 14 cycles | 10 | bench, make ci at eb2252f; gate level on every level's sign-off netlist (own update_loop), make signoff at 2c79358 |
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, make ci at eb2252f |
-| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +8.5 ps / +9.1 ps (estimate where a path meets a memory), shift mode included | slice final report and sign-off, 346eb7d |
-| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -29.4 ps (``rb_page_data``) / -7.0 ps (-7.8 ps at SS, one scan link); met elsewhere | aligner sign-off, 39a8505 (346eb7d: -101.7 / -47.1 ps); +13.8 / +9.4 ps with the first budget set at 2c79358 |
+| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +5.9 ps / +9.1 ps (estimate where a path meets a memory), shift mode included | slice sign-off, make signoff at f159a55 |
+| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -14.6 ps (``rb_page_data``, 124 endpoints) / -7.1 ps (-7.9 ps at SS, -9.1 ps at TT, one scan link); met elsewhere. With three ECO rounds: -6.9 ps / -1.7 ps in own timing, no sign-off | aligner sign-off, make signoff at f159a55 (39a8505: -29.4 / -7.0 ps; 346eb7d: -101.7 / -47.1 ps); three rounds: run record Aligner ECO; +13.8 / +9.4 ps with the first budget set at 2c79358 |
 | routed setup at SS / hold at FF, llrc | 0 ps or better | +2.2 ps / +5.6 ps on the partitions' views; not rebuilt on the new RTL | top sign-off, make signoff at 2c79358 |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | setup -82.3 ps at SS on the read-buffer inputs into the aligner, met in every slice context; hold +2.7 ps at FF; not run on the new partitions | own flat_timing, make signoff at 2c79358 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; met on the aligner's view at 2c79358, missed in flat timing (above) | top sign-off, make signoff at 2c79358 |
 | partition pin slew in flat timing | 320 ps | 368.6 ps at u_slice3 ``ix_data`` and 348.3 ps at the aligner's ``rb_page_data``; 246.3 ps at most at the aligner's pins with the new crossing at global route | own flat_timing of 5cdfac5 on make signoff at 2c79358; run record Read-buffer crossing |
 | skew between levels at SS | 30 ps (aim) | 18.6 ps in both modes | own flat_timing, make signoff at 2c79358 |
-| port skew | 44.4 ps | slice 14.5 ps, aligner 46.3 ps (19.7 ps at 2c79358), top 30.5 ps | sign-off runs of make signoff at 2c79358; the aligner's at 39a8505 |
+| port skew | 44.4 ps | slice 23.2 ps, aligner 41.9 ps (46.3 ps at 39a8505), top 30.5 ps | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
 | slew | 320 ps | met at every level | sign-off runs of make signoff at 2c79358, and the slice's at 346eb7d |
-| clock slew | 60 ps | slice 32.3 ps, aligner 20.6 ps, top 22.4 ps | sign-off runs of make signoff at 2c79358; the aligner's at 39a8505 |
-| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.231%, aligner 0.264%, top 2.37% on the worst rail (estimates) | sign-off runs of make signoff at 2c79358; the aligner's at 39a8505 |
-| power at SS, workload | not limited | slice 20.12 mW each, aligner 77.39 mW, top 167.77 mW with the partitions (estimates) | slice sign-off at 346eb7d, the aligner's at 39a8505, the top's make signoff at 2c79358 |
-| DRC and LVS | clean | clean at every level | sign-off runs of make signoff at 2c79358, the slice's at 346eb7d and the aligner's at 39a8505 |
+| clock slew | 60 ps | slice 41.3 ps, aligner 20.6 ps, top 22.4 ps | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.220%, aligner 0.269%, top 2.37% on the worst rail (estimates) | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
+| power at SS, workload | not limited | slice 20.11 mW each, aligner 77.21 mW, top 167.77 mW with the partitions (estimates) | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
+| DRC and LVS | clean | clean at every level | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
-| SLVT share | at most 25% | slice 4.2%, aligner 20.9%, top 8.2% (final) | own check_slvt; the aligner's at 39a8505 (5,871 of 28,152 cells), the others make signoff at 2c79358 |
+| SLVT share | at most 25% | slice 4.2%, aligner 20.9%, top 8.2% (final); not measured since the ECO stage swaps up to 400 read-buffer registers of the aligner to SLVT (about 1.4% of its cells) | own check_slvt; the aligner's at 39a8505 (5,871 of 28,152 cells), the others make signoff at 2c79358 |
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
 | channels between partitions | at most 12 um | 8.15 um at the widest of the three between partitions; the band, the top's own region, 17.28 um | floorplan check, make signoff at 2c79358 |
 | die area | slice 11,700, aligner 22,800, top 103,700 um2 | 11,694, 22,774, 103,693 um2 | sign-off runs of make signoff at 2c79358; the aligner's at 39a8505 |
@@ -63,9 +68,9 @@ The sign-off runs on record:
 
 | level | sign-off |
 |---|---|
-| llrc_slice | 346eb7d: SIGNOFF PASS, 28 checks passed (figures recorded in runs/signoff.csv by that run) |
-| llrc_aligner | build of 39a8505: SIGNOFF FAIL on clocks (page input registers 46.3 ps ahead of the mean at SS, against 44.4) and on record (the pending row of the record was no longer needed and is gone), OPEN on slack (setup -29.4 ps at SS on ``rb_page_data``, hold -7.8 ps at SS on one scan link); 25 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
-| llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; not run on the new RTL |
+| llrc_slice | make signoff at f159a55: SIGNOFF PASS, 27 checks passed (figures recorded in runs/signoff.csv by that run); 346eb7d: SIGNOFF PASS |
+| llrc_aligner | make signoff at f159a55: SIGNOFF FAIL on clocks only through the pending row of the port register skew, which is now met (41.9 ps); the row is gone, and OPEN on slack (setup -14.6 ps at SS on ``rb_page_data``, hold -7.9 ps at SS on one scan link); 25 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. Build of 39a8505: setup -29.4 ps, port register skew 46.3 ps. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
+| llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; not run to sign-off on the new RTL (make signoff at f159a55 was in the top's ECO stage: setup +3.0 ps at SS and hold +0.8 ps at FF after its first round, 421 slew violations left to a second) |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
 the ring release (210ed89); the simulation-only guards of its assertion
@@ -86,7 +91,11 @@ repeated the build before it byte for byte. Release 1.0 is its hand-off
 stopped when the aligner's finish stage found 18 nets without wires after the
 ECO round, each a hold cell beside a page input register that the
 incremental global route had left without a guide (run record make signoff
-at commit 8d06a97). The ECO stage now guides such nets.
+at commit 8d06a97). The ECO stage now guides such nets. It ran from a
+clean checkout at ed25cac and was restarted in the same folder when the ECO
+stage's change of f159a55 landed; the partitions signed off, and the top had
+not finished when these figures were written (run record make signoff at
+commit f159a55).
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64; the bench with its
 twelve runs, from the interface specification and the reference model, now
@@ -115,24 +124,33 @@ Aligner read-buffer windows at sign-off); with that aligner, the read-buffer
 crossing meets setup and hold in flat timing at the top's global route (page
 data +41.1 ps at SS, worst aligner pin slew 297.6 ps); the ECO stage's guide
 for local nets and its removal of sized delay cells, which ``remove_buffers``
-had refused without an error; from make signoff at 2c79358, every check of
+had refused without an error; the ECO stage's constraints read after its
+extracted parasitics, its fit of each read-buffer endpoint to its window,
+the SLVT twin of the read-buffer registers and the slower twin of a leaf
+clock buffer for a port register past the skew limit, which took the
+aligner's page data from -29.4 to -14.6 ps in one round and met its port
+register skew (41.9 ps), all at make signoff at f159a55 (run record Aligner
+ECO: read-buffer windows, port registers and the budget reference); the
+slice signed off again there; from make signoff at 2c79358, every check of
 the top's sign-off but levels, flat hold, the skew between levels, the func
 mode's ``scan_in`` exception with its proof, the whole-block abstract and
 release 1.0.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
-- the aligner's own timing of its page data inputs. Its window at SS is
-  open again with the shorter tree, but their budget, the outside path
-  measured at 2c79358 (683 ps), leaves them short by 29.4 ps at SS in its
-  final report, and their registers lie 46.3 ps ahead of the mean at SS,
-  over the 44.4 ps a port register may. A lead of 40 ps in place of 45 gives
-  the same tree, since the page branch lies within the balance's tolerance
-  of either target, so that lead has to come from elsewhere. Flat timing on the new
-  layout leaves these inputs 41.1 ps, and the budgets do not move again;
+- the aligner's own timing of its page data inputs, and one scan link's
+  hold. One ECO round leaves the page data -14.6 ps short at SS in sign-off
+  and the scan link -7.9 ps (opened by the round's slew repair after its hold
+  repair); three rounds, now the aligner's setting, reach -6.9 ps and -1.7 ps
+  (at FF, two page inputs) in our timing as sign-off times, with no sign-off
+  run yet. The stage chooses its reference register at both corners, about
+  2 ps from sign-off's at SS. Flat timing on the new layout at global route
+  leaves these inputs 41.1 ps, and the budgets do not move again;
 - the top and flat timing on the new RTL and budgets, on extracted
-  parasitics: the top was built through global route on the new aligner
-  only (setup -3.4 ps at SS, hold -5.9 ps at FF, 273 overflowed gcell edges),
-  so no budget of the rebudget is confirmed by an extracted flat run. The 20
+  parasitics: make signoff at f159a55 routed the top on the new partitions
+  (after its first ECO round setup +3.0 ps at SS and hold +0.8 ps at FF, with
+  421 slew violations left to a second round) but had not reached the top's
+  sign-off or flat timing when these figures were written, so no budget of
+  the rebudget is confirmed by an extracted flat run. The 20
   to 25 ps pin limits of the views cannot be met at the north-edge page pins,
   where the top has no row for a buffer;
 - the top's sign-off on the views reads 8 to 87 ps more slack than flat
@@ -179,6 +197,6 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level, the floorplan check and the
 page store proof (scripts/page_store_proof.sh, which needs sby and yices).
-On a clean clone with an empty HOME it passed its 13 steps in 1144 s (wall
-time of make ci; 19 min 4 s for .ci/run) at commit c6d67bf. Build results go to
+On a clean clone with an empty HOME it passed its 13 steps in 1234 s (wall
+time of make ci; 20 min 35 s for .ci/run) at commit e27843c. Build results go to
 build/, which should be a link to a scratch folder.
