@@ -8,15 +8,15 @@ Aligner ECO: read-buffer windows, port registers and the budget reference),
 and the run was restarted on that commit in the same folder at 00:01 UTC, as
 the stamps rerun only what a change reaches: both partitions' ECO stages
 and all after them. The stages before the ECO had not changed between the
-two commits. The record was written while the top's ECO stage was still
-running, so it has no top sign-off, no flat timing and no own checks.
+two commits. The record was written once the top's ECO stage had ended and its sign-off
+was starting, so it has no top sign-off, no flat timing and no own checks.
 
 Stage times (s; the partitions to their detailed route from the first start,
 the rest from the restart)::
 
   llrc_slice    synth 20, place 41, cts 59, repair 33, global route 216, detailed route 2592, eco 1491
   llrc_aligner  synth 18, place 47, cts 59, repair 108, global route 474, detailed route 1903, eco 1536
-  llrc          synth 11, place 29, cts 58, balance 50, global route 216, detailed route 4398
+  llrc          synth 11, place 29, cts 58, balance 50, global route 216, detailed route 4398, eco 5820 (two rounds)
 
 The aligner's detailed route at six threads gave the same ECO result as the
 build at 39a8505 with eight (the same ``route`` figures in both ECO logs).
@@ -50,8 +50,18 @@ Built on these partitions' views. Its ECO stage, from its log::
   round 1 FF: setup WNS 156.0 ps, TNS 0.0 ps, hold WNS 0.8 ps, TNS 0.0 ps
   round 1 scan enable free: hold WNS 0.8 ps; max slew violations 421, max capacitance violations 9
 
-and a second round for the slew and capacitance was routing when this was
-written.
+and after its second round::
+
+  round 2 SS: setup WNS -0.7 ps, TNS -0.7 ps, hold WNS 17.5 ps, TNS 0.0 ps
+  round 2 FF: setup WNS 156.0 ps, TNS 0.0 ps, hold WNS 9.6 ps, TNS 0.0 ps
+  round 2 scan enable free: hold WNS 9.6 ps; max slew violations 433, max capacitance violations 9
+  violations remain after 2 rounds (eco_rounds 2)
+
+Each round's detailed route ended with 2 DRC violations in the router's
+count (the stage reports them and goes on; the sign-off's DRC deck judges
+the layout). The slew and capacitance counts are the stage's own, against the limits
+that its session reads; which pins they fall on was not read. The top's
+sign-off was starting when this was written.
 
 Not run
 -------

@@ -70,7 +70,7 @@ The sign-off runs on record:
 |---|---|
 | llrc_slice | make signoff at f159a55: SIGNOFF PASS, 27 checks passed (figures recorded in runs/signoff.csv by that run); 346eb7d: SIGNOFF PASS |
 | llrc_aligner | make signoff at f159a55: SIGNOFF FAIL on clocks only through the pending row of the port register skew, which is now met (41.9 ps); the row is gone, and OPEN on slack (setup -14.6 ps at SS on ``rb_page_data``, hold -7.9 ps at SS on one scan link); 25 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. Build of 39a8505: setup -29.4 ps, port register skew 46.3 ps. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
-| llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; not run to sign-off on the new RTL (make signoff at f159a55 was in the top's ECO stage: setup +3.0 ps at SS and hold +0.8 ps at FF after its first round, 421 slew violations left to a second) |
+| llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; not run to sign-off on the new RTL (make signoff at f159a55 ended the top's ECO stage at setup -0.7 ps at SS and hold +9.6 ps at FF, with 433 slew and 9 capacitance violations in the stage's own count; its sign-off was starting) |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
 the ring release (210ed89); the simulation-only guards of its assertion
@@ -147,9 +147,10 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   leaves these inputs 41.1 ps, and the budgets do not move again;
 - the top and flat timing on the new RTL and budgets, on extracted
   parasitics: make signoff at f159a55 routed the top on the new partitions
-  (after its first ECO round setup +3.0 ps at SS and hold +0.8 ps at FF, with
-  421 slew violations left to a second round) but had not reached the top's
-  sign-off or flat timing when these figures were written, so no budget of
+  (its ECO stage ended at setup -0.7 ps at SS and hold +9.6 ps at FF, with
+  433 slew and 9 capacitance violations in the stage's own count) but had not
+  finished the top's sign-off or reached flat timing when these figures were
+  written, so no budget of
   the rebudget is confirmed by an extracted flat run. The 20
   to 25 ps pin limits of the views cannot be met at the north-edge page pins,
   where the top has no row for a buffer;
@@ -197,6 +198,6 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level, the floorplan check and the
 page store proof (scripts/page_store_proof.sh, which needs sby and yices).
-On a clean clone with an empty HOME it passed its 13 steps in 1234 s (wall
-time of make ci; 20 min 35 s for .ci/run) at commit e27843c. Build results go to
+On a clean clone with an empty HOME it passed its 13 steps in 1161 s (wall
+time of make ci; 19 min 21 s for .ci/run) at commit ee87d1f. Build results go to
 build/, which should be a link to a scratch folder.
