@@ -8,8 +8,8 @@ Aligner ECO: read-buffer windows, port registers and the budget reference),
 and the run was restarted on that commit in the same folder at 00:01 UTC, as
 the stamps rerun only what a change reaches: both partitions' ECO stages
 and all after them. The stages before the ECO had not changed between the
-two commits. The record was written once the top's ECO stage had ended and its sign-off
-was starting, so it has no top sign-off, no flat timing and no own checks.
+two commits. The record was written while the top's sign-off was running, so it has no
+top verdict, no flat timing and no own checks.
 
 Stage times (s; the partitions to their detailed route from the first start,
 the rest from the restart)::
@@ -61,12 +61,28 @@ Each round's detailed route ended with 2 DRC violations in the router's
 count (the stage reports them and goes on; the sign-off's DRC deck judges
 the layout). The slew and capacitance counts are the stage's own, against the limits
 that its session reads; which pins they fall on was not read. The top's
-sign-off was starting when this was written.
+sign-off, read from its log before it ended:
+
+- slack FAIL: setup -0.7 ps at SS on one path inside the top
+  (``_13580_/QN`` to ``_13518_/D``), 1 of 8,969 endpoints; the other 29
+  items passed, hold among them;
+- electrical FAIL: the partition views' pin limits. At SS, 433 pins over
+  their slew limit, the worst ``u_aligner/rb_page_data[326]`` at 266.2 ps
+  against the 25 ps that the aligner's view declares, and 9 pins over their
+  capacitance limit, the worst ``u_aligner/rb_page_ready`` at 31.35 fF and
+  ``u_slice3/scan_out[1]`` at 18.34 fF against 4 fF. These are the pin
+  limits that the views declare from the partitions' own timing (a BUFx4
+  driver, 4 fF); the top's wires to the north-edge page pins are far slower
+  than that, as flat timing measured before (run record Flat timing: pin
+  slew and the views);
+- placement, size, grid, structure, design, equiv, parasitics, crossings,
+  corners, LVS, exceptions, constrained, clocks and sdc passed; the other
+  checks had not reported.
 
 Not run
 -------
 
-- The top's sign-off, flat timing on the extracted parasitics of all three
-  levels, the project's own checks and the floorplan check: the run had not
-  reached them. The rebudget is therefore still not confirmed by an
+- The top's sign-off verdict, flat timing on the extracted parasitics of
+  all three levels, the project's own checks and the floorplan check: the
+  run had not reached them. The rebudget is therefore still not confirmed by an
   extracted flat run.
