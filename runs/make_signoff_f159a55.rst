@@ -75,9 +75,12 @@ sign-off, read from its log before it ended:
   driver, 4 fF); the top's wires to the north-edge page pins are far slower
   than that, as flat timing measured before (run record Flat timing: pin
   slew and the views);
+- routing FAIL: two spacing markers between a net and obstructions, on M2
+  (``net7434``) and M4 (``net7426``), the two that the ECO stage's router
+  left in each round (no pending row);
 - placement, size, grid, structure, design, equiv, parasitics, crossings,
-  corners, LVS, exceptions, constrained, clocks and sdc passed; the other
-  checks had not reported.
+  corners, LVS, exceptions, constrained, clocks, sdc, bench, coverage, power,
+  rtl, macros and IR passed; the other checks had not reported.
 
 Not run
 -------

@@ -70,7 +70,7 @@ The sign-off runs on record:
 |---|---|
 | llrc_slice | make signoff at f159a55: SIGNOFF PASS, 27 checks passed (figures recorded in runs/signoff.csv by that run); 346eb7d: SIGNOFF PASS |
 | llrc_aligner | make signoff at f159a55: SIGNOFF FAIL on clocks only through the pending row of the port register skew, which is now met (41.9 ps); the row is gone, and OPEN on slack (setup -14.6 ps at SS on ``rb_page_data``, hold -7.9 ps at SS on one scan link); 25 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. Build of 39a8505: setup -29.4 ps, port register skew 46.3 ps. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
-| llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; make signoff at f159a55, read before the verdict: slack FAIL (setup -0.7 ps at SS on one path inside the top) and electrical FAIL (433 partition pins over the views' slew limits, the worst ``u_aligner/rb_page_data[326]`` at 266.2 ps against 25 ps, and 9 over their 4 fF load), both now pending rows; placement, equiv, LVS, clocks, sdc and others passed |
+| llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; make signoff at f159a55, read before the verdict: slack FAIL (setup -0.7 ps at SS on one path inside the top) and electrical FAIL (433 partition pins over the views' slew limits, the worst ``u_aligner/rb_page_data[326]`` at 266.2 ps against 25 ps, and 9 over their 4 fF load), both now pending rows, and routing FAIL on two spacing markers that the ECO stage's router left (no pending row); placement, equiv, LVS, clocks, sdc, IR and others passed |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
 the ring release (210ed89); the simulation-only guards of its assertion
