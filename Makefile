@@ -186,7 +186,7 @@ $$($(1)_DIR)/final.png: $$($(1)_DIR)/final.gds flow/layout_image.py
 # HAND-OFF VIEWS
 # LEF, netlist, SPEF and Liberty from the final database, with each corner's Liberty written in a session of its own.
 $$($(1)_DIR)/views.stamp: FORCE $$($(1)_DIR)/final.odb
-	$$(call stamp,$$($(1)_DIR)/final.odb flow/abstract.tcl $$($(1)_COMMON) constraints/$(1)_func.sdc,$(OPENROAD_VERSION))
+	$$(call stamp,$$($(1)_DIR)/final.odb flow/abstract.tcl flow/pin_limits.tcl $$($(1)_COMMON) constraints/$(1)_func.sdc,$(OPENROAD_VERSION))
 
 $$($(1)_DIR)/views/$(1)_ss.lib: $$($(1)_DIR)/views.stamp
 	$$(call run_stage,views_ss,$$($(1)_DIR),env $$($(1)_ENV) CORNER=SS openroad -no_init -exit flow/abstract.tcl)

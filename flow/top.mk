@@ -135,7 +135,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
 
 # The abstract of llrc for chip integration, one corner a session; its LEF comes with the slow corner.
 $(TOP_DIR)/views.stamp: FORCE $(TOP_DIR)/final.odb
-	$(call top_stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/top_abstract.tcl $(TOP_BACKEND) \
+	$(call top_stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/top_abstract.tcl flow/pin_limits.tcl flow/settings/llrc_views.tcl $(TOP_BACKEND) \
 	  $(SLICE_VIEWS)/llrc_slice_tt.lib $(ALIGNER_VIEWS)/llrc_aligner_tt.lib,$(OPENROAD_VERSION))
 
 $(TOP_DIR)/views/llrc_ss.lib: $(TOP_DIR)/views.stamp
@@ -218,6 +218,12 @@ check-floorplan-cases:
 	  echo "$$case: failed as expected"; \
 	done
 
+# The view pin-limit step on a small block: a good case passes and each bad case stops with its message.
+.PHONY: check-pin-limits-cases
+check-pin-limits-cases:
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CASE_DIR=tests/cases/pin_limits_bad OUT_DIR=$(TOP_DIR)/pin_limits_cases \
+	  openroad -no_init -exit scripts/pin_limits_cases.tcl
+
 # CONTINUOUS INTEGRATION
 # Every step runs, failed or not, and the last line counts them. The slice is taken through global placement,
 # which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
@@ -227,7 +233,7 @@ CI_CHECKS ?= lock,design,bench,mutants
 CI_JOBS ?= 4
 CI_DIR := $(TOP_DIR)/ci
 CI_STEPS := $(foreach level,$(CI_LEVELS),signoff-$(level)) coverage flow-llrc_slice flow-llrc_aligner flow-llrc \
-  $(foreach level,$(CI_LEVELS),early-$(level)) floorplan floorplan-cases
+  $(foreach level,$(CI_LEVELS),early-$(level)) floorplan floorplan-cases pin-limits-cases
 
 define ci_step
 	@mkdir -p $(CI_DIR)
@@ -286,3 +292,6 @@ ci-floorplan: ci-flow-llrc_slice ci-flow-llrc_aligner
 
 ci-floorplan-cases:
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory check-floorplan-cases)
+
+ci-pin-limits-cases:
+	$(call ci_step,pin-limits-cases,$(MAKE) --no-print-directory check-pin-limits-cases)
