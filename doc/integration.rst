@@ -19,10 +19,12 @@ Outline
 The outline is an L, drawn as a six-point polygon. The bounding box is
 378.000 x 274.320 um. The decoder takes the northeast corner, the notch, from
 x = 221.184 um and y = 153.360 um (0.41 of the width by 0.44 of the height).
-The die area is 103,693 um2. The outline, pin and grid figures of these notes
-come from the DEF, GDS and bump file of the routed top of commit fe8bea5,
-except where a figure names make signoff at d0e640a, whose outline and bump
-file are the same.
+The die area is 103,693 um2. The outline and pin figures of these notes come
+from the DEF and GDS of the routed top of commit fe8bea5, except where a
+figure names make signoff at d0e640a, whose outline is the same. The bumps
+(Power) are those of the bump file that make signoff at commit d9ade35 uses.
+That file has not changed since commit 00d4b49, and make signoff at d0e640a
+and at 2c79358 had the same file.
 
 ==========================  ========  ========
 corner, anticlockwise       x (um)    y (um)
@@ -156,24 +158,38 @@ The block has two rails, ``VDD`` and ``VSS``, analysed at SS (0.63 V). Each
 partition brings its supply out as M5 straps, and the top's mesh covers the
 whole L:
 
-- M8 straps of 2.0 um at a 10 um pitch, where the via stacks from M5 land;
+- M8 straps of 2.0 um in pairs, ``VDD`` and ``VSS`` 1 um apart, at a
+  10.26 um pitch, with one pair across the slices' strap middle
+  (y = 69.12 um) and one across the aligner's (y = 212.76 um). The via
+  stacks from M5 land on them (design plan, Routing and power).
 - M9 straps of 1.5 um at a 5 um pitch, 1 um apart, which are the block's
-  supply pins;
-- bumps on a 50 um grid for each rail, ``VSS`` half a pitch off ``VDD`` in
-  both directions, each a 16 um pad centred on an M9 strap of its rail. A
-  bump is kept only where its strap runs under the whole pad, which leaves
-  out the notch and the die's edges.
+  supply pins.
+- Bumps with 16 um pads in six rows 50 um apart, at y = 12.76 + 50 j um
+  (j = 0 to 5), one of them along the aligner's strap middle. ``VDD`` and
+  ``VSS`` alternate along each row, so each rail has a bump every 50 um in
+  both directions. Each pad is centred on an M9 strap of its rail and is
+  kept only where that strap runs under the whole pad.
 
-================  ====================================  ======================
-rail              bump centres (um)                     bumps
-================  ====================================  ======================
-``VDD``           x = 27.33 + 50 i, y = 25 + 50 j       34
-``VSS``           x = 49.83 + 50 i, y = 50 + 50 j       26
-================  ====================================  ======================
+The bump file of make signoff at d9ade35 gives 39 ``VDD`` and 33 ``VSS``
+bumps. Rows 0 to 2 cross the whole width, and rows 3 to 5 the west arm:
 
-Sign-off fed each bump at points along every strap under its pad. The chip's
-bumps must land on these positions, or the drop must be analysed again with
-the chip's own.
+=======  ==========  =================================  =====
+rail     rows        bump centres, x (um)               bumps
+=======  ==========  =================================  =====
+``VDD``  j = 0 to 2  27.33 + 50 i (i = 0 to 6), 372.33  24
+``VDD``  j = 3 to 5  27.33 + 50 i (i = 0 to 3), 217.33  15
+``VSS``  j = 0 to 2  49.83 + 50 i (i = 0 to 6)          21
+``VSS``  j = 3 to 5  49.83 + 50 i (i = 0 to 3)          12
+=======  ==========  =================================  =====
+
+Sign-off fed each bump at three points, at the row's y and 7 um either side,
+on every strap of its rail under the whole pad. For most bumps these are the
+strap at the centre and the straps 5 um either side. The ``VDD`` bumps at
+x = 372.33 and 217.33 um have no ``VDD`` strap to the east, so they are fed
+on the strap at the centre and the one 5 um west, and their pads reach
+2.3 um past the east edge and 4.1 um into the notch. The chip's bumps must
+land on these positions, or the drop must be analysed again with the chip's
+own.
 
 The static IR drop limit is 3% for each rail, shared out between the levels
 because their drops add: 0.5% for each partition, from its own M5 pins, and
@@ -249,8 +265,9 @@ The rate and the decoder:
 - The block sends one codeword every 256 cycles while both read-buffer ports
   run at full rate, ``dec_llr_ready`` stays high, and the decoder returns the
   first corrected bit of each codeword within 238 cycles of that codeword's
-  last LLR transfer (``DECODER_ALLOWANCE``, measured by the testbench run
-  decoder_latency). A slower decoder slows the block by back-pressure only.
+  last LLR transfer and return beat ``j`` within 238 + ``j`` cycles
+  (``DECODER_ALLOWANCE``, measured by the testbench run decoder_latency). A
+  slower decoder slows the block by back-pressure only.
 - ``rb_page`` must run without gaps. The next page set must arrive while the
   codeword before it is read, because every page bank is busy in every cycle.
 - ``dec_llr_ready`` drives the load enable of the ``dec_llr`` output register

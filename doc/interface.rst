@@ -6,8 +6,10 @@ codeword into a 6-bit LLR. The LLR of a cell is looked up in a table whose
 index combines the cell's read region with the states of the same column on
 the two neighbor wordlines. The table is trained from the decoder's corrected
 bits. This document gives what is seen at the ports and the registers, fully
-enough to verify from. Cycle figures count rising edges of ``clk``; a transfer
-happens at an edge where valid and ready are both high.
+enough to verify from. Cycle figures count rising edges of ``clk``. A
+transfer happens at an edge where valid and ready are both high, and only
+transfers count. A sender may lower valid or change its data at any edge
+before its beat is taken.
 
 One codeword is 16,384 cells, sent as 256 beats of 64 cells. Cell ``c`` of
 beat ``j`` is column ``64j + c``.
@@ -78,13 +80,16 @@ The block holds two page sets. Codeword ``k`` after reset uses the ``k``-th
 page set received after reset. The block counts beats from 0 after every
 reset, so a set cut short by a reset must be sent again from its beat 0.
 
-Set ``k+2`` goes into the banks of set ``k``, which become free in the cycle
-of codeword ``k``'s read for beat 255. The first beat of set ``k+2`` can be
-accepted from two edges after the edge that accepts sense beat 254 of
-codeword ``k``, and is accepted at that edge when it is waiting and the
-aligner does not stall. It waits in the input register, which captures
-every ``rb_page`` beat at the pins, until the banks are free, with
-``rb_page_ready`` low meanwhile, and one beat an edge follows.
+After a reset, sets 0 and 1 are accepted one beat an edge. Set ``k+2`` goes
+into the banks of set ``k``, which become free in the cycle of codeword
+``k``'s read for beat 255. The first beat of set ``k+2`` can be accepted from
+two edges after the edge that accepts sense beat 254 of codeword ``k``, and
+is accepted at that edge when it is waiting and the aligner does not stall.
+The aligner stalls while the next sense beat waits for its page set, for a
+free beat of the index ring, or for space in the LLR queues (back-pressure
+from ``dec_llr_ready``). Until the banks are free, the first beat of set
+``k+2`` waits in the input register, which captures every ``rb_page`` beat at
+the pins, with ``rb_page_ready`` low meanwhile, and one beat an edge follows.
 Between the input register and the banks, each page has a one-word write
 register. A word whose bank is being read is written one cycle late through
 it, and so is every later word of that page until a gap on ``rb_page``. A
@@ -115,10 +120,10 @@ bits        field
 191:48      ignored
 ==========  ========================================
 
-A packet starts between two codewords, after beat 255 of one and before beat
-0 of the next. Every codeword before a packet uses the old values and every
-codeword after it the new ones. To make that so, ``rb_sense_ready`` stays low
-after the packet's last beat (the hold):
+A packet starts between codewords, after a reset or after beat 255 of one
+codeword, and before beat 0 of the next. Every codeword before a packet uses
+the old values and every codeword after it the new ones. To make that so,
+``rb_sense_ready`` stays low after the packet's last beat (the hold):
 
 - for a packet that writes aligner registers only, until the sense beats
   ahead of it have left the index former and the first read of the waiting
@@ -130,7 +135,8 @@ after the packet's last beat (the hold):
 The hold is counted from the edge that accepts the packet's last beat to the
 first edge that can accept the next sense beat, with no stall in the aligner.
 A packet with neither an aligner register nor a ``COUNT`` write, such as one
-that writes only ``SAMPLE_ENABLE``, has the hold of an aligner-only packet.
+that writes only ``SAMPLE_ENABLE`` or only ``COUNT`` entries at or above
+``TABLE_ENTRIES``, has the hold of an aligner-only packet.
 
 Writes to an unknown address are ignored. A packet that is followed by a sense
 beat before its last beat is a protocol error: its writes take effect, with no
@@ -191,10 +197,10 @@ Beat ``j`` of codeword ``k`` leaves on ``dec_llr`` as beat ``j`` of the
 ``k``-th codeword, in order, with ``dec_llr_last`` on beat 255. Cell ``c``'s
 LLR is the table entry of its index at the time of the lookup. The lookup
 edge is the edge that registers the LLR, and it sees every broadcast written
-to the table at an earlier edge. The lookup
-of a sense beat happens after the beat is accepted and before its LLR beat is
-transferred; with no stall in the aligner it happens ``LOOKUP_LATENCY`` edges
-after acceptance.
+to the table at an earlier edge. The lookup of a sense beat happens before its
+LLR beat is transferred, ``LOOKUP_LATENCY`` edges after its acceptance with no
+stall in the aligner and later with one. Sense beats are looked up in the
+order accepted.
 
 ``dec_llr_valid`` rises when a beat is ready, whatever the state of
 ``dec_llr_ready``. Once valid is high, data and last hold until the transfer.
@@ -256,10 +262,12 @@ bits below it, and ``D = L(n0 + 1) - L(n1 + 1)``:
 
     LLR = min(31, max(-31, floor((D + 4) / 8)))
 
-This is ``S = 2`` applied to ``log2(n0 + 1) - log2(n1 + 1)`` in units of
-1/16, rounded half up. Every update, by an event or a ``COUNT`` write, is
-broadcast and written into all four tables in the same cycle, whatever the
-generation is when it lands. Once the loop has drained, every entry of every
+``L(x)`` is ``log2(x)`` in units of 1/16, taken from the leading one and a
+linear 4-bit mantissa, and the LLR is ``S = 2`` applied to the difference,
+rounded half up. The formula above is the definition (``n0 = 0`` and
+``n1 = 4`` give -4, where exact logarithms give -5). Every update, by an
+event or a ``COUNT`` write, is broadcast and written into all four tables in
+the same cycle, whatever the generation is when it lands. Once the loop has drained, every entry of every
 table holds the LLR of its owner's counts, or its default if no update has
 reached it since reset.
 
@@ -267,14 +275,16 @@ Generation. A 2-bit generation is stored with every beat in the index ring
 and carried by the events sampled from it. It advances by one at the first
 ``COUNT`` write of a packet, and only if a sense beat has entered the ring
 since the last advance or since reset. A ``COUNT`` write to an entry at or
-above ``TABLE_ENTRIES`` is ignored and does not advance it. The new value is
-used from the edge at which the write is captured in the slices, and picks
-after that edge compare against it. A ``SAMPLE_ENABLE`` write acts from the
-same edge. The ring holds two codewords, so a generation cannot return to an
-older codeword's value while that codeword's return is outstanding. An event
-of a codeword read before a packet is dropped if it is picked after the new
-value is used. One picked earlier counts, and its broadcast is written into
-all four tables even when it lands after the change. Only the pick compares
+above ``TABLE_ENTRIES`` is ignored like a write to an unknown address. It
+neither advances the generation nor counts as a ``COUNT`` write for the hold.
+The new generation and ``SAMPLE_ENABLE`` take effect at the edge after the
+one at which the write is captured in the slices, so a ``COUNT`` write's own
+pick is the first to compare against the new generation. The ring holds two
+codewords, so a generation cannot return to an older codeword's value while
+that codeword's return is outstanding. An event of a codeword read before a
+packet is dropped if it is picked after the new generation takes effect. One
+picked earlier counts, and its broadcast is written into all four tables
+even when it lands after the change. Only the pick compares
 generations. An owner sends its broadcasts in pick order and all four
 broadcast routes have the same latency, so the broadcast of a ``COUNT`` write
 lands after those of the earlier updates of its entry. When the hold after a
@@ -436,9 +446,9 @@ Throughput
 
 With both read-buffer ports at full rate, ``dec_llr_ready`` high and the
 decoder returning the first corrected bit of codeword ``k`` within
-``DECODER_ALLOWANCE`` cycles of ``k``'s last LLR transfer, the block sends one
-codeword every 256 cycles. A slower decoder slows the block by back-pressure
-only.
+``DECODER_ALLOWANCE`` cycles of ``k``'s last LLR transfer and return beat
+``j`` within ``DECODER_ALLOWANCE + j`` cycles, the block sends one codeword
+every 256 cycles. A slower decoder slows the block by back-pressure only.
 
 Implementation figures
 ----------------------
