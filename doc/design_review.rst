@@ -30,8 +30,8 @@ runs named in runs/ for the layout.
      - high
      - One ring of 512 beats per slice, even beats in one macro and odd
        beats in the other, released beat by beat. The rate holds while the
-       decoder answers within ``DECODER_ALLOWANCE`` (the interface
-       specification, Throughput).
+       decoder returns beat ``j`` within ``DECODER_ALLOWANCE + j`` cycles
+       (the interface specification, Throughput).
      - workload, decoder_latency
      - passed (workload, decoder_latency)
    * - R2

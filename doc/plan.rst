@@ -918,9 +918,12 @@ and 5 mW in each slice. The logic's power comes from the workload run's
 activity. The top is fed at bumps on a 50 um grid per rail, in rows 50 um
 apart with VDD and VSS alternating 25 um apart along each row. One row runs
 along the aligner's strap middle (y = 212.76 um) and another 6.4 um from the
-slices' (y = 62.76 um). Where a 16 um pad fits on the straps of its rail,
-which leaves out the notch and the edges, that gives 39 VDD and 33 VSS bumps,
-each given to sign-off as points on the straps under its pad. A partition is
+slices' (y = 62.76 um). A bump is kept where the M9 strap of its rail under
+the pad's centre runs the pad's whole height, which gives 39 VDD and 33 VSS
+bumps, each given to sign-off as points on the straps under its pad. Only the
+strap's length is checked, so the VDD pads at x = 372.33 um and x = 217.33 um
+reach 2.3 um past the east edge and 4.1 um into the notch, fed on two straps
+each. A partition is
 fed through its M5 pins.
 
 Power grid of the top
