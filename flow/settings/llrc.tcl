@@ -21,7 +21,7 @@ set routing_adjustment 0.1
 set routing_adjustment_m2 0.3       ;# M2 also carries the pin access of the dense band
 set routing_adjustment_m6 0.0       ;# M6 and M7, the buses' layers over the partitions
 set congestion_iterations 3
-set route_threads 8
+set route_threads 12                 ;# the top routes alone, after the partitions; 20 GB at 8 threads
 set eco_rounds 2                    ;# the second round repairs hold on the first round's extracted route
 
 # POWER
