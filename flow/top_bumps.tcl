@@ -23,8 +23,9 @@ foreach net {VDD VSS} {
 # The bumps stand in rows bump_pitch apart, one row along the aligner's strap middle, where sign-off draws the
 # partitions' current, and the slices' middle 6.4 um from another. In each row VDD and VSS alternate half a pitch
 # apart, so each rail has a bump every bump_pitch in both directions. A bump's pad is centred on the nearest
-# strap of its rail, and is kept only where that strap runs under the whole pad, which leaves out the notch and
-# the die's edges. It feeds the grid at points along every strap of its rail that runs under the whole pad.
+# strap of its rail, and is kept only where that strap runs the pad's whole height. The pad's sides are not held
+# to the outline, so the last VDD pad of a row may reach past the east edge or into the notch. A bump feeds the
+# grid at points along every strap of its rail that runs under the whole pad.
 set aligner ""
 foreach inst [macro_instances] {
   if {[[$inst getMaster] getName] eq "llrc_aligner"} {
