@@ -69,7 +69,8 @@ Pins
 
 Each bus is placed in bit order, and the table gives the order of the
 control pins around it. Every pin lies on an M4 or M5 track (pitch
-0.048 um).
+0.048 um). The ``rb_page`` pins follow their aligner pins' distance east
+(design plan, Pins), which puts the control pins between bits 191 and 192.
 
 ================================  ==================  =====  ======================================  ==========
 pins, in order                    edge                layer  span (um)                               pitch (um)
@@ -78,9 +79,10 @@ pins, in order                    edge                layer  span (um)          
 ``rb_sense_data[0:191]``,                                                                            0.336
 ``rb_sense_last``, ``_ready``,
 ``_valid``
-``rb_page_data[383:0]``,          west                M4     y 194.028 to 271.788, northwards        0.192 to
-``rb_page_valid``, ``_ready``,                                                                       0.384
-``_last``
+``rb_page_data[0:191]``,          west                M4     y 194.028 to 271.788, northwards        0.192 to
+``rb_page_last``, ``_ready``,                                                                        0.384
+``_valid``,
+``rb_page_data[192:383]``
 ``clk``, ``rst_n``, ``scan_en``,  west, at the band   M4     y 153.132 to 136.812, southwards        0.480
 ``scan_in[0:15]``,
 ``scan_out[0:15]``
@@ -93,9 +95,9 @@ pins, in order                    edge                layer  span (um)          
 ================================  ==================  =====  ======================================  ==========
 
 The two read-buffer groups interleave between y = 194.028 and 215.388 um.
-The read-buffer spans were measured on the top of make signoff at d0e640a
-(pin centres, final.odb), where the other rows read as on the top of commit
-fe8bea5. The supply pins are the M9 straps of the mesh (Power).
+Every row was read from the pin centres of the top of make signoff at
+8d773f8, whose pins stay where its floorplan put them. The supply pins are
+the M9 straps of the mesh (Power).
 
 Clock
 -----
