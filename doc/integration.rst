@@ -252,6 +252,23 @@ Inputs are driven by BUFx4_ASAP7_75t_R, and each output is loaded with 4 fF.
 The one exception is the func mode's false setup path from ``scan_in``
 (Scan).
 
+The block's Liberty views carry this driver and load as pin limits, because
+their arcs are scalars written at an ideal input slew and cover no slower
+edge:
+
+======================  ======================  =====================
+pins                    max_transition (ps)     max_capacitance (fF)
+======================  ======================  =====================
+``clk``                 25                      -
+every other input       20                      -
+every output            -                       4
+======================  ======================  =====================
+
+The view writer measures each input's slew at SS under the driver, at the
+cells that the input reaches, and stops if it exceeds the input's limit. A
+chip net that is slower or more heavily loaded shows as a violation against
+the views, and the block must then be timed again with that net.
+
 The partitions' port budgets are the design plan's, Budgets before and after
 rebudget. The one rebudget was made from flat timing of make signoff at
 2c79358, on the sign-off netlists and SPEF of all three levels, and it moved
