@@ -8,23 +8,20 @@ Release 1.1 has not been made. Since 1.0 the RTL carries the fix of design
 review R22 and the page store without its unreachable logic, the partition
 budgets have had their one rebudget from flat timing of make signoff at
 2c79358 (the earlier ``free_count`` change was a correction of the first
-set, not that rebudget), and the views declare pin limits. The slice builds
-and meets its budgets on this. The aligner now has a shorter clock tree and
-plain hold delay at its read-buffer inputs (run record Aligner read-buffer
-windows at sign-off), and its ECO stage fits each read-buffer endpoint to
-its window. In make signoff at f159a55 it misses only on its page data
-inputs (-14.6 ps at SS against their budget) and one scan link's hold
-(-7.9 ps at SS); its port registers meet their skew limit. Three ECO rounds,
-now its setting, reached -6.9 ps and -1.7 ps in our timing, not yet signed
-off (run record Aligner ECO: read-buffer windows, port registers and the
-budget reference). On the aligner of 39a8505 the read-buffer crossing met
-setup and hold in flat timing at the top's global route. Make signoff at
-8d06a97 stopped in the aligner's finish stage, whose cause the ECO stage now
-mends, and make signoff at f159a55 signed off the slice and had not finished
-the top when it was recorded (run records make signoff at commit 8d06a97 and
-at commit f159a55). Release 1.1 waits on the aligner's misses, the top and
-flat timing on extracted parasitics of the new partitions, and one make
-signoff that runs to its end.
+set, not that rebudget), and every level's views declare pin limits. The
+whole block's views carry ``max_transition`` on every input and
+``max_capacitance`` on every output (integration notes, Timing and port
+budgets). The slice builds and meets its budgets on this. The aligner has a
+shorter clock tree and plain hold delay at its read-buffer inputs (run
+record Aligner read-buffer windows at sign-off), and its ECO stage fits each
+read-buffer endpoint to its window over three rounds. In make signoff at
+8d773f8 it misses only on its page data inputs: setup -6.9 ps at SS on 70
+endpoints and hold -2.3 ps at TT on one (run record make signoff at commit
+8d773f8). On the aligner of 39a8505 the read-buffer crossing met setup and
+hold in flat timing at the top's global route. Release 1.1 waits on the
+aligner's misses, the top's sign-off and flat timing on extracted
+parasitics of the new partitions, and one make signoff that runs to its
+end.
 
 Release 1.0
 -----------

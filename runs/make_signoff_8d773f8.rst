@@ -1,0 +1,58 @@
+make signoff at commit 8d773f8
+==============================
+
+``make signoff ROUTE_THREADS=6`` started from a clean checkout of commit
+d9ade35 with an empty build folder and an empty HOME at 11:22 UTC. When
+both partitions were built (13:49 UTC) it was stopped and restarted on
+commit 8d773f8 in the same folder with ``ROUTE_THREADS=12``, so that the
+top's detailed route and ECO stage use twelve threads once the partitions no
+longer share the machine. The commits between change no input of a
+partition stage. The top's settings changed (its detailed route's thread
+count), so every top stage ran after the restart, and the partitions'
+sign-off runs, stopped with the run, ran again from their start.
+
+Stage times (s)::
+
+  llrc_slice    synth 24, place 53, cts 72, repair 38, global route 240, detailed route 2875, eco 1644 (one round)
+  llrc_aligner  synth 22, place 64, cts 71, repair 158, global route 603, detailed route 2132, eco 5499 (three rounds)
+  llrc          synth 15, place 35, cts 69, balance 59, global route 306, detailed route 3619 (12 threads)
+
+Partitions
+----------
+
+``llrc_slice``: SIGNOFF PASS, 27 checks passed, with the figures of make
+signoff at f159a55: setup +5.9 ps at SS, hold +9.1 ps at FF, port register
+skew 23.2 ps, clock slew 41.3 ps, IR drop 0.220%, 20.11 mW, mutants 29 of
+30 and control 20 of 20.
+
+``llrc_aligner``: SIGNOFF OPEN on slack alone, 26 checks passed. The three
+ECO rounds ended, in the stage's own timing, as the same rounds run by hand
+on the route of 39a8505 did (run record Aligner ECO: read-buffer windows,
+port registers and the budget reference)::
+
+  round 1 SS: setup WNS -12.2 ps, TNS -163.2 ps, hold WNS -7.9 ps, TNS -7.9 ps
+  round 2 SS: setup WNS -4.9 ps, TNS -15.0 ps, hold WNS -2.1 ps, TNS -2.1 ps
+  round 3 SS: setup WNS -4.7 ps, TNS -7.1 ps, hold WNS 5.8 ps, TNS 0.0 ps
+  round 3 FF: setup WNS 70.3 ps, TNS 0.0 ps, hold WNS -1.2 ps, TNS -1.2 ps
+
+Sign-off read setup -6.9 ps at SS (70 of 9,426 endpoints, -94.5 ps in all,
+worst ``rb_page_data[1]``), the figures that our own timing as sign-off
+times gave for the by-hand rounds. Hold misses on one page input,
+``rb_page_data[74]`` to ``u_page_store.page_in_data[74]_reg/D``, by 2.3 ps
+at TT and 1.7 ps at FF (a second endpoint by 0.1 ps at FF), in both modes,
+since the shift mode times the same input path. The scan link that missed
+hold after one round now meets. Port register skew 41.0 ps at SS (limit
+44.4), clock slew 20.6 ps, IR drop 0.268%, 77.20 mW, DRC and LVS clean,
+mutants 29 of 30 and control 16 of 20.
+
+========================  ==================  ==================
+aligner                   f159a55, 1 round    8d773f8, 3 rounds
+========================  ==================  ==================
+setup at SS               -14.6 ps (124)      -6.9 ps (70)
+hold, worst corner        -9.1 ps at TT       -2.3 ps at TT
+port register skew        41.9 ps             41.0 ps
+========================  ==================  ==================
+
+In its second round the stage added 34 hold cells at page inputs that its
+move-for-setup step found no place for, and they stayed where the hold
+repair put them.

@@ -19,22 +19,16 @@ the west edge and on the notch's two inner edges, where the decoder sits.
 
 ## Targets and results
 
-The design is not signed off. Three builds stand on record. Make signoff at
-2c79358 built and signed off every level with the RTL before the fix of
-design review R22 and the page store change and with the first budget set,
-and release 1.0 is its hand-off. Both partitions were built again at
-346eb7d, with that RTL change and the one rebudget (run record Partitions on
-the new RTL and the rebudget). The aligner was built a third time at
-39a8505, with a shorter clock tree and plain hold delay at its read-buffer
-inputs (run record Aligner read-buffer windows at sign-off). Make signoff at
-8d06a97 stopped on the aligner's finish stage (run record make signoff at
-commit 8d06a97). Make signoff at f159a55, with the ECO stage's fit of the
-read-buffer windows, signed off both partitions (run record make signoff at
-commit f159a55) and had not finished the top when these figures were
-written, so the top and flat timing have still not been run to sign-off on
-the new RTL. Three ECO rounds, which the aligner's settings now ask for
-(2dd2762), were run on the aligner by hand only (run record Aligner ECO:
-read-buffer windows, port registers and the budget reference). Figures marked as estimates rest on the memories' typical-only timing
+The design is not signed off. Make signoff at 2c79358 built and signed off
+every level with the RTL before the fix of design review R22 and the page
+store change and with the first budget set, and release 1.0 is its
+hand-off. Make signoff at 8d773f8 (run record make signoff at commit
+8d773f8) built every level from a clean checkout on the new RTL and the one
+rebudget, with three ECO rounds in the aligner: the slice signed off, the
+aligner misses only on its page data inputs, and the top's sign-off is
+given below as far as it had run when these figures were written. Earlier
+builds of the new RTL (346eb7d, 39a8505, f159a55) are in their run records.
+Figures marked as estimates rest on the memories' typical-only timing
 view, on their fixed power figures, or on the partitions' Liberty abstracts.
 
 | target | specification | measured | run, commit |
@@ -42,19 +36,19 @@ view, on their fixed power figures, or on the partitions' Liberty abstracts.
 | throughput | 256 cycles a codeword | 256 | every level's sign-off bench, make ci at eb2252f |
 | update-loop latency | 14 cycles | 10 | bench, make ci at eb2252f; gate level on every level's sign-off netlist (own update_loop), make signoff at 2c79358 |
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, make ci at eb2252f |
-| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +5.9 ps / +9.1 ps (estimate where a path meets a memory), shift mode included | slice sign-off, make signoff at f159a55 |
-| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -14.6 ps (``rb_page_data``, 124 endpoints) / -7.1 ps (-7.9 ps at SS, -9.1 ps at TT, one scan link); met elsewhere. With three ECO rounds: -6.9 ps / -1.7 ps in own timing, no sign-off | aligner sign-off, make signoff at f159a55 (39a8505: -29.4 / -7.0 ps; 346eb7d: -101.7 / -47.1 ps); three rounds: run record Aligner ECO; +13.8 / +9.4 ps with the first budget set at 2c79358 |
+| routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +5.9 ps / +9.1 ps (estimate where a path meets a memory), shift mode included | slice sign-off, make signoff at 8d773f8 (the same at f159a55) |
+| routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -6.9 ps (``rb_page_data``, 70 endpoints) / -1.7 ps (-2.3 ps at TT, ``rb_page_data[74]``); met elsewhere | aligner sign-off, make signoff at 8d773f8 (f159a55, one ECO round: -14.6 / -9.1 ps at TT; 346eb7d: -101.7 / -47.1 ps); +13.8 / +9.4 ps with the first budget set at 2c79358 |
 | routed setup at SS / hold at FF, llrc | 0 ps or better | +2.2 ps / +5.6 ps on the partitions' views; not rebuilt on the new RTL | top sign-off, make signoff at 2c79358 |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | setup -82.3 ps at SS on the read-buffer inputs into the aligner, met in every slice context; hold +2.7 ps at FF; not run on the new partitions | own flat_timing, make signoff at 2c79358 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; met on the aligner's view at 2c79358, missed in flat timing (above) | top sign-off, make signoff at 2c79358 |
 | partition pin slew in flat timing | 320 ps | 368.6 ps at u_slice3 ``ix_data`` and 348.3 ps at the aligner's ``rb_page_data``; 246.3 ps at most at the aligner's pins with the new crossing at global route | own flat_timing of 5cdfac5 on make signoff at 2c79358; run record Read-buffer crossing |
 | skew between levels at SS | 30 ps (aim) | 18.6 ps in both modes | own flat_timing, make signoff at 2c79358 |
-| port skew | 44.4 ps | slice 23.2 ps, aligner 41.9 ps (46.3 ps at 39a8505), top 30.5 ps | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
+| port skew | 44.4 ps | slice 23.2 ps, aligner 41.0 ps (46.3 ps at 39a8505), top 30.5 ps | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
 | slew | 320 ps | met at every level | sign-off runs of make signoff at 2c79358, and the slice's at 346eb7d |
-| clock slew | 60 ps | slice 41.3 ps, aligner 20.6 ps, top 22.4 ps | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
-| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.220%, aligner 0.269%, top 2.37% on the worst rail (estimates) | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
-| power at SS, workload | not limited | slice 20.11 mW each, aligner 77.21 mW, top 167.77 mW with the partitions (estimates) | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
-| DRC and LVS | clean | clean at every level | partitions' sign-off of make signoff at f159a55; the top's of make signoff at 2c79358 |
+| clock slew | 60 ps | slice 41.3 ps, aligner 20.6 ps, top 22.4 ps | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.220%, aligner 0.268%, top 2.37% on the worst rail (estimates) | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
+| power at SS, workload | not limited | slice 20.11 mW each, aligner 77.20 mW, top 167.77 mW with the partitions (estimates) | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
+| DRC and LVS | clean | clean at every level | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
 | SLVT share | at most 25% | slice 4.2%, aligner 20.9%, top 8.2% (final); not measured since the ECO stage swaps up to 400 read-buffer registers of the aligner to SLVT (about 1.4% of its cells) | own check_slvt; the aligner's at 39a8505 (5,871 of 28,152 cells), the others make signoff at 2c79358 |
 | starting utilization | 54% | slice 54.0%, aligner 54.0% | floorplan, 2b72b44 |
@@ -68,8 +62,8 @@ The sign-off runs on record:
 
 | level | sign-off |
 |---|---|
-| llrc_slice | make signoff at f159a55: SIGNOFF PASS, 27 checks passed (figures recorded in runs/signoff.csv by that run); 346eb7d: SIGNOFF PASS |
-| llrc_aligner | make signoff at f159a55: SIGNOFF FAIL on clocks only through the pending row of the port register skew, which is now met (41.9 ps); the row is gone, and OPEN on slack (setup -14.6 ps at SS on ``rb_page_data``, hold -7.9 ps at SS on one scan link); 25 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. Build of 39a8505: setup -29.4 ps, port register skew 46.3 ps. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
+| llrc_slice | make signoff at 8d773f8: SIGNOFF PASS, 27 checks passed (figures recorded in runs/signoff.csv by that run); f159a55 and 346eb7d: SIGNOFF PASS |
+| llrc_aligner | make signoff at 8d773f8: SIGNOFF OPEN on slack alone (setup -6.9 ps at SS on ``rb_page_data``, hold -2.3 ps at TT and -1.7 ps at FF on ``rb_page_data[74]``, in both modes), each item a pending row; 26 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. At f159a55 (one ECO round): setup -14.6 ps, hold -9.1 ps at TT on a scan link. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
 | llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; make signoff at f159a55, read before the verdict: slack FAIL (setup -0.7 ps at SS on one path inside the top) and electrical FAIL (433 partition pins over the views' slew limits, the worst ``u_aligner/rb_page_data[326]`` at 266.2 ps against 25 ps, and 9 over their 4 fF load), both now pending rows, and routing FAIL on two spacing markers that the ECO stage's router left (no pending row); placement, equiv, LVS, clocks, sdc, IR and others passed |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
@@ -93,9 +87,10 @@ ECO round, each a hold cell beside a page input register that the
 incremental global route had left without a guide (run record make signoff
 at commit 8d06a97). The ECO stage now guides such nets. It ran from a
 clean checkout at ed25cac and was restarted in the same folder when the ECO
-stage's change of f159a55 landed; the partitions signed off, and the top had
-not finished when these figures were written (run record make signoff at
-commit f159a55).
+stage's change of f159a55 landed (run record make signoff at commit
+f159a55). It ran again from a clean checkout at d9ade35 and was restarted on
+8d773f8 in the same folder once the partitions were built, to give the top
+twelve route threads (run record make signoff at commit 8d773f8).
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64; the bench with its
 twelve runs, from the interface specification and the reference model, now
@@ -134,17 +129,22 @@ ECO: read-buffer windows, port registers and the budget reference); the
 slice signed off again there; from make signoff at 2c79358, every check of
 the top's sign-off but levels, flat hold, the skew between levels, the func
 mode's ``scan_in`` exception with its proof, the whole-block abstract and
-release 1.0.
+release 1.0; the whole block's views with ``max_transition`` on every input
+and ``max_capacitance`` on every output from the driver and load of its own
+constraints, each input's slew measured against its limit when the views are
+written (integration notes, Timing and port budgets), with small-block cases
+of the step in ``make ci``; every pending row keyed to the check items it
+covers; the aligner's scan link hold, met with three ECO rounds at
+8d773f8.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
-- the aligner's own timing of its page data inputs, and one scan link's
-  hold. One ECO round leaves the page data -14.6 ps short at SS in sign-off
-  and the scan link -7.9 ps (opened by the round's slew repair after its hold
-  repair); three rounds, now the aligner's setting, reach -6.9 ps and -1.7 ps
-  (at FF, two page inputs) in our timing as sign-off times, with no sign-off
-  run yet. The stage chooses its reference register at both corners, about
-  2 ps from sign-off's at SS. Flat timing on the new layout at global route
-  leaves these inputs 41.1 ps, and the budgets do not move again;
+- the aligner's own timing of its page data inputs. Three ECO rounds leave
+  them -6.9 ps short of setup at SS (70 endpoints) and one of them -2.3 ps
+  short of hold at TT (-1.7 ps at FF) in sign-off at 8d773f8. The stage
+  chooses its reference register with both corners loaded, about 2 ps from
+  sign-off's at SS, and its hold prediction after the reroute has been up to
+  8.9 ps off. Flat timing on the new layout at global route leaves these
+  inputs 41.1 ps, and the budgets do not move again;
 - the top and flat timing on the new RTL and budgets, on extracted
   parasitics: make signoff at f159a55 routed the top on the new partitions
   (its ECO stage ended at setup -0.7 ps at SS and hold +9.6 ps at FF, with
