@@ -56,3 +56,8 @@ port register skew        41.9 ps             41.0 ps
 In its second round the stage added 34 hold cells at page inputs that its
 move-for-setup step found no place for, and they stayed where the hold
 repair put them.
+
+.. image:: llrc_aligner_8d773f8.png
+
+The aligner of this run, drawn from its GDS by flow/layout_image.py, with
+its memories and the three channels of logic between them.

@@ -17,18 +17,18 @@ llrc,wire_length_um,255527
 llrc_aligner,bench_cycles_per_codeword,256
 llrc_aligner,bench_decoder_allowance,238
 llrc_aligner,bench_update_loop_cycles,10
-llrc_aligner,cell_area_um2,4113.4
+llrc_aligner,cell_area_um2,4113.6
 llrc_aligner,core_area_um2,21451.3
 llrc_aligner,die_area_um2,22774
 llrc_aligner,excepted_endpoints,0
 llrc_aligner,exceptions,1
-llrc_aligner,hold_slack_ns,-0.009054
+llrc_aligner,hold_slack_ns,-0.002298
 llrc_aligner,period_ns,0.8888
-llrc_aligner,power_mw,77.2129
-llrc_aligner,setup_slack_ns,-0.014588
+llrc_aligner,power_mw,77.2041
+llrc_aligner,setup_slack_ns,-0.006902
 llrc_aligner,synth_cells,21941
 llrc_aligner,timed_endpoints,23927
-llrc_aligner,wire_length_um,219687
+llrc_aligner,wire_length_um,219533
 llrc_slice,bench_cycles_per_codeword,256
 llrc_slice,bench_decoder_allowance,238
 llrc_slice,bench_update_loop_cycles,10
