@@ -254,20 +254,27 @@ The one exception is the func mode's false setup path from ``scan_in``
 
 The block's Liberty views carry this driver and load as pin limits, because
 their arcs are scalars written at an ideal input slew and cover no slower
-edge:
+edge. An input's limit is the slew that the driver gives at the pin into the
+block's own net, taken over the group and rounded up to 5 ps:
 
-======================  ======================  =====================
-pins                    max_transition (ps)     max_capacitance (fF)
-======================  ======================  =====================
-``clk``                 25                      -
-every other input       20                      -
-every output            -                       4
-======================  ======================  =====================
+=====================  ===================  ====================  =====================
+pins                   slew at SS (ps)      max_transition (ps)   max_capacitance (fF)
+=====================  ===================  ====================  =====================
+``clk``                21.3                 25                    -
+``scan_en``            65.7                 70                    -
+``dec_bit_data``       19.9 to 49.6         50                    -
+``dec_llr_ready``      23.4                 25                    -
+``rb_page_*``          15.1 to 20.0         25                    -
+every other input      14.8 to 17.8         20                    -
+every output           -                    -                     4
+=====================  ===================  ====================  =====================
 
-The view writer measures each input's slew at SS under the driver, at the
-cells that the input reaches, and stops if it exceeds the input's limit. A
-chip net that is slower or more heavily loaded shows as a violation against
-the views, and the block must then be timed again with that net.
+The slews were read on the top of make signoff at 8d773f8. The view writer
+measures them again each time and stops if one exceeds its limit. A chip
+net that is slower or more heavily loaded shows as a violation against the
+views, and the block must then be timed again with that net. Within a group,
+a pin whose own net is light was timed with a faster edge than the group's
+limit allows (``dec_bit_data`` most, 19.9 ps against 50 ps).
 
 The partitions' port budgets are the design plan's, Budgets before and after
 rebudget. The one rebudget was made from flat timing of make signoff at

@@ -607,10 +607,9 @@ pin and ``max_capacitance`` to every output pin from the two settings lists.
 An entry is a glob pattern and a value, matched against the port's name
 without its bit index, and the first match wins. A port that matches no entry
 stops the views stage. Supply pins get no limit. The whole block's views get
-limits from the same step, with its own lists (``clk`` 25 ps, every other
-input 20 ps, every output 4 fF), after the step has measured every input's
-slew at SS under the top's BUFx4 driver and found it within the limit
-(integration notes, Timing and port budgets).
+limits from the same step, with its own lists, after the step has measured
+every input's slew at the port at SS under the top's BUFx4 driver and found
+it within the limit (integration notes, Timing and port budgets).
 
 Flat timing checks the slew at every partition pin against the
 specification's 320 ps and against the view's ``max_transition``. Against

@@ -4,8 +4,9 @@
 # port of the written view max_transition (inputs) or max_capacitance (outputs): the first entry of the
 # {glob-pattern value} lists, in ps and fF, whose pattern matches the port's bus name. It stops on a port that no
 # entry matches, on a port that is neither input nor output, and on a view whose units or pin groups it can't read.
-# check_input_slews puts the given set_driving_cell commands back and stops where the slew at the cells that an input
-# drives, after the annotated wire, exceeds that input's max_transition, or can't be measured.
+# check_input_slews puts the given set_driving_cell commands back and stops where the slew at an input port, which the
+# driving cell gives into the port's annotated net, exceeds that input's max_transition, or can't be measured. The
+# limit is a limit at the pin, so the slew that the wire inside adds is the block's own and is timed there.
 # Used for the partitions' views (flow/abstract.tcl) and the whole block's (flow/top_abstract.tcl).
 
 proc pin_limit {limits port} {
@@ -83,25 +84,13 @@ proc check_input_slews {drivers max_transition report} {
     if {[get_property $port direction] ne "input"} continue
     set name [get_full_name $port]
     set limit [pin_limit $max_transition $name]
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      error "input $name has no net in the database"
+    set slew [get_property $port slew_max]
+    if {![string is double -strict $slew]} {
+      error "input $name: no slew at the port"
     }
-    set loads [get_pins -quiet -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction==input"]
-    if {![llength $loads]} {
-      error "input $name drives no cell pin, so its slew can't be measured"
-    }
-    set worst 0.0
-    foreach pin $loads {
-      set slew [get_property $pin slew_max]
-      if {![string is double -strict $slew]} {
-        error "input $name: no slew at [get_full_name $pin]"
-      }
-      set worst [expr {max($worst, $slew)}]
-    }
-    lappend slews [format "%-28s %7.1f %5s" $name $worst $limit]
-    if {$worst > $limit} {
-      lappend over "$name at [format %.1f $worst] ps against $limit ps"
+    lappend slews [format "%-28s %7.1f %5s" $name $slew $limit]
+    if {$slew > $limit} {
+      lappend over "$name at [format %.1f $slew] ps against $limit ps"
     }
   }
   if {![llength $slews]} {
@@ -109,7 +98,7 @@ proc check_input_slews {drivers max_transition report} {
   }
   if {$report ne ""} {
     set handle [open $report w]
-    puts $handle "# input, worst slew (ps) at the cells it drives under the SDC's driving cell, max_transition (ps);"
+    puts $handle "# input, slew (ps) at the port under the SDC's driving cell, max_transition (ps);"
     puts $handle "# written by check_input_slews in flow/pin_limits.tcl"
     puts $handle [join $slews \n]
     close $handle

@@ -56,8 +56,8 @@ proc run_case {name max_transition expected} {
 foreach entry $cases {
   run_case {*}$entry
 }
-# An input that drives no cell can't be measured.
-disconnect_pin b [get_pins u5/A]
-run_case no_load {{clk 25} {* 20}} "drives no cell pin"
+# The port's slew follows the load of its net: 30 fF of wire on b takes it past 20 ps.
+set_load 30 [get_nets b]
+run_case heavy_net {{clk 25} {* 20}} "b at"
 puts "pin_limits_cases: $count cases, $failed failed"
 exit [expr {$failed ? 1 : 0}]
