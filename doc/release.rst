@@ -17,8 +17,11 @@ record Aligner read-buffer windows at sign-off), and its ECO stage fits each
 read-buffer endpoint to its window over three rounds. In make signoff at
 8d773f8 it misses only on its page data inputs: setup -6.9 ps at SS on 70
 endpoints and hold -2.3 ps at TT on one (run record make signoff at commit
-8d773f8). On the aligner of 39a8505 the read-buffer crossing met setup and
-hold in flat timing at the top's global route. Release 1.1 waits on the
+8d773f8). The top of that run meets setup and hold on the partitions' views
+(+4.9 ps at SS, +5.4 ps at FF) and misses the views' pin limits at 431
+partition pins, all the aligner's page data pins among them, and at 10
+outputs over 4 fF. On the aligner of 39a8505 the read-buffer crossing met
+setup and hold in flat timing at the top's global route. Release 1.1 waits on the
 aligner's misses, the top's sign-off and flat timing on extracted
 parasitics of the new partitions, and one make signoff that runs to its
 end.

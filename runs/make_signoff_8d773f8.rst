@@ -15,7 +15,7 @@ Stage times (s)::
 
   llrc_slice    synth 24, place 53, cts 72, repair 38, global route 240, detailed route 2875, eco 1644 (one round)
   llrc_aligner  synth 22, place 64, cts 71, repair 158, global route 603, detailed route 2132, eco 5499 (three rounds)
-  llrc          synth 15, place 35, cts 69, balance 59, global route 306, detailed route 3619 (12 threads)
+  llrc          synth 15, place 35, cts 69, balance 59, global route 306, detailed route 3619, eco 4061 (two rounds, 12 threads)
 
 Partitions
 ----------
@@ -56,6 +56,50 @@ port register skew        41.9 ps             41.0 ps
 In its second round the stage added 34 hold cells at page inputs that its
 move-for-setup step found no place for, and they stayed where the hold
 repair put them.
+
+The top
+-------
+
+Built on these partitions' views. Its ECO stage, from its log::
+
+  route SS: setup WNS -1.0 ps, TNS -1.0 ps, hold WNS 4.0 ps, TNS 0.0 ps
+  route FF: setup WNS 163.7 ps, TNS 0.0 ps, hold WNS -10.5 ps, TNS -130.2 ps
+  round 1 SS: setup WNS 5.1 ps, TNS 0.0 ps, hold WNS 13.7 ps, TNS 0.0 ps
+  round 1 FF: setup WNS 163.6 ps, TNS 0.0 ps, hold WNS -1.2 ps, TNS -1.2 ps
+  round 2 SS: setup WNS 5.1 ps, TNS 0.0 ps, hold WNS 17.8 ps, TNS 0.0 ps
+  round 2 FF: setup WNS 163.6 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps
+  round 2 scan enable free: hold WNS 5.3 ps; max slew violations 431, max capacitance violations 10
+
+Each round's detailed route ended with one DRC violation in the router's
+count.
+
+The views stage stopped on its new input slew check: measured at the
+cells that each input reaches, 75 inputs were over 20 ps under the SDC's
+BUFx4 driver (``scan_en`` 131.4 ps, ``dec_bit_data`` up to 73.3 ps). The
+limit applies at the pin, so the check now reads the slew at the port, and
+the limits were set per group from those slews (integration notes, Timing
+and port budgets). With them, flow/top_abstract.tcl of 7d2e9be wrote all
+three views on this run's final database by hand (668 inputs within their
+limits, 1,073 pins with a limit in each view). Since the views stage
+failed, ``make llrc`` did not reach the bumps target, and sign-off read the
+committed bump file.
+
+The top's sign-off, read from its timing reports before its verdict:
+
+=========================  ==================================================
+item                       result
+=========================  ==================================================
+setup, func, SS            +4.9 ps (``dec_llr_ready`` into the top)
+hold, func and shift, FF   +5.4 ps
+setup, shift               +2,452.6 ps at TT
+slew, func, SS             431 partition pins over the views' limits, worst
+                           ``u_aligner/rb_page_data[279]`` at 229.0 ps
+                           against 25 ps (384 are the aligner's page data)
+slew, TT and FF            397 pins
+capacitance, every corner  10 partition outputs over 4 fF, worst
+                           ``u_aligner/rb_page_ready`` at 25.6 fF
+fanout                     met
+=========================  ==================================================
 
 .. image:: llrc_aligner_8d773f8.png
 

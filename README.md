@@ -38,7 +38,7 @@ view, on their fixed power figures, or on the partitions' Liberty abstracts.
 | decoder latency allowance | given by the specification | 238 cycles | bench decoder_latency, make ci at eb2252f |
 | routed setup at SS / hold at FF, llrc_slice | 0 ps or better | +5.9 ps / +9.1 ps (estimate where a path meets a memory), shift mode included | slice sign-off, make signoff at 8d773f8 (the same at f159a55) |
 | routed setup at SS / hold at FF, llrc_aligner | 0 ps or better | -6.9 ps (``rb_page_data``, 70 endpoints) / -1.7 ps (-2.3 ps at TT, ``rb_page_data[74]``); met elsewhere | aligner sign-off, make signoff at 8d773f8 (f159a55, one ECO round: -14.6 / -9.1 ps at TT; 346eb7d: -101.7 / -47.1 ps); +13.8 / +9.4 ps with the first budget set at 2c79358 |
-| routed setup at SS / hold at FF, llrc | 0 ps or better | +2.2 ps / +5.6 ps on the partitions' views; not rebuilt on the new RTL | top sign-off, make signoff at 2c79358 |
+| routed setup at SS / hold at FF, llrc | 0 ps or better | +4.9 ps / +5.4 ps on the partitions' views, both modes | top sign-off's timing reports, make signoff at 8d773f8 (read before its verdict); +2.2 / +5.6 ps at 2c79358 |
 | flat setup at SS / hold at FF, one slice constraint set in four contexts | 0 ps or better | setup -82.3 ps at SS on the read-buffer inputs into the aligner, met in every slice context; hold +2.7 ps at FF; not run on the new partitions | own flat_timing, make signoff at 2c79358 |
 | read-buffer and decoder port budgets | 445 ps and 310 ps, in and out | set in the top's constraints; met on the aligner's view at 2c79358, missed in flat timing (above) | top sign-off, make signoff at 2c79358 |
 | partition pin slew in flat timing | 320 ps | 368.6 ps at u_slice3 ``ix_data`` and 348.3 ps at the aligner's ``rb_page_data``; 246.3 ps at most at the aligner's pins with the new crossing at global route | own flat_timing of 5cdfac5 on make signoff at 2c79358; run record Read-buffer crossing |
@@ -64,7 +64,7 @@ The sign-off runs on record:
 |---|---|
 | llrc_slice | make signoff at 8d773f8: SIGNOFF PASS, 27 checks passed (figures recorded in runs/signoff.csv by that run); f159a55 and 346eb7d: SIGNOFF PASS |
 | llrc_aligner | make signoff at 8d773f8: SIGNOFF OPEN on slack alone (setup -6.9 ps at SS on ``rb_page_data``, hold -2.3 ps at TT and -1.7 ps at FF on ``rb_page_data[74]``, in both modes), each item a pending row; 26 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. At f159a55 (one ECO round): setup -14.6 ps, hold -9.1 ps at TT on a scan link. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
-| llrc | make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed), on the aligner of that run; make signoff at f159a55, read before the verdict: slack FAIL (setup -0.7 ps at SS on one path inside the top) and electrical FAIL (433 partition pins over the views' slew limits, the worst ``u_aligner/rb_page_data[326]`` at 266.2 ps against 25 ps, and 9 over their 4 fF load), both now pending rows, and routing FAIL on two spacing markers that the ECO stage's router left (no pending row); placement, equiv, LVS, clocks, sdc, IR and others passed |
+| llrc | make signoff at 8d773f8, read before its verdict: slack met (setup +4.9 ps at SS, hold +5.4 ps at FF); electrical fails on the views' pin limits (431 partition pins over their slew limit at SS, the worst ``u_aligner/rb_page_data[279]`` at 229.0 ps against 25 ps, and 10 outputs over 4 fF, the worst ``u_aligner/rb_page_ready`` at 25.6 fF), each mode and corner a pending row; levels open on the aligner; placement, size, structure, design, grid, crossings, LVS and equiv passed. Make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed) |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
 the ring release (210ed89); the simulation-only guards of its assertion
@@ -145,16 +145,14 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   sign-off's at SS, and its hold prediction after the reroute has been up to
   8.9 ps off. Flat timing on the new layout at global route leaves these
   inputs 41.1 ps, and the budgets do not move again;
-- the top and flat timing on the new RTL and budgets, on extracted
-  parasitics: make signoff at f159a55 routed the top on the new partitions
-  (its ECO stage ended at setup -0.7 ps at SS and hold +9.6 ps at FF, with
-  433 slew and 9 capacitance violations in the stage's own count) but had not
-  finished the top's sign-off or reached flat timing when these figures were
-  written, so no budget of
-  the rebudget is confirmed by an extracted flat run. The 20
-  to 25 ps pin limits of the views cannot be met at the north-edge page pins,
-  where the top has no row for a buffer: the top's sign-off at f159a55 fails
-  its electrical check on them (433 pins, 266.2 ps at worst);
+- the top's electrical check and flat timing on the new RTL and budgets.
+  The top of make signoff at 8d773f8 meets setup and hold on the views but
+  drives 431 partition pins slower than the views' 20 to 25 ps limits (all
+  384 of the aligner's north-edge page pins, where the top has no row for a
+  buffer, 229.0 ps at worst) and loads 10 partition outputs over 4 fF. Its
+  sign-off verdict, flat timing on extracted parasitics, the own checks and
+  the floorplan check had not finished when these figures were written, so no
+  budget of the rebudget is confirmed by an extracted flat run;
 - the top's sign-off on the views reads 8 to 87 ps more slack than flat
   timing on most pin groups at 2c79358; the causes are not yet traced (run
   record Flat timing: pin slew and the views);
@@ -197,8 +195,8 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
 `signoff run --only coverage` at the top, the slice flow through global
-placement, `signoff run --early` on every level, the floorplan check and the
-page store proof (scripts/page_store_proof.sh, which needs sby and yices).
-On a clean clone with an empty HOME it passed its 13 steps in 1161 s (wall
-time of make ci; 19 min 21 s for .ci/run) at commit ee87d1f. Build results go to
+placement, `signoff run --early` on every level, the floorplan check, the
+cases of the views' pin-limit step and the page store proof (scripts/page_store_proof.sh, which needs sby and yices).
+On a clean clone with an empty HOME it passed its 14 steps in 1360 s (wall
+time of make ci; 22 min 40 s for .ci/run, beside a layout run) at commit 7d2e9be. Build results go to
 build/, which should be a link to a scratch folder.
