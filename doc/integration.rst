@@ -22,7 +22,7 @@ x = 221.184 um and y = 153.360 um (0.41 of the width by 0.44 of the height).
 The die area is 103,693 um2. The outline and pin figures of these notes come
 from the DEF and GDS of the routed top of commit fe8bea5, except where a
 figure names make signoff at d0e640a, whose outline is the same. The bumps
-(Power) are those of the bump file that make signoff at commit d9ade35 uses.
+(Power) are those of the bump file that make signoff at commit 8d773f8 uses.
 That file has not changed since commit 00d4b49, and make signoff at d0e640a
 and at 2c79358 had the same file.
 
@@ -172,7 +172,7 @@ whole L:
   both directions. Each pad is centred on an M9 strap of its rail and is
   kept only where that strap runs under the whole pad.
 
-The bump file of make signoff at d9ade35 gives 39 ``VDD`` and 33 ``VSS``
+The bump file of make signoff at 8d773f8 gives 39 ``VDD`` and 33 ``VSS``
 bumps. Rows 0 to 2 cross the whole width, and rows 3 to 5 the west arm:
 
 =======  ==========  =================================  =====
