@@ -10,8 +10,8 @@ four instances of one slice partition and a top, on an L-shaped outline.
 
 ![llrc, routed](runs/llrc.png)
 
-The routed top of make signoff at 2c79358 (run record make signoff at commit
-2c79358), drawn from its GDS and DEF by
+The routed top of make signoff at 8d773f8 (run record make signoff at commit
+8d773f8), drawn from its GDS and DEF by
 flow/top_picture.py: the four slices along the south edge with their two
 index macros each, the aligner in the north-west arm with its twelve page
 banks, the top's own cells (orange) in the band and the hub, and the pins on
