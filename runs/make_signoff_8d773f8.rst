@@ -99,7 +99,18 @@ slew, TT and FF            397 pins
 capacitance, every corner  10 partition outputs over 4 fF, worst
                            ``u_aligner/rb_page_ready`` at 25.6 fF
 fanout                     met
+routing                    one M2 spacing violation, net7898 against an
+                           obstruction at (221.178, 193.779) um on the
+                           notch's west edge
+IR drop                    1.99% on VDD, 2.44% on VSS (share 2.5%)
 =========================  ==================================================
+
+Sign-off also passed placement, size, structure, design, grid, crossings,
+LVS, equiv, parasitics, corners, rtl, macros, power, coverage, bench,
+exceptions, clocks, constrained, sdc and gatesim. Its slack check failed
+only on the pending row of the run before, under which nothing failed, and
+that row is gone. DRC, the verdict, flat timing, the own checks and the
+floorplan check had not finished when this record was written.
 
 .. image:: llrc_aligner_8d773f8.png
 

@@ -89,3 +89,4 @@ aligner_eco_three_rounds,llrc_aligner,ECO stage with three rounds on the route o
 make_signoff,llrc,ECO stage of make signoff at f159a55 (two rounds; 433 slew and 9 capacitance violations in the stage's own count; sign-off not reached at the record),-0.7,-0.7,9.6 (FF),not read,2 (router),103693 (L die),f159a55,2026-12-26
 make_signoff,llrc_slice,sign-off of make signoff at 8d773f8 (SIGNOFF PASS),5.9,0.0,9.1 (FF),0,0,11672 (die),8d773f8,2026-12-26
 make_signoff,llrc_aligner,sign-off of make signoff at 8d773f8 (three ECO rounds; SIGNOFF OPEN on slack),-6.9,-94.5,-2.3 (TT),0,0,22774 (die),8d773f8,2026-12-26
+make_signoff,llrc,sign-off of make signoff at 8d773f8 read before its verdict (slack met; electrical on the views' pin limits: 431 slew and 10 capacitance misses; one M2 spacing violation),4.9,0.0,5.4 (FF),not read,1 (M2 spacing),103693 (L die),8d773f8,2026-12-26

@@ -46,7 +46,7 @@ view, on their fixed power figures, or on the partitions' Liberty abstracts.
 | port skew | 44.4 ps | slice 23.2 ps, aligner 41.0 ps (46.3 ps at 39a8505), top 30.5 ps | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
 | slew | 320 ps | met at every level | sign-off runs of make signoff at 2c79358, and the slice's at 346eb7d |
 | clock slew | 60 ps | slice 41.3 ps, aligner 20.6 ps, top 22.4 ps | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
-| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.220%, aligner 0.268%, top 2.37% on the worst rail (estimates) | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
+| static IR drop, 3% a rail | 0.5% a partition, 2.5% the top | slice 0.220%, aligner 0.268%, top 2.44% on the worst rail, VSS (estimates) | every level's sign-off of make signoff at 8d773f8 |
 | power at SS, workload | not limited | slice 20.11 mW each, aligner 77.20 mW, top 167.77 mW with the partitions (estimates) | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
 | DRC and LVS | clean | clean at every level | partitions' sign-off of make signoff at 8d773f8; the top's of make signoff at 2c79358 |
 | routing layers | M1 to M5 in a partition, M1 to M7 the top | met at every level | sign-off runs above |
@@ -64,7 +64,7 @@ The sign-off runs on record:
 |---|---|
 | llrc_slice | make signoff at 8d773f8: SIGNOFF PASS, 27 checks passed (figures recorded in runs/signoff.csv by that run); f159a55 and 346eb7d: SIGNOFF PASS |
 | llrc_aligner | make signoff at 8d773f8: SIGNOFF OPEN on slack alone (setup -6.9 ps at SS on ``rb_page_data``, hold -2.3 ps at TT and -1.7 ps at FF on ``rb_page_data[74]``, in both modes), each item a pending row; 26 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. At f159a55 (one ECO round): setup -14.6 ps, hold -9.1 ps at TT on a scan link. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
-| llrc | make signoff at 8d773f8, read before its verdict: slack met (setup +4.9 ps at SS, hold +5.4 ps at FF); electrical fails on the views' pin limits (431 partition pins over their slew limit at SS, the worst ``u_aligner/rb_page_data[279]`` at 229.0 ps against 25 ps, and 10 outputs over 4 fF, the worst ``u_aligner/rb_page_ready`` at 25.6 fF), each mode and corner a pending row; levels open on the aligner; placement, size, structure, design, grid, crossings, LVS and equiv passed. Make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed) |
+| llrc | make signoff at 8d773f8, read before its verdict (DRC still running): slack met on every item (setup +4.9 ps at SS, hold +5.4 ps at FF); electrical fails on the views' pin limits (431 partition pins over their slew limit at SS, the worst ``u_aligner/rb_page_data[279]`` at 229.0 ps against 25 ps, and 10 outputs over 4 fF, the worst ``u_aligner/rb_page_ready`` at 25.7 fF), each mode and corner a pending row; routing fails on one M2 spacing violation that the ECO stage's router left (a pending row); levels open on the aligner; IR 1.99% VDD and 2.44% VSS; placement, structure, design, grid, crossings, LVS, equiv, corners, clocks, sdc, power, bench and gatesim passed. Make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed) |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
 the ring release (210ed89); the simulation-only guards of its assertion
@@ -152,7 +152,8 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   buffer, 229.0 ps at worst) and loads 10 partition outputs over 4 fF. Its
   sign-off verdict, flat timing on extracted parasitics, the own checks and
   the floorplan check had not finished when these figures were written, so no
-  budget of the rebudget is confirmed by an extracted flat run;
+  budget of the rebudget is confirmed by an extracted flat run. Its ECO
+  router left one M2 spacing violation on the notch's west edge;
 - the top's sign-off on the views reads 8 to 87 ps more slack than flat
   timing on most pin groups at 2c79358; the causes are not yet traced (run
   record Flat timing: pin slew and the views);
