@@ -109,7 +109,11 @@ Sign-off also passed placement, size, structure, design, grid, crossings,
 LVS, equiv, parasitics, corners, rtl, macros, power, coverage, bench,
 exceptions, clocks, constrained, sdc and gatesim. Its slack check failed
 only on the pending row of the run before, under which nothing failed, and
-that row is gone. DRC, the verdict, flat timing, the own checks and the
+that row is gone. DRC and mutants passed, and the verdict reads::
+
+  SIGNOFF FAIL llrc (not signed off): 24 passed; failed: routing, slack; open: electrical, levels
+
+Power 169.93 mW with the partitions. Flat timing, the own checks and the
 floorplan check had not finished when this record was written.
 
 .. image:: llrc_aligner_8d773f8.png

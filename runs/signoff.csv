@@ -2,18 +2,18 @@ name,figure,value
 llrc,bench_cycles_per_codeword,256
 llrc,bench_decoder_allowance,238
 llrc,bench_update_loop_cycles,10
-llrc,cell_area_um2,2363.55
+llrc,cell_area_um2,2569.01
 llrc,core_area_um2,102289
 llrc,die_area_um2,103693
 llrc,excepted_endpoints,16
 llrc,exceptions,2
-llrc,hold_slack_ns,0.005578
+llrc,hold_slack_ns,0.005439
 llrc,period_ns,0.8888
-llrc,power_mw,167.772
-llrc,setup_slack_ns,0.00222
-llrc,synth_cells,7736
-llrc,timed_endpoints,22646
-llrc,wire_length_um,255527
+llrc,power_mw,169.928
+llrc,setup_slack_ns,0.004942
+llrc,synth_cells,7730
+llrc,timed_endpoints,22542
+llrc,wire_length_um,261930
 llrc_aligner,bench_cycles_per_codeword,256
 llrc_aligner,bench_decoder_allowance,238
 llrc_aligner,bench_update_loop_cycles,10

@@ -26,7 +26,7 @@ hand-off. Make signoff at 8d773f8 (run record make signoff at commit
 8d773f8) built every level from a clean checkout on the new RTL and the one
 rebudget, with three ECO rounds in the aligner: the slice signed off, the
 aligner misses only on its page data inputs, and the top's sign-off is
-given below as far as it had run when these figures were written. Earlier
+fails on one routing violation and misses the views' pin limits. Earlier
 builds of the new RTL (346eb7d, 39a8505, f159a55) are in their run records.
 Figures marked as estimates rest on the memories' typical-only timing
 view, on their fixed power figures, or on the partitions' Liberty abstracts.
@@ -64,7 +64,7 @@ The sign-off runs on record:
 |---|---|
 | llrc_slice | make signoff at 8d773f8: SIGNOFF PASS, 27 checks passed (figures recorded in runs/signoff.csv by that run); f159a55 and 346eb7d: SIGNOFF PASS |
 | llrc_aligner | make signoff at 8d773f8: SIGNOFF OPEN on slack alone (setup -6.9 ps at SS on ``rb_page_data``, hold -2.3 ps at TT and -1.7 ps at FF on ``rb_page_data[74]``, in both modes), each item a pending row; 26 checks passed, mutants, gatesim, DRC, LVS and IR among them; figures recorded in runs/signoff.csv by that run. At f159a55 (one ECO round): setup -14.6 ps, hold -9.1 ps at TT on a scan link. At 346eb7d: setup -101.7 ps, hold -52.9 ps |
-| llrc | make signoff at 8d773f8, read before its verdict (DRC still running): slack met on every item (setup +4.9 ps at SS, hold +5.4 ps at FF); electrical fails on the views' pin limits (431 partition pins over their slew limit at SS, the worst ``u_aligner/rb_page_data[279]`` at 229.0 ps against 25 ps, and 10 outputs over 4 fF, the worst ``u_aligner/rb_page_ready`` at 25.7 fF), each mode and corner a pending row; routing fails on one M2 spacing violation that the ECO stage's router left (a pending row); levels open on the aligner; IR 1.99% VDD and 2.44% VSS; placement, structure, design, grid, crossings, LVS, equiv, corners, clocks, sdc, power, bench and gatesim passed. Make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed) |
+| llrc | make signoff at 8d773f8: SIGNOFF FAIL on routing (one M2 spacing violation that the ECO stage's router left, now a pending row) and on slack only through the run's stale pending row (every slack item met: setup +4.9 ps at SS, hold +5.4 ps at FF; the row is gone), OPEN on electrical (the views' pin limits: 431 partition pins over their slew limit at SS, the worst ``u_aligner/rb_page_data[279]`` at 229.0 ps against 25 ps, and 10 outputs over 4 fF, the worst ``u_aligner/rb_page_ready`` at 25.7 fF; each mode and corner a pending row) and on levels (the aligner); 24 checks passed, DRC, LVS, equiv, IR (1.99% VDD, 2.44% VSS), mutants and gatesim among them; figures recorded in runs/signoff.csv by that run. Make signoff at 2c79358: SIGNOFF OPEN on levels alone (27 checks passed) |
 
 The RTL is frozen at commit 559e208 (run record RTL freeze). Changed since:
 the ring release (210ed89); the simulation-only guards of its assertion
@@ -150,10 +150,10 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   drives 431 partition pins slower than the views' 20 to 25 ps limits (all
   384 of the aligner's north-edge page pins, where the top has no row for a
   buffer, 229.0 ps at worst) and loads 10 partition outputs over 4 fF. Its
-  sign-off verdict, flat timing on extracted parasitics, the own checks and
-  the floorplan check had not finished when these figures were written, so no
-  budget of the rebudget is confirmed by an extracted flat run. Its ECO
-  router left one M2 spacing violation on the notch's west edge;
+  ECO router left one M2 spacing violation on the notch's west edge. Flat
+  timing on extracted parasitics, the own checks and the floorplan check had
+  not finished when these figures were written, so no budget of the
+  rebudget is confirmed by an extracted flat run;
 - the top's sign-off on the views reads 8 to 87 ps more slack than flat
   timing on most pin groups at 2c79358; the causes are not yet traced (run
   record Flat timing: pin slew and the views);
