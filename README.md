@@ -25,8 +25,8 @@ store change and with the first budget set, and release 1.0 is its
 hand-off. Make signoff at 8d773f8 (run record make signoff at commit
 8d773f8) built every level from a clean checkout on the new RTL and the one
 rebudget, with three ECO rounds in the aligner: the slice signed off, the
-aligner misses only on its page data inputs, and the top's sign-off is
-fails on one routing violation and misses the views' pin limits. Earlier
+aligner misses only on its page data inputs, and the top meets its slack
+but fails on one routing violation and misses the views' pin limits. Earlier
 builds of the new RTL (346eb7d, 39a8505, f159a55) are in their run records.
 Figures marked as estimates rest on the memories' typical-only timing
 view, on their fixed power figures, or on the partitions' Liberty abstracts.
