@@ -282,8 +282,10 @@ rebudget. The one rebudget was made from flat timing of make signoff at
 every group of both partitions by the rule given there. The earlier change of
 the slice's ``free_count`` output to 640 ps was a correction of the first set,
 made on the top's global-route estimate, and the rebudget replaced it.
-Confirmation of the new budgets waits on the partitions and the top rebuilt
-with them.
+Flat timing of the levels rebuilt with them (make signoff at a5594e2 on the
+layouts of 8d773f8) meets setup and hold and misses 8 of the new budgets,
+each with flat slack to spare, by up to 33.7 ps on the slices' ``ev_in``
+setup inputs (run record make signoff at commit 8d773f8).
 The hand-off carries that table beside the slice's constraint files.
 
 The rate and the decoder:

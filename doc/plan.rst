@@ -468,51 +468,59 @@ The budgets in ps, input or output delay, maximum / minimum, with the
 figures that decided the functional mode's (F, O and P worst over the group
 and the four contexts, the maximum's at SS and the minimum's at FF). The
 shift mode follows the same rule on its own figures (run record The
-rebudget). Confirmation is pending on the partitions rebuilt with these
-budgets and a flat run on them.
+rebudget). The last column confirms each group in flat timing of the levels
+rebuilt with these budgets (make signoff at a5594e2 on the layouts of
+8d773f8, every context, both modes): the outside's worst slack in ps
+against the maximum budget at SS and the minimum at SS and FF, or in the
+shift mode where the functional mode has no path. Five groups miss: the
+slices' ``ev_in_*`` inputs (-33.7 ps at ``ev_in_entry[15]`` of u_slice0)
+and ``ev_`` outputs (-6.8 ps at ``ev_credit[3]``), and the aligner's
+``scan_in`` (-8.2 ps), ``rst_n`` (-4.2 ps at FF) and ``rb_sense_last``
+(-0.6 ps at SS) minima. Each has flat slack to spare, so the partition's
+own timing, not the chip, carries the shortfall.
 
-================================================  ===========  ===========  ============  ================================  =========
-llrc_slice ports                                  first set    func after   shift after   func: F / O / P, max and min      confirmed
-================================================  ===========  ===========  ============  ================================  =========
-``rst_n``, ``slice_id``, in                       489 / 0      563 / 15     2618 / 15     195 / 24 / 171, 57 / 44 / 14      pending
-``scan_en``, in                                   489 / 0      489 / 0      3376 / 42     no path (case analysis)           pending
-``scan_in``, in                                   489 / 0      489 / -2     3555 / -2     no setup path, 30 / 12 / 16       pending
-``scan_out``, out                                 489 / 0      734 / -6     3567 / -6     21 / -247 / 243, 64 / 25 / 37     pending
-``ix_*``, in                                      489 / 0      506 / -11    2562 / -11    296 / 122 / 156, 4 / -10 / 12     pending
-``llr_valid``, ``llr_last``, out                  489 / 0      506 / -37    2562 / -37    437 / 201 / 236, 18 / -30 / 44    pending
-``llr_data``, out                                 489 / 0      427 / -63    2482 / -63    421 / 266 / 141, 9 / -60 / 66     pending
-``llr_pop``, in                                   489 / 0      493 / 16     2549 / 16     324 / 158 / 166, 61 / 46 / 15     pending
-``bit_*``, in                                     489 / 0      502 / -13    2558 / -13    251 / 96 / 123, 18 / -10 / 15     pending
-``free_count``, out                               489 / 0      465 / -16    2521 / -16    498 / 423 / 73, 87 / 27 / 58      pending
-``ev_`` outputs                                   489 / 0      514 / -55    2570 / -55    167 / 52 / 103, 41 / -42 / 68     pending
-``ev_in_*``, ``ev_credit_in``, in                 489 / 0      467 / -13    2523 / -13    164 / 62 / 18, 4 / -13 / 13       pending
-``bc_valid``, ``bc_entry``, ``bc_llr``, out       489 / 0      461 / -51    2516 / -51    506 / 278 / 221, 25 / -39 / 63    pending
-``bc_in_valid``, ``bc_in_entry``, ``bc_in_llr``   489 / 0      537 / -9     2593 / -9     237 / 59 / 155, 12 / -5 / 13      pending
-================================================  ===========  ===========  ============  ================================  =========
+================================================  ===========  ===========  ============  ================================  ========================
+llrc_slice ports                                  first set    func after   shift after   func: F / O / P, max and min      confirmed, outside
+================================================  ===========  ===========  ============  ================================  ========================
+``rst_n``, ``slice_id``, in                       489 / 0      563 / 15     2618 / 15     195 / 24 / 171, 57 / 44 / 14      yes, 111.9 / 8.5
+``scan_en``, in                                   489 / 0      489 / 0      3376 / 42     no path (case analysis)           yes, shift 880.6 / 113.0
+``scan_in``, in                                   489 / 0      489 / -2     3555 / -2     no setup path, 30 / 12 / 16       yes, shift 1221.2 / 14.2
+``scan_out``, out                                 489 / 0      734 / -6     3567 / -6     21 / -247 / 243, 64 / 25 / 37     yes, 86.4 / 60.3
+``ix_*``, in                                      489 / 0      506 / -11    2562 / -11    296 / 122 / 156, 4 / -10 / 12     yes, 57.3 / 1.7
+``llr_valid``, ``llr_last``, out                  489 / 0      506 / -37    2562 / -37    437 / 201 / 236, 18 / -30 / 44    yes, 46.7 / 18.5
+``llr_data``, out                                 489 / 0      427 / -63    2482 / -63    421 / 266 / 141, 9 / -60 / 66     yes, 172.6 / 14.7
+``llr_pop``, in                                   489 / 0      493 / 16     2549 / 16     324 / 158 / 166, 61 / 46 / 15     yes, 147.5 / 43.3
+``bit_*``, in                                     489 / 0      502 / -13    2558 / -13    251 / 96 / 123, 18 / -10 / 15     yes, 53.0 / 7.5
+``free_count``, out                               489 / 0      465 / -16    2521 / -16    498 / 423 / 73, 87 / 27 / 58      yes, 72.7 / 155.2
+``ev_`` outputs                                   489 / 0      514 / -55    2570 / -55    167 / 52 / 103, 41 / -42 / 68     no, -6.8 / 21.0
+``ev_in_*``, ``ev_credit_in``, in                 489 / 0      467 / -13    2523 / -13    164 / 62 / 18, 4 / -13 / 13       no, -33.7 / 2.3
+``bc_valid``, ``bc_entry``, ``bc_llr``, out       489 / 0      461 / -51    2516 / -51    506 / 278 / 221, 25 / -39 / 63    yes, 355.8 / 16.7
+``bc_in_valid``, ``bc_in_entry``, ``bc_in_llr``   489 / 0      537 / -9     2593 / -9     237 / 59 / 155, 12 / -5 / 13      yes, 54.8 / 6.6
+================================================  ===========  ===========  ============  ================================  ========================
 
 ``free_count`` shows its first set, 489 ps, with the 640 ps correction
 above in force when the flat run was made. The shift mode's first set is
 2000 / 0 on every port. ``bc_gen`` and ``bc_in_gen`` leave the design with the
 broadcast generation change and have no budget.
 
-================================================  ===========  ===========  ============  ================================  =========
-llrc_aligner ports                                first set    func after   shift after   func: F / O / P, max and min      confirmed
-================================================  ===========  ===========  ============  ================================  =========
-``rst_n``, in                                     489 / 0      370 / -9     2425 / -9     489 / 364 / 125, 3 / -7 / 10      pending
-``scan_en``, in                                   489 / 0      489 / 0      3180 / 58     no path (case analysis)           pending
-``scan_in``, in                                   489 / 0      489 / -25    3405 / -25    no setup path, 15 / -36 / 14      pending
-``scan_out``, out                                 489 / 0      528 / -5     3361 / -5     73 / -3 / 76, 94 / 41 / 52        pending
-``rb_page_valid``, ``rb_page_last``, in           480 / 0      567 / -2     3367 / -2     -67 / -87 / 20, 18 / 7 / 11       pending
-``rb_page_data``, in                              480 / 0      683 / -11    3437 / -11    -82 / -202 / 45, 15 / -14 / 9     pending
-``rb_page_ready``, out                            480 / 0      646 / 11     3479 / 11     75 / -128 / 203, 189 / 106 / 83   pending
-``rb_sense_valid``, in                            480 / 0      567 / -24    3399 / -24    -4 / -87 / 84, 20 / -14 / 34      pending
-``rb_sense_cfg``, in                              480 / 0      616 / -3     3434 / -3     -30 / -136 / 106, 22 / 8 / 14     pending
-``rb_sense_last``, in                             480 / 0      549 / -34    3382 / -34    25 / -57 / 81, 13 / -27 / 40      pending
-``rb_sense_data``, in                             480 / 0      624 / -24    3392 / -24    -34 / -144 / 14, 13 / -38 / 11    pending
-``rb_sense_ready``, out                           480 / 0      557 / -36    3390 / -36    76 / -39 / 115, 178 / 53 / 125    pending
-``ix_*``, out                                     489 / 0      465 / -25    2521 / -25    329 / 175 / 128, 38 / -13 / 38    pending
-``llr_credit``, ``ring_free``, in                 489 / 0      357 / -21    2413 / -21    396 / 330 / 66, 33 / -9 / 33      pending
-================================================  ===========  ===========  ============  ================================  =========
+================================================  ===========  ===========  ============  ================================  ========================
+llrc_aligner ports                                first set    func after   shift after   func: F / O / P, max and min      confirmed, outside
+================================================  ===========  ===========  ============  ================================  ========================
+``rst_n``, in                                     489 / 0      370 / -9     2425 / -9     489 / 364 / 125, 3 / -7 / 10      no, 208.0 / -4.2
+``scan_en``, in                                   489 / 0      489 / 0      3180 / 58     no path (case analysis)           yes, shift 692.3 / 136.5
+``scan_in``, in                                   489 / 0      489 / -25    3405 / -25    no setup path, 15 / -36 / 14      no, shift 1300.4 / -8.2
+``scan_out``, out                                 489 / 0      528 / -5     3361 / -5     73 / -3 / 76, 94 / 41 / 52        yes, 81.7 / 71.1
+``rb_page_valid``, ``rb_page_last``, in           480 / 0      567 / -2     3367 / -2     -67 / -87 / 20, 18 / 7 / 11       yes, 13.3 / 0.9
+``rb_page_data``, in                              480 / 0      683 / -11    3437 / -11    -82 / -202 / 45, 15 / -14 / 9     yes, 75.3 / 2.7
+``rb_page_ready``, out                            480 / 0      646 / 11     3479 / 11     75 / -128 / 203, 189 / 106 / 83   yes, 109.3 / 107.9
+``rb_sense_valid``, in                            480 / 0      567 / -24    3399 / -24    -4 / -87 / 84, 20 / -14 / 34      yes, 19.4 / 2.2
+``rb_sense_cfg``, in                              480 / 0      616 / -3     3434 / -3     -30 / -136 / 106, 22 / 8 / 14     yes, 12.0 / 2.7
+``rb_sense_last``, in                             480 / 0      549 / -34    3382 / -34    25 / -57 / 81, 13 / -27 / 40      no, 30.7 / -0.6
+``rb_sense_data``, in                             480 / 0      624 / -24    3392 / -24    -34 / -144 / 14, 13 / -38 / 11    yes, 45.4 / 1.8
+``rb_sense_ready``, out                           480 / 0      557 / -36    3390 / -36    76 / -39 / 115, 178 / 53 / 125    yes, 83.0 / 113.1
+``ix_*``, out                                     489 / 0      465 / -25    2521 / -25    329 / 175 / 128, 38 / -13 / 38    yes, 109.1 / 2.8
+``llr_credit``, ``ring_free``, in                 489 / 0      357 / -21    2413 / -21    396 / 330 / 66, 33 / -9 / 33      yes, 138.0 / 8.0
+================================================  ===========  ===========  ============  ================================  ========================
 
 The top's ``rb_`` (445 ps) and ``dec_`` (310 ps) budgets are fixed and do
 not move. Five read-buffer inputs of the functional mode fail flat setup and
@@ -567,7 +575,8 @@ no port takes a margin any more, and the repair stage times the SDC as
 written (the slice's settings no longer set ``port_hold_margins``). P here is
 the slice of make signoff at 2c79358, built with the old margins, so the
 rebuilt slice will hold less than these figures show until its repair meets
-the new minima. SS hold is checked in the confirming flat run.
+the new minima. The confirming flat run checked SS hold too (the table's last
+column).
 
 Pin limits for the views
 ~~~~~~~~~~~~~~~~~~~~~~~~

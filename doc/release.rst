@@ -20,11 +20,16 @@ endpoints and hold -2.3 ps at TT on one (run record make signoff at commit
 8d773f8). The top of that run meets setup and hold on the partitions' views
 (+4.9 ps at SS, +5.4 ps at FF) and misses the views' pin limits at 431
 partition pins, all the aligner's page data pins among them, and at 10
-outputs over 4 fF. On the aligner of 39a8505 the read-buffer crossing met
-setup and hold in flat timing at the top's global route. Release 1.1 waits on the
-aligner's misses, the top's sign-off and flat timing on extracted
-parasitics of the new partitions, and one make signoff that runs to its
-end.
+outputs over 4 fF, and its ECO router left one M2 spacing violation. Make
+signoff at a5594e2, in the same folder, wrote the whole block's views inside
+make and signed off again with pending rows keyed to items: the slice
+SIGNOFF PASS, the aligner and the top SIGNOFF OPEN. Flat timing of that
+run, on extracted parasitics of all three levels, meets setup (+0.1 ps at
+SS) and hold (+7.9 ps at FF) and confirms the rebudget but for five groups
+that miss by up to 33.7 ps with flat slack to spare (design plan, Budgets
+before and after rebudget). Release 1.1 waits on the aligner's misses, the
+top's electrical and routing misses, and one make signoff on the new RTL
+that runs to its end in one run from a clean checkout.
 
 Release 1.0
 -----------

@@ -120,3 +120,90 @@ floorplan check had not finished when this record was written.
 
 The aligner of this run, drawn from its GDS by flow/layout_image.py, with
 its memories and the three channels of logic between them.
+
+Views and sign-off again at commit a5594e2
+------------------------------------------
+
+``make signoff ROUTE_THREADS=12`` ran again at 17:39 UTC in the same folder
+on commit a5594e2, whose changes since 8d773f8 are the views stage's input
+slew check read at the port, the whole block's pin limits per port group,
+and pending rows keyed to the check items that they cover. Each stage
+reruns when the content of its inputs changes. The partitions' views stage
+ran again, since flow/pin_limits.tcl changed, and wrote views equal byte
+for byte to the run's earlier ones but for the date in the SPEF header. The
+top's stages read those views; only its insertion stage ran again (its
+stamp hashes the SPEF files), and it wrote the same insertion figures, so
+no layout stage of any level ran again. The top's views stage then ran
+inside make for the first time: the slow session measured each input's slew
+at the port under the SDC's driver within its limit, and wrote the three
+views, which equal byte for byte those written by hand on this database
+with the same script.
+
+The sign-off runs read the keyed rows:
+
+================  ==========================================================
+level             sign-off at a5594e2
+================  ==========================================================
+``llrc_slice``    SIGNOFF PASS, 27 checks passed
+``llrc_aligner``  SIGNOFF OPEN on slack alone, 26 passed: the five keyed
+                  items (setup at SS in the func mode, hold at TT and FF in
+                  both modes) with the figures above; 31 of 36 slack items
+                  passed
+``llrc``          SIGNOFF OPEN, 25 passed; open on routing (the one M2
+                  spacing item), electrical (the twelve slew and
+                  capacitance items, the figures above) and levels (the
+                  aligner). Slack passed every one of its 30 items
+================  ==========================================================
+
+The M2 spacing violation lies between the output wire of ``wire7899``, a
+``BUFx12f_ASAP7_75t_R`` placed with its east edge at x = 219.996 um, and
+the routing obstruction that covers the notch from x = 221.184 um: the wire
+ends 13 nm short of it, on a row that the placement lets reach to within
+1.2 um of the notch.
+
+Flat timing and the own checks
+------------------------------
+
+The own checks and the floorplan check ran on the three levels' final
+databases, netlists and SPEF, after the sign-off runs; the whole run ended at
+20:26 UTC (2 h 47 min). scripts/flat_timing.sh timed the four slices and the
+aligner in place, on extracted parasitics of every level, in both modes at
+SS and FF::
+
+  mode   corner setup WNS  setup TNS  hold WNS   hold TNS   skew ps
+  func   SS           0.1        0.0      13.1        0.0      21.3
+  func   FF         180.4        0.0       7.9        0.0      35.5
+  shift  SS        1547.1        0.0      13.1        0.0      21.3
+  shift  FF        2105.2        0.0       7.9        0.0      35.5
+
+Setup and hold are met in every context; the worst setup path is the
+enable of a clock gate inside the aligner (``issue_valid_reg`` to
+``u_index_former.u_data_gate.u_icg``), and the read-buffer inputs that
+missed by 82.3 ps at 2c79358 now meet (``rb_page_valid`` +12.7 ps, the
+worst through the aligner's ports). The check fails on its budget and slew
+counts:
+
+- budget misses, counted as the worst port of each context, direction,
+  mode and corner (8): u_slice0 ``ev_in_entry[15]`` setup in -33.7 ps,
+  u_slice3 ``ev_in_gen[0]`` -19.8 ps, u_slice1 ``ev_in_entry[15]`` -3.9 ps,
+  u_slice0 ``ev_credit[3]`` setup out -6.8 ps, and the aligner's
+  ``scan_in[0]`` hold in, -8.2 ps at SS and -7.1 ps at FF in both modes.
+  Behind the aligner's worst, ``rst_n`` (-4.2 ps at FF) and
+  ``rb_sense_last`` (-0.6 ps at SS) also miss their minimum budgets. The
+  design plan (Budgets before and after rebudget) now carries each group's
+  confirmation from this run;
+- slew misses against the pin limits that the views declare (50, each pin
+  group, mode and corner): the aligner's ``rb_page_data`` to 231.5 ps and
+  ``rb_page_valid`` to 122.2 ps against 25 and 20, ``slice_id`` of u_slice3
+  and u_slice2 at 149.3 and 106.5 ps, the ``scan_in`` of u_slice2 and
+  u_slice3 at 72.4 and 62.7 ps. The specification's 320 ps is met at every
+  partition pin.
+
+Flat and view slack differ by more than 10 ps in 422 (setup) and 506 (hold)
+of 578 pin groups; the worst setup gap is 50.5 ps on ``rb_page_data`` at FF,
+where the view reads more slack.
+
+The other own checks passed: check_slvt (slice 5.7%, aligner 20.9%, top
+8.9%), scan_shift (22 chains, 31,365 flops), scan_inputs (16 scan inputs),
+four_state (5 runs) and update_loop (10 cycles against 14). check_floorplan:
+18 checks, 0 misses; the widest channel between partitions is 8.32 um.

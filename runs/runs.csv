@@ -90,3 +90,5 @@ make_signoff,llrc,ECO stage of make signoff at f159a55 (two rounds; 433 slew and
 make_signoff,llrc_slice,sign-off of make signoff at 8d773f8 (SIGNOFF PASS),5.9,0.0,9.1 (FF),0,0,11672 (die),8d773f8,2026-12-26
 make_signoff,llrc_aligner,sign-off of make signoff at 8d773f8 (three ECO rounds; SIGNOFF OPEN on slack),-6.9,-94.5,-2.3 (TT),0,0,22774 (die),8d773f8,2026-12-26
 make_signoff,llrc,sign-off of make signoff at 8d773f8 read before its verdict (slack met; electrical on the views' pin limits: 431 slew and 10 capacitance misses; one M2 spacing violation),4.9,0.0,5.4 (FF),not read,1 (M2 spacing),103693 (L die),8d773f8,2026-12-26
+make_signoff,llrc,sign-off of make signoff at a5594e2 on the layout of 8d773f8 (SIGNOFF OPEN: routing one M2 spacing violation; electrical 431 slew and 10 capacitance misses on the views' pin limits; levels),4.9,0.0,5.4 (FF),not read,1 (M2 spacing),103693 (L die),a5594e2 (layout of 8d773f8),2026-12-26
+make_signoff,llrc flat,own flat_timing of make signoff at a5594e2 on the netlists and SPEF of the levels of 8d773f8 (FAIL on 8 budget and 50 pin slew misses),0.1,0.0,7.9 (FF),not applicable,not applicable,103693 (L die),a5594e2 (layouts of 8d773f8),2026-12-26
