@@ -207,3 +207,20 @@ The other own checks passed: check_slvt (slice 5.7%, aligner 20.9%, top
 8.9%), scan_shift (22 chains, 31,365 flops), scan_inputs (16 scan inputs),
 four_state (5 runs) and update_loop (10 cycles against 14). check_floorplan:
 18 checks, 0 misses; the widest channel between partitions is 8.32 um.
+
+Hand-off folder
+---------------
+
+``make handoff HANDOFF_REBUILD=0`` wrote the hand-off folder from this run's
+build at commit 11ed6d1, each level named as built at 8d773f8 with its views
+written again at a5594e2 (40 lines of manifest). The update loop on its three
+netlists passed (10 cycles against 14). The whole block's views in it, from
+its manifest (sha256)::
+
+  llrc/llrc.lef      67b0e078910ef6c687099d4e096bfa457de0d9991769ec6761177b9b023da1e1
+  llrc/llrc_ss.lib   0e9c4aa3a86b6fe9ad7fea5121dd60bab450f6bc1e3a43fd176c100d7c0447bc
+  llrc/llrc_tt.lib   a9b5182c55e9d51ea181898e17a8f6584d6e0cd194f8f0283b3f6dfb85518efd
+  llrc/llrc_ff.lib   ceac7107e7e8a131b71be8f3ad77682c16705c9121a8785acb517bfa26c69ba0
+
+Each view declares ``max_transition`` on its 668 inputs. The folder is not a
+release: the aligner and the top are not signed off.

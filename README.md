@@ -82,8 +82,8 @@ uses), and every update written into all four tables whatever the
 generation, with ``bc_gen`` and ``bc_in_gen`` gone from the slice (e780ea0;
 R22).
 
-`make signoff` last ran to its end at 2c79358, in one run from a clean
-checkout with an empty build folder and an empty HOME (3 h 53 min), and
+`make signoff` last ran to its end in one run from a clean checkout at
+2c79358, with an empty build folder and an empty HOME (3 h 53 min), and
 repeated the build before it byte for byte. Release 1.0 is its hand-off
 (release notes). It ran again from a clean checkout at 8d06a97 and was
 stopped when the aligner's finish stage found 18 nets without wires after the
@@ -96,8 +96,9 @@ f159a55). It ran again from a clean checkout at d9ade35 and was restarted on
 8d773f8 in the same folder once the partitions were built, to give the top
 twelve route threads, and ran to its end at a5594e2 in that folder, where
 the views stages and the sign-off runs ran again and no layout stage did
-(run record make signoff at commit 8d773f8; 2 h 45 min). That run ends with
-no SIGNOFF PASS at the aligner and the top, so it is not a release.
+(run record make signoff at commit 8d773f8; 2 h 47 min), and ``make
+handoff`` wrote the hand-off folder from that build. The aligner and the
+top are not signed off, so it is not a release.
 
 Closed: the RTL at full size with TABLE_ENTRIES = 64; the bench with its
 twelve runs, from the interface specification and the reference model, now
@@ -164,11 +165,15 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   M2 spacing violation on the notch's west edge, between the output wire of
   a buffer placed 1.2 um from the notch and the notch's routing
   obstruction;
-- flat timing's budget and slew checks. On the layouts of 8d773f8 it misses
-  8 partition budgets, each with flat slack to spare: the slices'
+- flat timing's budget and slew checks. On the layouts of 8d773f8 it
+  reports 8 budget misses, each with flat slack to spare: the slices'
   ``ev_in_entry`` and ``ev_in_gen`` setup inputs by up to 33.7 ps, the
   aligner's ``scan_in[0]`` hold input by 8.2 ps and a slice's ``ev_credit``
-  setup output by 6.8 ps; and 50 partition pins miss the views' declared
+  setup output by 6.8 ps. The check counts only the worst port of each
+  context, direction, mode and corner, so the aligner's ``rst_n`` (-4.2 ps
+  at FF) and ``rb_sense_last`` (-0.6 ps at SS) minima, which also miss,
+  are not in its count (design plan, Budgets before and after rebudget);
+  and 50 partition pins miss the views' declared
   limits (the aligner's ``rb_page_data`` at 231.5 ps, ``rb_page_valid``,
   and the slices' ``slice_id`` and ``scan_in`` on long top nets);
 - flat and view slack differ by more than 10 ps in 422 (setup) and 506
@@ -218,6 +223,6 @@ signoff/ for each level; only its SIGNOFF PASS counts as signed off.
 `signoff run --only coverage` at the top, the slice flow through global
 placement, `signoff run --early` on every level, the floorplan check, the
 cases of the views' pin-limit step and the page store proof (scripts/page_store_proof.sh, which needs sby and yices).
-On a clean clone with an empty HOME it passed its 14 steps in 1360 s (wall
-time of make ci; 22 min 40 s for .ci/run, beside a layout run) at commit 7d2e9be. Build results go to
+On a clean clone with an empty HOME it passed its 14 steps in 1221 s (wall
+time of make ci; 20 min 22 s for .ci/run) at commit 11ed6d1; the commit after it changes only the README and a run record. Build results go to
 build/, which should be a link to a scratch folder.
