@@ -17,14 +17,12 @@ Outline
 -------
 
 The outline is an L, drawn as a six-point polygon. The bounding box is
-378.000 x 274.320 um. The decoder takes the northeast corner, the notch, from
-x = 221.184 um and y = 153.360 um (0.41 of the width by 0.44 of the height).
-The die area is 103,693 um2. The outline and pin figures of these notes come
-from the DEF and GDS of the routed top of commit fe8bea5, except where a
-figure names make signoff at d0e640a, whose outline is the same. The bumps
-(Power) are those of the bump file that make signoff at commit 8d773f8 uses.
-That file has not changed since commit 00d4b49, and make signoff at d0e640a
-and at 2c79358 had the same file.
+378.000 x 274.320 um, 103,693 um2, the figure that sign-off reports as the die
+area; the L itself covers 84,724 um2. The decoder takes the northeast corner,
+the notch, from x = 221.184 um and y = 153.360 um (0.41 of the width by 0.44
+of the height). The outline, pin, layer and bump figures of these notes are
+those of the top of make signoff at 8d773f8, whose build is handed off: its
+DEF, its GDS and the bump file that its sign-off uses.
 
 ==========================  ========  ========
 corner, anticlockwise       x (um)    y (um)
@@ -47,22 +45,32 @@ Layers, keep-outs and blockages
 
 The block routes signals on M1 to M7 and carries its power mesh on M8 and M9
 over the whole L, so the chip must route nothing over the block on any layer.
-We measured the shapes of that top's GDS layer by layer:
+The shapes of the GDS, read layer by layer through the whole hierarchy, lie
+as follows:
 
 - no shape of any layer lies inside the notch, so the decoder's own cells and
   wires can use it up to the notch's edges;
-- within 1.0 um of the outline there are only the pins and the wires that
-  reach them, on M2 to M7 along the three pin edges, and the M9 straps that
-  end 1.0 um short of the notch's south edge;
+- no shape lies within 1.0 um of the south and east edges;
+- within 1.0 um of the west edge there are only the pins and the wires of
+  their nets, on M2 to M5;
+- within 1.0 um of the notch's two edges there are the pins and their wires
+  and also the top's own wires of the band and the hub, on M2 to M7; the
+  nearest shapes are 13 nm from the notch's west edge (M2) and 31 nm from its
+  south edge (M3);
+- within 1.0 um of the north edge there are the top's own wires on M3 to M7,
+  in the strip above the aligner, no nearer to the edge than 0.549 um (M5);
+- the M8 and M9 straps keep at least 1.0 um inside every edge: the M9 straps
+  end 1.0 um short of the notch's south edge, and the M8 straps 1.0 um short
+  of its west edge;
 - the pins are stubs 0.4 um deep inside the outline, on M4 along the west
   edge and the notch's west edge, and on M5 along the notch's south edge.
 
-The block needs no blockage outside its outline. Along the pin edges its
-wires run up to the outline, so the chip's wires there must keep the layers'
-spacing from the outline and reach each pin on its own layer. We have not
-defined a wider halo. The memories are streamed as empty cells, as the kit
-ships them, so their outlines are in the partitions' LEF and the GDS holds
-only their placement.
+The block needs no blockage outside its outline. Along the west edge and the
+notch's two edges its wires run up to the outline, so the chip's wires there
+must keep the layers' spacing from the outline and reach each pin on its own
+layer. No wider halo is defined. The memories are streamed as empty cells, as
+the kit ships them, so their outlines are in the partitions' LEF and the GDS
+holds only their placement.
 
 Pins
 ~~~~
@@ -94,10 +102,9 @@ pins, in order                    edge                layer  span (um)          
 ``dec_bit_data[0:63]``
 ================================  ==================  =====  ======================================  ==========
 
-The two read-buffer groups interleave between y = 194.028 and 215.388 um.
-Every row was read from the pin centres of the top of make signoff at
-8d773f8, whose pins stay where its floorplan put them. The supply pins are
-the M9 straps of the mesh (Power).
+The spans are those of the pin centres. The two read-buffer groups
+interleave between y = 194.028 and 215.388 um. The supply pins are the M9
+straps of the mesh (Power).
 
 Clock
 -----
@@ -162,8 +169,10 @@ whole L:
 
 - M8 straps of 2.0 um in pairs, ``VDD`` and ``VSS`` 1 um apart, at a
   10.26 um pitch, with one pair across the slices' strap middle
-  (y = 69.12 um) and one across the aligner's (y = 212.76 um). The via
-  stacks from M5 land on them (design plan, Routing and power).
+  (y = 69.12 um) and one across the aligner's (y = 212.76 um). The
+  northmost strap, ``VDD`` at y = 272.82 um, is cut to 1.43 um, 1.07 um
+  short of the north edge. The via stacks from M5 land on the straps
+  (design plan, Routing and power).
 - M9 straps of 1.5 um at a 5 um pitch, 1 um apart, which are the block's
   supply pins.
 - Bumps with 16 um pads in six rows 50 um apart, at y = 12.76 + 50 j um
@@ -172,8 +181,8 @@ whole L:
   both directions. Each pad is centred on an M9 strap of its rail and is
   kept only where that strap runs under the whole pad.
 
-The bump file of make signoff at 8d773f8 gives 39 ``VDD`` and 33 ``VSS``
-bumps. Rows 0 to 2 cross the whole width, and rows 3 to 5 the west arm:
+The bump file gives 39 ``VDD`` and 33 ``VSS`` bumps. Rows 0 to 2 cross the
+whole width, and rows 3 to 5 the west arm:
 
 =======  ==========  =================================  =====
 rail     rows        bump centres, x (um)               bumps

@@ -224,3 +224,43 @@ its manifest (sha256)::
 
 Each view declares ``max_transition`` on its 668 inputs. The folder is not a
 release: the aligner and the top are not signed off.
+
+Outline, pins and bumps of the handed-off top
+---------------------------------------------
+
+The integration notes take their outline, pin, layer and bump figures from
+this run's top. They were read from its ``final.def`` and ``final.gds`` (the
+GDS is byte for byte the hand-off's ``llrc/llrc.gds``) and from the bump file
+that its sign-off used, with short Python readings that are not kept in the
+repository: the klayout module for the GDS, every layer taken through the
+whole hierarchy and clipped to a 1.0 um strip inside each edge and to the
+notch; a text reading of the DEF's ``DIEAREA``, ``PINS``, ``SPECIALNETS``
+and ``NETS`` sections, the last to name the net of each wire vertex within
+1.0 um of an edge and whether that net has a port.
+
+- Outline: the six-point ``DIEAREA`` of the notes; the L covers 84,724 um2,
+  its bounding box 103,693 um2 (sign-off's ``die_area_um2``).
+- Notch: no shape of any layer inside it. South and east edges: no shape
+  within 1.0 um.
+- West edge, within 1.0 um: M2 to M5 shapes, all of them on nets with a port.
+- Notch edges, within 1.0 um: port nets and also the top's own nets (64 on
+  M2 along the south edge, 23 on M2 along the west edge, up to M7); nearest
+  shapes 13 nm from the west edge (M2, x = 221.171 um) and 31 nm from the
+  south edge (M3, y = 153.329 um).
+- North edge, within 1.0 um: the top's own nets on M3 to M7 above the
+  aligner (which ends at y = 272.160 um); nearest shape 0.549 um from the
+  edge (M5, y = 273.771 um).
+- M8 and M9: nearest to an edge 1.0 um, M9 below the notch's south edge
+  (y = 152.360 um) and M8 beside its west edge (x = 220.184 um); the
+  northmost ``VDD`` M8 strap is cut to 1.429 um (y = 271.820 to 273.249 um).
+- Pins: 1,073 signal pins, each a 0.4 um stub on an M4 or M5 track (offset
+  0.012 um, step 0.048 um); each group of the notes' Pins table in the order
+  given, with the spans and pitches given there.
+- Bumps: 39 ``VDD`` and 33 ``VSS`` in the file that this run's sign-off
+  used, which is the committed one.
+
+The stitch reports of this run give chain lengths that differ from those in
+the integration notes' Scan section, which are those of make signoff at
+2c79358: the top 943 flops in each of its 4 chains, the aligner 1,062,
+1,062, 1,062 and 1,063, a slice 1,909 and 1,910, 23,297 flops in all. The
+notes' Scan section and Figures on record were not changed.
