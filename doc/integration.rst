@@ -10,8 +10,9 @@ budgets and clocking in the design plan. These notes give what the chip needs
 to place, power, clock and time the block.
 
 Figures that come from a run and will move when a level is rebuilt are kept
-in one table, Figures on record, at the end. The block is not signed off, and
-that table lists its open misses.
+in one table, Figures on record, at the end, except the layout's own figures
+(outline, layers, pins and bumps), whose build is named once, under Outline.
+The block is not signed off, and that table lists its open misses.
 
 Outline
 -------
